@@ -1,0 +1,622 @@
+lpm_rtb specification
+=====================
+
+``lpm_rtb`` is the link power manager and retransmit buffer of a camera and
+display serializer bridge. It takes packets of eight streams from the protocol
+layer, stamps and stores them, sends them on two forward-channel links, and
+holds each one until the far end acknowledges it. It also sequences the
+block's clocks and resets through link sleep and wake. The block is
+implemented flat in sky130hd at 83.3 MHz, with about 36,000 cells and nine
+SRAM macros.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written against. Ports and registers are listed in the
+*lpm_rtb interface* document, and the findings of the plan's review are kept
+in *lpm_rtb design review*.
+
+Data flow
+---------
+
+Packets move north to south. Ingress stamps each packet and writes it to the
+buffer. For each link a scheduler reads packets back into that link's
+transmit FIFO, and the transmitter frames, scrambles and encodes them for the
+PHY. Acknowledgements come back through the back-channel receivers and the
+ACK FIFOs to the scoreboard, which frees the space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock and reset domain
+     - job
+   * - ingress
+     - core
+     - stream, sequence and CRC-32 stamping, ring allocation, buffer and
+       descriptor writes, per-stream space flags
+   * - buffer
+     - core
+     - four bank pairs of 512x32 macros, write on port 0, read on port 1,
+       bank arbiters and capture registers
+   * - descriptor store
+     - core
+     - one 256x32 macro, a ring of 32 entries for each stream
+   * - scoreboard
+     - core
+     - per-stream indices, retransmit timers, retry counts, ACK and NAK
+       handling, sleep answer
+   * - scheduler (two)
+     - corelink0, corelink1
+     - stream choice, descriptor fetch, buffer reads, transmit FIFO writes
+   * - transmit FIFO (two)
+     - corelink to ftx
+     - asynchronous FIFO of 66-bit entries, ``TX_FIFO_DEPTH`` deep
+   * - transmitter (two)
+     - ftx0, ftx1
+     - 64-to-32 bit serializer, framing, pad and idle codes, scrambler,
+       8b/10b, training words
+   * - receiver (two)
+     - bcr0, bcr1
+     - 8b/10b decode, symbol lock, frame parse, CRC-16
+   * - ACK FIFO (two)
+     - bcr to corelink
+     - four-entry asynchronous FIFO of checked ACK and NAK messages
+   * - AHB slave and registers
+     - ahb
+     - configuration, status, counters, interrupt
+   * - sequencer
+     - aon
+     - power states, clock gate enables, link resets, training and rate
+
+Sizes and throughput
+--------------------
+
+A packet is 2 to 64 words of 64 bits. The buffer holds 2,048 words, and each
+stream owns a ring of 256 of them (stream ``s`` owns word addresses
+``s*256`` to ``s*256+255``). Word address bits [1:0] select the bank pair
+and bits [10:2] the row, so consecutive words rotate over the four banks. A
+bank pair is two 512x32 macros, ``lo`` holding bits [31:0] and ``hi`` bits
+[63:32]. The descriptor store holds 32 entries for each stream, at address
+``s*32 + (seq mod 32)``.
+
+Each link sends 32 data bits per clk_ftx cycle, so two links at full rate
+carry 2 x 32 bit x 75 MHz = 4.8 Gbit/s, which is 0.9 x 64 bit x 83.3 MHz.
+The ingress figure is therefore 900 words per 1,000 core cycles, and it has
+no margin. We send an idle or pad word only when a link has nothing to send,
+and framing adds no words, since the start and end codes replace bytes that
+the protocol layer leaves free.
+
+The buffer gives four read slots per core cycle against a need of 0.9, so
+replays cost link time only.
+
+``TX_FIFO_DEPTH`` is 16. Depths from 8 to 32 are accepted, and throughput
+holds over that range because the credit loop (read pointer synchronization,
+arbitration and read latency) is about 8 core cycles, in which a link drains
+fewer than four entries.
+
+Packet format
+-------------
+
+The protocol layer leaves free, in the header word, byte 0 (start code) and
+bytes 1 and 2 (stream and sequence), and in the last word byte 3 (end code)
+and bytes 4 to 7. Ingress writes these fields as follows, and keeps every
+other byte as received.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - header
+     - [7:0]
+     - 0xFB, the data value of K27.7 (start code)
+   * - header
+     - [15:8]
+     - stream number in [10:8], bits [15:11] zero
+   * - header
+     - [23:16]
+     - sequence number, 8 bits, per stream
+   * - last
+     - [31:24]
+     - 0xFD, the data value of K29.7 (end code)
+   * - last
+     - [63:32]
+     - CRC-32
+
+The CRC-32 is the IEEE 802.3 CRC (polynomial 0x04C11DB7, reflected, initial
+value 0xFFFFFFFF, final inversion) over the bytes of the packet in order,
+byte 0 of each word first, with the start code, the end code and the four
+CRC bytes taken as 0x00. A header with a stamped stream and sequence number
+is covered as stamped.
+
+Ingress takes ``pkt_stream`` and ``pkt_sop`` from the first word of a
+packet only. A word with ``pkt_eop`` ends the packet if it is the second
+word or later. An ``pkt_eop`` on the first word is ignored and counted as a
+format error. The 64th word always ends the packet, and a packet that is cut
+there is counted as a format error.
+
+Ingress and space
+-----------------
+
+``pkt_ready`` is a register. It is high when the core domain is out of
+reset, its clock runs, and no sleep entry holds ingress. A word transfers
+when ``pkt_valid`` and ``pkt_ready`` are both high.
+
+``pkt_space[s]`` is a register that is high when stream ``s`` has at least
+64 free ring words and at least one free descriptor. The protocol layer
+offers a packet's first word only for a stream whose ``pkt_space`` bit is
+high in that cycle. Space is reserved for a whole packet (64 words and one
+descriptor) when the first word is accepted, and the unused words are
+returned at the last word, so ingress never stalls inside a packet for lack
+of space. ``pkt_space[s]`` is low in the cycle after a first word of stream
+``s`` is accepted unless room for a further whole packet remains.
+
+A first word offered for a stream whose ``pkt_space`` bit is low is still
+transferred, since ``pkt_ready`` cannot depend on ``pkt_stream`` within the
+cycle, but ingress drops that packet up to its last word and counts it as a
+space drop. Nothing of it reaches the buffer, and its stream's sequence
+number does not advance.
+
+Ingress stamps the header with the stream's next sequence number, computes
+the CRC as the words pass, writes each word to the buffer one cycle after it
+is accepted, and writes the descriptor (start word, length and sequence
+number) when the last word is written. The packet is then committed. A
+scheduler may follow an uncommitted packet (see Scheduling).
+
+Descriptor entries are 32 bits: [7:0] start word within the stream's ring,
+[14:8] length in words (2 to 64), [15] reserved zero, [23:16] sequence
+number, [31:24] reserved zero.
+
+Scoreboard and ACK/NAK rules
+----------------------------
+
+For each stream the scoreboard keeps these 8-bit sequence indices, all
+compared modulo 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - meaning
+   * - O (oldest)
+     - oldest unacknowledged packet
+   * - N (next-to-send)
+     - next packet that the scheduler sends
+   * - E (end-of-sent)
+     - one past the highest packet handed to the link since it was
+       allocated; a rewind never moves it back
+   * - A (next-to-allocate)
+     - sequence number of the next packet that ingress accepts
+
+with O <= N <= E <= A in window order, and A - O <= 32. It also keeps the
+buffer head (start word of packet O), a retransmit timer, a retry count and
+an exhausted flag.
+
+ACK(n) is cumulative. It is taken only when
+(n - O + 1) mod 256 <= (E - O) mod 256, that is, when n lies in [O, E-1].
+It sets O to n+1, and if N is behind n+1 it sets N to n+1. NAK(n)
+acknowledges up to n-1 and asks for n again. It is taken only when
+(n - O) mod 256 < (E - O) mod 256. It sets O to n and N to n, and counts
+one retry. Every other message is dropped and counted per link. Using E
+rather than N in both tests lets an acknowledgement of packets sent before a
+rewind be taken during the replay, which the window test on N refused.
+
+The retransmit timer of a stream runs while O differs from E and the
+stream's link is up. It restarts when O advances, when the packet O starts
+on the link, and at a rewind. When it reaches the programmed timeout
+(``REPLAY_CFG.timeout`` core cycles), N is set to O and one retry is
+counted. A stream whose retry count would pass ``REPLAY_CFG.retries`` is
+exhausted instead: it sends nothing more, keeps every packet, and raises
+``STATUS.exhausted[s]``. Any ACK or NAK that advances O clears the retry
+count and the exhausted flag.
+
+A rewind (NAK or timeout) never cuts a packet that the scheduler is reading.
+That packet's frame completes, and the stream continues from the new N at
+its next turn. The stream keeps its order because the scheduler reads each
+stream's packets in index order and the rewound packets follow.
+
+Space is freed only up to the start of the packet that the stream's
+scheduler is reading: the freed head is the start of packet O, unless the
+scheduler is reading a packet with an index before O, in which case it is the
+start of that packet. Freed space is taken back into the stream's
+``pkt_space`` accounting in the next cycle.
+
+At each link-up (after a wake, a retrain or the retrain command) every
+stream of that link with unacknowledged packets is rewound to O, its retry
+count is cleared and its exhausted flag is cleared.
+
+The scoreboard handles at most one event per core cycle. Events are ACK and
+NAK messages from either link (alternating when both wait), timer expiries
+and link-up rewinds. The stream table is read in one cycle and written in the
+next, and a write is forwarded to a read of the same stream in the following
+cycle. The scheduler's update of N and E and ingress's update of A use write
+ports of their own, so the three never write one field of one stream in the
+same cycle. The *lpm_rtb protocol models* document gives the pipeline model
+and the cases that it checked.
+
+Stream-to-link map
+------------------
+
+``STREAM_MAP`` bit ``s`` is the link of stream ``s``. Its reset value 0xF0
+puts streams 0 to 3 on link 0 and 4 to 7 on link 1. Software may change the
+bit of a stream only while that stream has no unacknowledged packet and no
+packet in ingress, otherwise the outcome is undefined.
+
+Scheduling
+----------
+
+Each link's scheduler sends whole packets. It chooses, round robin over the
+streams of its link, a stream that is not exhausted and has N before A, reads
+the descriptor of packet N, then reads the packet's words from the buffer in
+order and writes them to the transmit FIFO. Each FIFO entry is the 64-bit
+word with a start flag on the first word and an end flag on the last. When
+it takes a packet the scheduler sets N to N+1 and, when N equalled E, E to
+E+1.
+
+On an idle link (no packet of its streams is waiting and the scheduler is
+between packets) the scheduler follows a packet that ingress is accepting
+for one of its streams, as long as that packet's index equals the stream's
+N. It reads each word in the cycle after ingress writes it, instead of
+waiting for the descriptor.
+
+The scheduler issues a buffer read only when its transmit FIFO has a free
+entry for the data, counting reads in flight. The two schedulers share port
+1 of each bank through a round-robin arbiter per bank; a scheduler that loses
+a bank retries the same word in the next cycle. A word is read at the
+earliest in the cycle after it is written, and ring space is freed only
+behind the packet that a scheduler is reading, so port 0 and port 1 never
+touch one address in the same cycle.
+
+Buffer read timing
+------------------
+
+The SRAM macros register their inputs on the rising edge and give read data
+after the falling edge of the next cycle, with no later hold. Each bank pair
+therefore has its own 64-bit capture register beside its ``dout1`` pins,
+loaded on the rising edge that ends the read cycle. The address and control
+registers of each macro are separate flops (two copies per bank pair, one
+per macro), so that each macro pin has its own driver.
+
+The read pipeline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - c
+     - scheduler request, bank arbitration
+   * - c+1
+     - address register drives ``addr1``, the macro registers it at the end
+       of c+1
+   * - c+2
+     - data after the falling edge, capture register at the end of c+2
+   * - c+3
+     - read multiplexer, transmit FIFO write at the end of c+3
+
+The write pipeline registers the stamped word at the end of the cycle after
+acceptance (cycle a+1), and the macro registers it at the end of cycle a+2.
+The earliest read of that word registers its address at the end of cycle
+a+3.
+
+Link format
+-----------
+
+Each buffer word goes to the link as two 32-bit link words, bits [31:0]
+first. A link word is four bytes, byte 0 first, and each byte is one 8b/10b
+symbol. ``ftxN_data[9:0]`` carries symbol 0 and ``ftxN_data[39:30]``
+symbol 3. In each 10-bit symbol, bit 0 is the first bit on the line (bit
+``a`` of the code group ``abcdei fghj``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - link word
+     - symbols 0 to 3
+   * - idle
+     - K28.5 K28.5 K28.5 K28.5
+   * - training
+     - K28.5, D10.2, rate byte (bit 0 is 1 at half rate), link byte (link
+       number)
+   * - pad
+     - K23.7 K23.7 K23.7 K23.7
+   * - data
+     - four data bytes, where byte 0 of a header is sent as K27.7 and byte 3
+       of a last word as K29.7
+
+The transmitter opens a frame as soon as the first word of a packet is in its
+FIFO. If the next word of an open frame is not in the FIFO when it is due,
+the transmitter sends pad words until it is. The far end discards pads, so a
+stall costs link time and never breaks a frame. Between frames it sends idle
+words. Frames follow each other with no gap when the FIFO holds them.
+
+Data bytes pass an additive scrambler. The scrambler is a 16-bit Galois LFSR
+with polynomial x^16 + x^5 + x^4 + x^3 + 1. For each byte, eight steps are
+made, each step taking the output bit o = s[15] and then setting
+s = (s << 1) ^ (o ? 0x0039 : 0). The eight output bits, the first in bit 0,
+form the byte that is XORed into a data byte. The LFSR steps for every byte of
+every link word in data mode, K codes included, and K codes are sent
+unscrambled. It is loaded with 0xFFFF at the first link word after training,
+which is always an idle word. ``LINK_CFG.scramble`` = 0 turns scrambling
+off (the LFSR still steps).
+
+Each of the four encoders carries the running disparity to the next symbol
+of the word, and symbol 3's disparity carries to symbol 0 of the next word.
+The running disparity starts negative after reset.
+
+Back channel
+------------
+
+The back channel carries one 10-bit symbol per clk_bcr cycle on
+``bcrN_sym``, with the same bit order. Between frames the far end sends
+K28.5. A frame is seven symbols: K27.7, type, stream, sequence, CRC high,
+CRC low, K29.7. Types are 0x01 ACK, 0x02 NAK and 0x03 training reply. For a
+training reply the stream byte carries the far end's rate capability (bit 0
+is 1 when the far end can take full rate) and the sequence byte is zero. The
+CRC-16 is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final inversion) over the type, stream and sequence bytes.
+
+The receiver is in lock after ``LINK_CFG.lock_count`` consecutive K28.5
+symbols without a code or disparity error, and leaves lock after
+``LINK_CFG.loss_count`` symbols in error with fewer than
+``LINK_CFG.lock_count`` good symbols between them. Out of lock it takes no
+frame. A frame with a bad CRC-16, a code or disparity error, a wrong length
+or an unknown type is dropped and counted. ACK and NAK frames enter the ACK
+FIFO; a full ACK FIFO drops the frame and counts it. A training reply sets
+the link's trained flag and capability bit for the sequencer.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - drives
+     - gating
+   * - clk_core
+     - 12.0
+     - core, corelink0, corelink1, all nine macros
+     - one root gate at the pin
+   * - clk_ftx
+     - 13.333 (26.667 at half rate)
+     - ftx0, ftx1
+     - one root gate per link at the pin
+   * - clk_bcr0, clk_bcr1
+     - 80
+     - bcr0, bcr1
+     - none, stops at the PHY
+   * - hclk
+     - 20
+     - ahb
+     - none
+   * - clk_aon
+     - 500
+     - aon
+     - none
+
+All clocks are asynchronous to each other. The root gates are latch-based
+gates with a test enable on ``test_mode``. Each gate's enable comes from the
+sequencer through a two-flop synchronizer on the ungated clock beside the
+gate, so the gate opens and closes only between its clock's pulses and never
+emits a pulse shorter than the source's phase. Only rising-edge flip-flops
+are used.
+
+The rate is common to both links, because clk_ftx is one clock. It is chosen
+only when both links train after a wake or after the retrain command, with
+both ftx gates closed while the PHY changes clk_ftx. A later retrain of one
+link uses the current rate, so it never disturbs the other link.
+
+Resets
+------
+
+``por_n`` asserts every domain asynchronously. Each reset domain deasserts
+through its own synchronizer on its own clock. In ``test_mode`` every
+synchronizer output is bypassed to ``por_n``, and the sequencer's reset and
+gate requests are forced inactive, so that scan shift never disturbs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset domain
+     - clock
+     - asserted by
+     - what it clears
+   * - core
+     - clk_core gated
+     - por_n
+     - ingress, buffer control, scoreboard and all stream state
+   * - corelink0/1
+     - clk_core gated
+     - por_n, a retrain or sleep of that link (through the core)
+     - the link's scheduler, the write side of its transmit FIFO, the read
+       side of its ACK FIFO
+   * - ftx0/1
+     - clk_ftx behind gate 0/1
+     - por_n, a retrain or sleep of that link
+     - the transmitter, the read side of its transmit FIFO
+   * - bcr0/1
+     - clk_bcr0/1
+     - por_n, a retrain or sleep of that link
+     - the receiver, the write side of its ACK FIFO
+   * - ahb
+     - hclk
+     - por_n
+     - every register and the ahb ends of the crossings
+   * - aon
+     - clk_aon
+     - por_n
+     - the sequencer
+
+A link's retrain resets only its corelink, ftx and bcr domains, so both of
+its FIFOs are emptied from both sides together. corelink flops feed core
+flops, so a link reset request is first synchronized into clk_core. The core
+then masks the link's ACK FIFO output to the scoreboard and its requests to
+the bank arbiters, and only after that does a clk_core register assert the
+corelink reset. Only ``por_n`` asserts the corelink reset asynchronously.
+
+While a domain is in reset or its clock is stopped, its ports accept
+nothing: ``pkt_ready`` is low, the transmit FIFO is full as seen by its
+scheduler and empty as seen by its transmitter, and the ACK FIFO is empty.
+
+Minimum reset lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - reason
+   * - por_n low
+     - 2 clk_aon periods (1,000 ns)
+     - covers two edges of every clock, the slowest being clk_aon, so every
+       synchronizer and handshake sees the reset
+   * - link reset (from the sequencer)
+     - 4 clk_aon periods (2,000 ns)
+     - covers the request's synchronization into clk_core and the masking
+       (4 core cycles), three clk_bcr periods and the ahb ends of the
+       link's handshakes (3 hclk cycles)
+
+The sequencer holds every link reset for ``LINK_RESET_CYCLES`` = 4 clk_aon
+cycles, so the second limit is met by construction. After por_n rises, the
+ahb domain leaves reset after two hclk edges and the aon domain after two
+clk_aon edges. The sequencer then runs the wake sequence below, so the core
+leaves reset after the core gate opens and the links after training starts.
+
+Register crossings
+------------------
+
+Every AHB register lives in the ahb domain, so every access completes in a
+fixed number of hclk cycles whatever the other clocks do.
+
+A setting leaves hclk as a level held in the ahb domain. The destination
+takes it through a request and acknowledge toggle pair: the ahb end copies
+the register into a hold register and toggles the request; the destination
+sees the synchronized toggle differ from its own, captures the hold register
+and toggles the acknowledge. A new write waits in the ahb end until the
+acknowledge returns, so the bus never stalls and the hold register never
+changes under a capture. The ahb end of each link domain's handshakes is
+reset, through a synchronizer, while that link domain is in reset. After the
+link domain leaves reset the ahb end sends every setting of that domain again
+before training starts, so a link never runs with a default value while the
+register reads back another.
+
+Status and counters come back as snapshots through the same kind of toggle
+pair, in the other direction. The source domain sends a new snapshot each
+time the previous one is acknowledged. The ahb end of a link domain's
+snapshot handshake is reset together with its setting ends and takes no
+snapshot until the link domain has sent one after its reset, so no false
+snapshot is taken. Status of a domain that is asleep or in reset reads back
+as its last snapshot.
+
+Power states and the sequencer
+------------------------------
+
+The sequencer runs on clk_aon and counts idle time. Ingress is idle when
+``pkt_valid`` (synchronized into aon) is low and the core reports no
+accepted word since the last aon cycle. When ingress has been idle for
+``IDLE_TIME`` aon cycles and ``CTRL.sleep_enable`` is 1, the sequencer asks
+the core to enter sleep.
+
+The core then holds ``pkt_ready`` low at the next packet boundary and
+answers, on clk_core, go or abort. It answers go when every stored packet is
+acknowledged or its stream is exhausted, both transmit FIFOs are empty and
+both transmitters are between frames, otherwise abort. On go the sequencer
+closes both ftx gates, asserts the link resets, turns the PHY lanes off
+(``seq_lane_en`` = 0) and then closes the core gate, and raises
+``seq_asleep``. A wake source that fires before the ftx gates close aborts
+the entry. On abort the core releases ingress and the idle count starts again.
+
+A wake comes from ``pkt_valid`` (synchronized into aon), from
+``CMD.wake``, or from ``seq_wake``. On a wake the sequencer lowers
+``seq_asleep``, opens the core gate, turns the lanes on, releases the link
+resets, opens the ftx gates, and starts training. Packets whose retries ran
+out stay in the buffer through sleep, and after the wake every stream with
+unacknowledged packets replays from its oldest.
+
+After por_n the sequencer runs the same wake sequence, starting from
+``seq_asleep`` low and the core gate closed.
+
+Training and rate
+-----------------
+
+A link trains by sending training words until its receiver reports lock and
+a training reply has arrived, and ``seq_lock`` for that link is high. The
+sequencer then ends training, the transmitter sends one idle word and
+enters data mode, and the core marks the link up.
+
+After a wake or the retrain command both links train at full rate. An
+attempt lasts ``TRAIN_CFG.timeout`` aon cycles. When no link has trained
+after ``TRAIN_CFG.full_tries`` attempts, or a link that trained reports
+that its far end cannot take full rate, the sequencer closes both ftx gates,
+resets both links, sets ``seq_half_rate``, waits ``TRAIN_CFG.settle`` aon
+cycles for the PHY to change clk_ftx, and trains both links at half rate.
+A link that has not trained after ``TRAIN_CFG.link_tries`` further attempts
+at the chosen rate stays down, with ``STATUS.failed`` and an interrupt,
+until the next wake or the retrain command. The other link goes on.
+
+A link that is up retrains alone when its ``seq_lock`` falls or its receiver
+leaves lock. It uses the current rate. If it fails ``TRAIN_CFG.link_tries``
+attempts it stays down, with ``STATUS.failed`` and an interrupt.
+
+The retrain command (``CMD.retrain``) retrains both links with rate
+negotiation, as after a wake, without sleep. It is the way to recover a link
+that stays down, or streams that are exhausted, while the other link is idle
+or carries traffic, at the cost of resetting both links.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - settings
+     - clocks
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - as above
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - every clock port carries the 20 MHz test clock (50 ns)
+
+Scan is full. Each chain holds at most 500 flops of one clock domain, so no
+lockup latches are needed. No chain ends on a synchronizer's first stage.
+Scan outputs are gated by ``scan_en``, so they are constant in func mode.
+
+Latency
+-------
+
+A packet that enters a link that is up and has nothing queued presents its
+first word at ``ftxN_data`` within 10 core cycles plus 8 clk_ftx cycles of
+the acceptance of its first word (226.66 ns at full rate). The path is the
+write pipeline (2 core cycles), the followed read (4 core cycles), the FIFO
+write pointer synchronization (2 clk_ftx cycles) and the transmitter pipeline
+(4 clk_ftx cycles), about 6 core and 6 clk_ftx cycles (152 ns). Waiting for
+the second word before opening the frame would let a slow protocol layer push
+the first word past the limit, so the frame opens on the first word.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 45% starting utilization (synthesized
+standard-cell area plus macro area over the core area). The nine macros are
+2.47 mm2, so with about 0.45 mm2 of cells the core is about 6.5 mm2 (3.12 x
+2.08 mm). The north row holds banks 0 and 1 and the south row banks 2 and 3,
+with the read faces (``dout1``) toward the centre band, where the capture
+registers, schedulers and FIFOs sit. The write faces open onto channels of
+about 120 um on the north and south, which carry the write bus from ingress.
+The west half of each row is mirrored so that every macro's port-0 control
+face looks toward the centre. Macros stand 60 um apart, with a centre gap of
+about 200 um in each row and at least 30 um to the west and east edges.
+
+Signals route on met1 to met4. met4 and met5 carry the grid, and the met5
+straps pass over each macro and join its own met4 ring, with no ring of ours.
+For IR analysis each buffer macro counts 4 mW and the descriptor macro 2 mW.
+
+The clk_core trunk budget is 0.5 ns for the root gate, at most 0.6 ns per
+mm of trunk with clkbuf_16 about 1 mm apart, and two leaf levels of about
+0.37 ns each. The farthest sink is about 3.1 mm from the pin after the
+mirroring, which gives about 3.2 ns with the 5% derate against the 3.5 ns
+cap.
