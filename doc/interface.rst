@@ -294,8 +294,9 @@ byte offsets.
    * - 0x024
      - IRQ_STATUS
      - RW1C
-     - [1:0] link failed; [2] a stream exhausted; [3] a frame or message
-       error was counted
+     - [1:0] link failed; [2] a stream exhausted; [3] an error counted in
+       RX_CRC_ERRORS, RX_CODE_ERRORS, RX_DISPARITY_ERRORS, DROPPED_MESSAGES
+       or the format errors of INGRESS_DROPS
    * - 0x028
      - IRQ_ENABLE
      - RW

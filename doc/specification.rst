@@ -338,7 +338,9 @@ form the byte that is XORed into a data byte. The LFSR steps for every byte of
 every link word in data mode, K codes included, and K codes are sent
 unscrambled. It is loaded with 0xFFFF at the first link word after training,
 which is always an idle word. ``LINK_CFG.scramble`` = 0 turns scrambling
-off (the LFSR still steps).
+off (the LFSR still steps). The transmitter takes ``LINK_CFG.scramble`` at
+the end of each training, as the far end does, so a change takes effect at the
+link's next training.
 
 Each of the four encoders carries the running disparity to the next symbol
 of the word, and symbol 3's disparity carries to symbol 0 of the next word.
@@ -355,6 +357,10 @@ training reply the stream byte carries the far end's rate capability (bit 0
 is 1 when the far end can take full rate) and the sequence byte is zero. The
 CRC-16 is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
 reflection, no final inversion) over the type, stream and sequence bytes.
+
+The receiver takes its running disparity from the first symbol after its
+reset, so a far end that keeps its own disparity through a link reset causes
+no error.
 
 The receiver is in lock after ``LINK_CFG.lock_count`` consecutive K28.5
 symbols without a code or disparity error, and leaves lock after

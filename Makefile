@@ -1,0 +1,24 @@
+# lpm_rtb: RTL, testbench, protocol models, flow and sign-off
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+CONFIG = signoff/lpm_rtb.toml
+
+.PHONY: all ci lock bench-signoff early signoff
+
+all: place
+
+include flow/Makefile.inc
+include tb/Makefile.inc
+include model/protocol/Makefile.inc
+
+# CONTINUOUS INTEGRATION
+# Sign-off's source checks, the flow through global placement, the early
+# constraint check on the placed database and the floorplan and scan check.
+ci:
+	signoff lock
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) place
+	signoff run $(CONFIG) --early $(LPM_RESULTS)/3_place.odb --out build/signoff/early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
