@@ -208,7 +208,8 @@ on the link, and at a rewind. When it reaches the programmed timeout
 counted. A stream whose retry count would pass ``REPLAY_CFG.retries`` is
 exhausted instead: it sends nothing more, keeps every packet, and raises
 ``STATUS.exhausted[s]``. Any ACK or NAK that advances O clears the retry
-count and the exhausted flag.
+count. An exhausted stream still takes ACK and NAK messages, which free its
+space, but it stays exhausted until the next link-up of its link.
 
 A rewind (NAK or timeout) never cuts a packet that the scheduler is reading.
 That packet's frame completes, and the stream continues from the new N at
@@ -366,9 +367,14 @@ The receiver is in lock after ``LINK_CFG.lock_count`` consecutive K28.5
 symbols without a code or disparity error, and leaves lock after
 ``LINK_CFG.loss_count`` symbols in error with fewer than
 ``LINK_CFG.lock_count`` good symbols between them. Out of lock it takes no
-frame. A frame with a bad CRC-16, a code or disparity error, a wrong length
-or an unknown type is dropped and counted. ACK and NAK frames enter the ACK
-FIFO; a full ACK FIFO drops the frame and counts it. A training reply sets
+frame. A frame with a bad CRC-16 is dropped and counted in
+``RX_CRC_ERRORS``. A symbol received in lock with an invalid code group is
+counted in ``RX_CODE_ERRORS``, and one that is valid only at the other
+disparity in ``RX_DISPARITY_ERRORS`` (never both), and a frame that holds
+such a symbol is dropped. A frame of the wrong length or of an unknown type
+is dropped without a count of its own. Good ACK and NAK frames enter the ACK
+FIFO. The FIFO can be full only while its corelink side is held in reset,
+and a message that finds it full is dropped. A training reply sets
 the link's trained flag and capability bit for the sequencer.
 
 Clocks
