@@ -380,8 +380,9 @@ Collisions
        moves N past it; space is freed only up to the start of the packet
        being read, so the replayed frame always carries its own words
    * - NAK and timeout of one stream in one cycle
-     - the scoreboard takes one event per cycle, the message first; the
-       timer restarts at the NAK's rewind, so the timeout is not applied
+     - the scoreboard takes one event per cycle, in a free order; the
+       timeout is dropped if the NAK moved O, and otherwise both rewind the
+       stream and each counts a retry
    * - ACK and NAK from both links in one cycle
      - taken in alternation, one per cycle, each link keeping its order
    * - AHB access to a link register while the link's clock is stopped or

@@ -201,11 +201,16 @@ one retry. Every other message is dropped and counted per link. Using E
 rather than N in both tests lets an acknowledgement of packets sent before a
 rewind be taken during the replay, which the window test on N refused.
 
-The retransmit timer of a stream runs while O differs from E and the
-stream's link is up. It restarts when O advances, when the packet O starts
-on the link, and at a rewind. When it reaches the programmed timeout
-(``REPLAY_CFG.timeout`` core cycles), N is set to O and one retry is
-counted. A stream whose retry count would pass ``REPLAY_CFG.retries`` is
+The retransmit timer of a stream counts while its link is up, the stream is
+not exhausted, O differs from E, and the scheduler is not inside a packet of
+that stream. It is cleared when O advances and when the scheduler finishes a
+packet of the stream, and it is held at zero from a rewind until the
+scheduler starts the stream's next packet. When it reaches the programmed
+timeout (``REPLAY_CFG.timeout`` core cycles), N is set to O and one retry is
+counted, unless O has moved since the timer expired, in which case the
+timeout is dropped. The timeout must be longer than the longest round trip of
+a frame and its answer.
+A stream whose retry count would pass ``REPLAY_CFG.retries`` is
 exhausted instead: it sends nothing more, keeps every packet, and raises
 ``STATUS.exhausted[s]``. Any ACK or NAK that advances O clears the retry
 count. An exhausted stream still takes ACK and NAK messages, which free its
@@ -227,13 +232,21 @@ stream of that link with unacknowledged packets is rewound to O, its retry
 count is cleared and its exhausted flag is cleared.
 
 The scoreboard handles at most one event per core cycle. Events are ACK and
-NAK messages from either link (alternating when both wait), timer expiries
-and link-up rewinds. The stream table is read in one cycle and written in the
-next, and a write is forwarded to a read of the same stream in the following
-cycle. The scheduler's update of N and E and ingress's update of A use write
-ports of their own, so the three never write one field of one stream in the
-same cycle. The *lpm_rtb protocol models* document gives the pipeline model
-and the cases that it checked.
+NAK messages from either link, timer expiries and link-up rewinds, and the
+order in which they share the slot is free. The stream table is read in one
+cycle (stage 1) and written in the next (stage 2), and a stage-2 write of O,
+the retry count and exhaustion is forwarded to a stage-1 read of the same
+stream in the following cycle. Stage 2 writes only the fields that its event
+sets, with field write enables: E is written only by the scheduler and A
+only by ingress. N has two writers. Stage 2 reads N again in its own cycle,
+an ACK writes N only when it moves it forward, and a stage-2 write of N wins
+over the scheduler's write in the same cycle. Space is freed from O and the
+packet in progress as registered at the start of the cycle. A link's
+corelink reset is asserted only when no message of that link is in stage 1
+or 2, and after link-up the link's scheduler and ACK FIFO wait until the
+link-up rewinds of its streams have passed stage 2. The *lpm_rtb protocol
+models* document gives the models, the cases that they checked and these
+decisions in full.
 
 Stream-to-link map
 ------------------
@@ -568,7 +581,8 @@ A link that has not trained after ``TRAIN_CFG.link_tries`` further attempts
 at the chosen rate stays down, with ``STATUS.failed`` and an interrupt,
 until the next wake or the retrain command. The other link goes on.
 
-A link that is up retrains alone when its ``seq_lock`` falls or its receiver
+No link training starts while a sleep entry is open. A link that is up
+retrains alone when its ``seq_lock`` falls or its receiver
 leaves lock. It uses the current rate. If it fails ``TRAIN_CFG.link_tries``
 attempts it stays down, with ``STATUS.failed`` and an interrupt.
 
