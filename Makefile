@@ -11,6 +11,7 @@ all: place
 include flow/Makefile.inc
 include tb/Makefile.inc
 include model/protocol/Makefile.inc
+include tests/Makefile.inc
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow through global placement, the early
@@ -22,3 +23,10 @@ ci:
 	signoff run $(CONFIG) --early $(LPM_RESULTS)/3_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+
+# PROTOCOL MODELS (outside CI)
+.PHONY: rumur
+rumur:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+
+model: rumur
