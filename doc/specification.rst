@@ -130,7 +130,8 @@ CRC bytes taken as 0x00. A header with a stamped stream and sequence number
 is covered as stamped.
 
 Ingress takes ``pkt_stream`` and ``pkt_sop`` from the first word of a
-packet only. A word with ``pkt_eop`` ends the packet if it is the second
+packet only. A first word without ``pkt_sop`` is taken as a first word all
+the same and counted as a format error. A word with ``pkt_eop`` ends the packet if it is the second
 word or later. An ``pkt_eop`` on the first word is ignored and counted as a
 format error. The 64th word always ends the packet, and a packet that is cut
 there is counted as a format error.
@@ -197,7 +198,8 @@ ACK(n) is cumulative. It is taken only when
 It sets O to n+1, and if N is behind n+1 it sets N to n+1. NAK(n)
 acknowledges up to n-1 and asks for n again. It is taken only when
 (n - O) mod 256 < (E - O) mod 256. It sets O to n and N to n, and counts
-one retry. Every other message is dropped and counted per link. Using E
+one retry. Every other message, and every message for a stream of the other link, is
+dropped and counted per link. Using E
 rather than N in both tests lets an acknowledgement of packets sent before a
 rewind be taken during the replay, which the window test on N refused.
 
@@ -308,10 +310,11 @@ The read pipeline is:
    * - c+3
      - read multiplexer, transmit FIFO write at the end of c+3
 
-The write pipeline registers the stamped word at the end of the cycle after
-acceptance (cycle a+1), and the macro registers it at the end of cycle a+2.
-The earliest read of that word registers its address at the end of cycle
-a+3.
+The write pipeline stamps the word and computes the CRC in two stages after
+acceptance, so the stamped word is registered at the end of cycle a+2 and
+the macro registers it at the end of cycle a+3. The earliest read of that
+word registers its address at the end of cycle a+4, and the followed word is
+written to the transmit FIFO at the end of cycle a+7.
 
 Link format
 -----------
@@ -617,9 +620,9 @@ Latency
 A packet that enters a link that is up and has nothing queued presents its
 first word at ``ftxN_data`` within 10 core cycles plus 8 clk_ftx cycles of
 the acceptance of its first word (226.66 ns at full rate). The path is the
-write pipeline (2 core cycles), the followed read (4 core cycles), the FIFO
-write pointer synchronization (2 clk_ftx cycles) and the transmitter pipeline
-(4 clk_ftx cycles), about 6 core and 6 clk_ftx cycles (152 ns). Waiting for
+write pipeline and the followed read (7 core cycles to the FIFO write), the
+FIFO write pointer synchronization (2 clk_ftx cycles) and the transmitter
+pipeline (3 clk_ftx cycles), about 7 core and 6 clk_ftx cycles (164 ns). Waiting for
 the second word before opening the frame would let a slow protocol layer push
 the first word past the limit, so the frame opens on the first word.
 
