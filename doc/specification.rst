@@ -88,8 +88,10 @@ the protocol layer leaves free.
 The buffer gives four read slots per core cycle against a need of 0.9, so
 replays cost link time only.
 
-``TX_FIFO_DEPTH`` is 16. Depths from 8 to 32 are accepted, and throughput
-holds over that range because the credit loop (read pointer synchronization,
+``TX_FIFO_DEPTH`` is 32. The plan put it at 16 and accepts 8 to 32, and it
+was set after the first synthesis to come nearest the planned 36,000 cells:
+at 16 the block synthesized to 26,078 cells, and each step of 8 entries adds
+about 2,400 cells for both links. Throughput holds over the whole range because the credit loop (read pointer synchronization,
 arbitration and read latency) is about 8 core cycles, in which a link drains
 fewer than four entries.
 

@@ -7,7 +7,7 @@ package lpm_pkg;
   localparam int RING_WORDS = 256;              // buffer words per stream
   localparam int DESC_PER_STREAM = 32;
   localparam int MAX_PACKET_WORDS = 64;
-  localparam int TX_FIFO_DEPTH_PLANNED = 16;    // 8 to 32 accepted
+  localparam int TX_FIFO_DEPTH_PLANNED = 32;    // 8 to 32 accepted
   localparam int SCAN_CHAINS = 24;
 
   // LINK CODES (8b/10b K characters)

@@ -54,17 +54,33 @@ module lpm_scheduler
 );
 
   // STREAMS OF THIS LINK WITH COMMITTED PACKETS TO SEND
+  // A followed packet puts N one past the commit index until its last word
+  // is written, so N is compared with the commit index in window order. A
+  // plain inequality fetches the next descriptor before ingress writes it.
   logic [STREAMS-1:0] mine;
   logic [STREAMS-1:0] waiting_q;
+  logic [STREAMS-1:0] sendable;
 
   assign mine = LINK[0] ? stream_map : ~stream_map;
+
+  function automatic logic committed_after(input logic [7:0] commit_index, input logic [7:0] seq);
+    logic [7:0] distance;
+    distance = commit_index - seq;
+    return distance != 8'd0 && !distance[7];
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      sendable[s] = committed_after(committed[s], next_to_send[s]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_q <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        waiting_q[s] <= mine[s] && !exhausted[s] && next_to_send[s] != committed[s];
+        waiting_q[s] <= mine[s] && !exhausted[s] && sendable[s];
       end
     end
   end
@@ -108,7 +124,7 @@ module lpm_scheduler
 
   assign pick_current = run
                      && !exhausted[pick_stream_q]
-                     && next_to_send[pick_stream_q] != committed[pick_stream_q];
+                     && sendable[pick_stream_q];
   assign fetch_request = pick_valid_q && pick_current;
   assign fetch_address = {pick_stream_q, next_to_send[pick_stream_q][4:0]};
 
@@ -141,7 +157,7 @@ module lpm_scheduler
 
   assign take_allowed = run
                      && next_to_send[next_stream_q] == next_seq_q
-                     && committed[next_stream_q] != next_seq_q
+                     && committed_after(committed[next_stream_q], next_seq_q)
                      && !exhausted[next_stream_q];
 
   assign current_ends = current_valid_q && read_grant && current_last;

@@ -383,15 +383,16 @@ module lpm_scoreboard
         end
 
         // TIMER
-        // The timer counts down from the timeout loaded at each restart.
+        // The timer counts up and is compared with the live setting, so a
+        // new REPLAY_CFG.timeout also applies to a timer already running.
         if (restart[s]) begin
-          timer_q[s] <= replay_timeout;
+          timer_q[s] <= '0;
           expired_q[s] <= 1'b0;
         end else if (running[s]) begin
-          if (timer_q[s] == 16'd0) begin
+          if (timer_q[s] >= replay_timeout) begin
             expired_q[s] <= 1'b1;
           end else begin
-            timer_q[s] <= timer_q[s] - 16'd1;
+            timer_q[s] <= timer_q[s] + 16'd1;
           end
         end
       end
