@@ -91,7 +91,7 @@
       "+test=latency",
       "+test=replay",
       "+test=sleep",
-      "+test=reset_por",
+      "+test=reset_por +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_link",
       "+test=ahb",
       "+test=training",

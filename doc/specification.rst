@@ -196,7 +196,7 @@ buffer head (start word of packet O), a retransmit timer, a retry count and
 an exhausted flag.
 
 ACK(n) is cumulative. It is taken only when
-(n - O + 1) mod 256 <= (E - O) mod 256, that is, when n lies in [O, E-1].
+(n - O + 1) mod 256 <= (E - O) mod 256, that is, when n lies in [O-1, E-1], where ACK(O-1) changes nothing and is not counted as dropped.
 It sets O to n+1, and if N is behind n+1 it sets N to n+1. NAK(n)
 acknowledges up to n-1 and asks for n again. It is taken only when
 (n - O) mod 256 < (E - O) mod 256. It sets O to n and N to n, and counts

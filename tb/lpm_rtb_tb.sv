@@ -1,0 +1,2317 @@
+`timescale 1ns / 1ps
+
+module lpm_rtb_tb;
+
+  import lpm_ref_pkg::*;
+
+  typedef lpm_tb_codec_pkg::frame_t frame_t;
+
+  // RUN SETTINGS
+  string   test_name = "workload";
+  int      seed = 1;
+  real     core_period = 12.0;
+  real     hclk_period = 20.0;
+  real     aon_period = 500.0;
+  real     watchdog_ns = 2_000_000.0;
+  int      errors = 0;
+  int      error_limit = 20;
+
+  // CLOCKS
+  logic    clk_core = 1'b0;
+  logic    hclk = 1'b0;
+  logic    clk_aon = 1'b0;
+  logic    clk_ftx;
+  logic    clk_bcr0;
+  logic    clk_bcr1;
+
+  // DUT PORTS
+  logic        pkt_valid = 1'b0;
+  logic        pkt_ready;
+  logic [63:0] pkt_data = '0;
+  logic        pkt_sop = 1'b0;
+  logic        pkt_eop = 1'b0;
+  logic [2:0]  pkt_stream = '0;
+  logic [7:0]  pkt_space;
+  logic [39:0] ftx0_data;
+  logic [39:0] ftx1_data;
+  logic [9:0]  bcr0_sym;
+  logic [9:0]  bcr1_sym;
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic        irq;
+  logic        por_n = 1'b0;
+  logic        seq_wake = 1'b0;
+  logic [1:0]  seq_lock;
+  logic [1:0]  seq_lane_en;
+  logic        seq_half_rate;
+  logic        seq_asleep;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [lpm_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [lpm_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  // Single slave on the bus, so the bus ready is the slave's own.
+  assign hready = hreadyout;
+
+  initial begin
+    real offset;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    seed = default_seed(test_name);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model.trace = $test$plusargs("trace");
+    offset = real'($urandom_range(1000, 0)) / 1000.0;
+    #(offset * core_period);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(real'($urandom_range(997, 3)) / 100.0);
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    #(real'($urandom_range(4999, 1)) / 10.0);
+    forever #(aon_period / 2.0) clk_aon = ~clk_aon;
+  end
+
+  function automatic int default_seed(string name);
+    int value = 17;
+    for (int i = 0; i < name.len(); i++) value = value * 31 + int'(name[i]);
+    return value & 32'h7FFF_FFFF;
+  endfunction
+
+  // DESIGN, PHY AND FAR ENDS
+  lpm_rtb dut (
+    .clk_core   (clk_core),
+    .pkt_valid  (pkt_valid),
+    .pkt_ready  (pkt_ready),
+    .pkt_data   (pkt_data),
+    .pkt_sop    (pkt_sop),
+    .pkt_eop    (pkt_eop),
+    .pkt_stream (pkt_stream),
+    .pkt_space  (pkt_space),
+    .clk_ftx    (clk_ftx),
+    .ftx0_data  (ftx0_data),
+    .ftx1_data  (ftx1_data),
+    .clk_bcr0   (clk_bcr0),
+    .clk_bcr1   (clk_bcr1),
+    .bcr0_sym   (bcr0_sym),
+    .bcr1_sym   (bcr1_sym),
+    .hclk       (hclk),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .irq        (irq),
+    .clk_aon    (clk_aon),
+    .por_n      (por_n),
+    .seq_wake   (seq_wake),
+    .seq_lock   (seq_lock),
+    .seq_lane_en(seq_lane_en),
+    .seq_half_rate(seq_half_rate),
+    .seq_asleep (seq_asleep),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  lpm_phy u_phy (
+    .seq_lane_en  (seq_lane_en),
+    .seq_half_rate(seq_half_rate),
+    .clk_ftx      (clk_ftx),
+    .clk_bcr0     (clk_bcr0),
+    .clk_bcr1     (clk_bcr1),
+    .seq_lock     (seq_lock)
+  );
+
+  lpm_far_end #(.LINK(0)) u_far0 (
+    .clk_ftx  (clk_ftx),
+    .ftx_data (ftx0_data),
+    .clk_bcr  (clk_bcr0),
+    .bcr_sym  (bcr0_sym),
+    .lane_en  (seq_lane_en[0]),
+    .half_rate(seq_half_rate)
+  );
+
+  lpm_far_end #(.LINK(1)) u_far1 (
+    .clk_ftx  (clk_ftx),
+    .ftx_data (ftx1_data),
+    .clk_bcr  (clk_bcr1),
+    .bcr_sym  (bcr1_sym),
+    .lane_en  (seq_lane_en[1]),
+    .half_rate(seq_half_rate)
+  );
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    $display("%0.1f ns ERROR [%s] %s", $realtime, test_name, text);
+  endfunction
+
+  always @(errors) begin
+    if (errors >= error_limit) begin
+      $display("%0.1f ns too many errors", $realtime);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  function automatic void note(string text);
+    $display("%0.1f ns [%s] %s", $realtime, test_name, text);
+  endfunction
+
+  task automatic finish_run();
+    int far_errors;
+    far_errors = int'(u_far0.errors + u_far1.errors);
+    if (far_errors > 0) fail($sformatf("far ends reported %0d errors", far_errors));
+    note($sformatf("done, %0d errors, %0d packets committed", errors, model.packets_committed));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    if (test_name inside {"replay", "sleep", "reset_link"}) watchdog_ns = 5_000_000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    $display("%0.1f ns [%s] watchdog expired", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // REFERENCE MODEL AND SHADOWS
+  lpm_model    model = new();
+  logic [7:0]  stream_map_now = 8'hF0;
+  bit          monitors_on = 1'b0;
+  bit          link_reset_expected [2] = '{1'b1, 1'b1};
+  int          training_starts [2] = '{0, 0};
+  realtime     last_training_word [2] = '{0.0, 0.0};
+  realtime     start_word_time [2][$];
+  int          bad_frames_allowed [2] = '{0, 0};
+  int          bad_frames_seen [2] = '{0, 0};
+  int          frames_seen [2] = '{0, 0};
+  longint      words_accepted = 0;
+  longint      core_cycles = 0;
+  realtime     last_accept_first = 0.0;
+  int          last_accept_stream = 0;
+
+  // AHB-LITE MASTER
+  // One process runs the bus. Inputs change on the falling edge of hclk and
+  // outputs are read 1 ps later, which is the value that the next rising
+  // edge samples. Callers queue a request and wait for its ticket.
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    bit          checked;          // an ERROR or unknown data is a failure
+    bit          poll;             // read until (data & mask) == value or the timeout
+    logic [31:0] mask;
+    logic [31:0] value;
+    real         timeout_ns;
+  } ahb_request_t;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit          error;
+  } ahb_response_t;
+
+  ahb_request_t  ahb_requests[$];
+  ahb_response_t ahb_responses[int];
+  int            ahb_tickets = 0;
+  int            ahb_done = 0;
+
+  task automatic ahb_submit(input ahb_request_t request, output ahb_response_t response);
+    int ticket;
+    ticket = ahb_tickets++;
+    ahb_requests.push_back(request);
+    while (ahb_done <= ticket) @(posedge hclk);
+    response = ahb_responses[ticket];
+    ahb_responses.delete(ticket);
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error);
+    ahb_response_t response;
+    ahb_submit('{write, address, wdata, size, 1'b0, 1'b0, 32'h0, 32'h0, 0.0}, response);
+    rdata = response.rdata;
+    error = response.error;
+  endtask
+
+  task automatic ahb_transfer(input ahb_request_t request, output ahb_response_t response);
+    int waits;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = request.address;
+    hwrite = request.write;
+    hsize = request.size;
+    #0.001;
+    waits = 0;
+    while (hreadyout !== 1'b1 && waits < 5) begin
+      @(negedge hclk);
+      #0.001;
+      waits++;
+    end
+    if (waits >= 5) fail($sformatf("address phase of %s held by hreadyout", register_name(request.address)));
+
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = request.write ? request.wdata : $urandom;
+    #0.001;
+    response.error = 1'b0;
+    waits = 0;
+    while (hreadyout !== 1'b1 && waits < 5) begin
+      if (hresp === 1'b1) response.error = 1'b1;
+      @(negedge hclk);
+      #0.001;
+      waits++;
+    end
+    if (waits >= 5) fail($sformatf("data phase of %s held by hreadyout", register_name(request.address)));
+    if (hresp === 1'b1) response.error = 1'b1;
+    response.rdata = hrdata;
+    if (response.error && waits != 1) begin
+      fail($sformatf("ERROR response to %s took %0d cycles", register_name(request.address), waits + 1));
+    end
+    if (request.checked && response.error) begin
+      fail($sformatf("%s of %s got ERROR", request.write ? "write" : "read", register_name(request.address)));
+    end
+    if (request.checked && !request.write && $isunknown(response.rdata)) begin
+      fail($sformatf("read of %s returned %h", register_name(request.address), response.rdata));
+    end
+  endtask
+
+  initial begin : ahb_master
+    ahb_request_t request;
+    ahb_response_t response;
+    realtime start;
+    forever begin
+      @(negedge hclk);
+      if (ahb_requests.size() == 0) continue;
+      request = ahb_requests.pop_front();
+      start = $realtime;
+      forever begin
+        ahb_transfer(request, response);
+        if (!request.poll || (response.rdata & request.mask) == (request.value & request.mask)) break;
+        if ($realtime - start > request.timeout_ns) begin
+          fail($sformatf("%s reads 0x%08x, expected 0x%08x (mask 0x%08x)", register_name(request.address),
+                         response.rdata, request.value, request.mask));
+          break;
+        end
+        #(300.0);
+        @(negedge hclk);
+      end
+      ahb_responses[ahb_done] = response;
+      ahb_done++;
+    end
+  end
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    ahb_response_t response;
+    ahb_submit('{1'b1, address, data, 3'd2, 1'b1, 1'b0, 32'h0, 32'h0, 0.0}, response);
+    if (address == REG_STREAM_MAP) stream_map_now = data[7:0];
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_response_t response;
+    ahb_submit('{1'b0, address, 32'h0, 3'd2, 1'b1, 1'b0, 32'h0, 32'h0, 0.0}, response);
+    data = response.rdata;
+  endtask
+
+  // A link reset shows as training words on the forward link.
+  int training_mark [2] = '{0, 0};
+
+  function automatic void mark_training();
+    training_mark = training_starts;
+  endfunction
+
+  task automatic wait_retrained(logic [1:0] links, real timeout_ns);
+    realtime start;
+    start = $realtime;
+    for (int link = 0; link < LINKS; link++) begin
+      if (!links[link]) continue;
+      while (training_starts[link] == training_mark[link]) begin
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("link %0d did not start training", link));
+          break;
+        end
+        wait_ns(100.0);
+      end
+    end
+  endtask
+
+  // Lock of one link lost for lock_low_ns, then both links up again.
+  task automatic retrain_link(int link, real lock_low_ns);
+    far_announce(link);
+    mark_training();
+    u_phy.lose_lock(link, lock_low_ns);
+    wait_retrained(2'b01 << link, 50_000.0);
+    wait_links_up(2'b11, 200_000.0);
+  endtask
+
+  task automatic retrain_command();
+    far_announce(0);
+    far_announce(1);
+    mark_training();
+    reg_write(REG_CMD, CMD_RETRAIN);
+    wait_retrained(2'b11, 50_000.0);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] mask, logic [31:0] value, real timeout_ns);
+    ahb_response_t response;
+    ahb_submit('{1'b0, address, 32'h0, 3'd2, 1'b1, 1'b1, mask, value, timeout_ns}, response);
+  endtask
+
+  // Back-to-back transfers with each address phase in the data phase of the
+  // one before. The master process is idle while the queue is empty.
+  task automatic ahb_pipeline(input logic [11:0] addresses[$], input bit writes[$], input logic [31:0] wdata[$],
+                              output logic [31:0] rdata[$]);
+    int count;
+    count = addresses.size();
+    rdata.delete();
+    while (ahb_done != ahb_tickets) @(posedge hclk);
+    for (int i = 0; i <= count; i++) begin
+      @(negedge hclk);
+      #0.0005;
+      if (i < count) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = addresses[i];
+        hwrite = writes[i];
+        hsize = 3'd2;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+      end
+      if (i > 0) hwdata = writes[i - 1] ? wdata[i - 1] : 32'h0;
+      #0.0005;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("pipelined transfer %0d: hreadyout %b hresp %b", i, hreadyout, hresp));
+      if (i > 0) rdata.push_back(hrdata);
+    end
+  endtask
+
+  // hreadyout low is allowed only as the first cycle of an ERROR response.
+  logic ahb_low_last = 1'b0;
+
+  always @(posedge hclk) begin
+    if (monitors_on && por_n === 1'b1) begin
+      if (hreadyout !== 1'b1) begin
+        if (hresp !== 1'b1) fail("hreadyout low outside an ERROR response");
+        if (ahb_low_last) fail("hreadyout low for two cycles");
+        ahb_low_last <= 1'b1;
+      end else begin
+        if (ahb_low_last && hresp !== 1'b1) fail("second cycle of an ERROR response without hresp");
+        ahb_low_last <= 1'b0;
+      end
+      if (irq === 1'bx) fail("irq unknown");
+    end else begin
+      ahb_low_last <= 1'b0;
+    end
+  end
+
+  // PROTOCOL LAYER DRIVER
+  typedef struct {
+    int stream;
+    int length;             // words offered
+    bit eop_on_first;       // format error: eop also on the first word
+    bit omit_eop;           // no eop at all
+    bit ignore_space;       // offer even when pkt_space is low
+    int gap_after_first;    // idle cycles between the first and second word
+    int gap_percent;        // chance of an idle cycle before each later word
+  } offer_t;
+
+  offer_t      offers[$];
+  bit          driver_on = 1'b0;
+  bit          auto_traffic = 1'b0;
+  logic [7:0]  auto_streams = 8'hFF;
+  int          auto_min_words = 2;
+  int          auto_max_words = 64;
+  int          auto_gap_percent = 0;
+  int          auto_idle_percent = 0;
+  bit          driving = 1'b0;
+  offer_t      current;
+  logic [63:0] current_words[$];
+  int          word_index = 0;
+  int          gap_count = 0;
+  bit          word_taken = 1'b0;
+  bit          space_stalled = 1'b0;    // auto traffic found no stream with space
+  int          packets_offered = 0;
+
+  function automatic offer_t make_offer(int stream, int length);
+    offer_t offer;
+    offer.stream = stream;
+    offer.length = length;
+    offer.eop_on_first = 1'b0;
+    offer.omit_eop = 1'b0;
+    offer.ignore_space = 1'b0;
+    offer.gap_after_first = 0;
+    offer.gap_percent = 0;
+    return offer;
+  endfunction
+
+  function automatic void start_packet();
+    logic [7:0] candidates;
+    int pick;
+    space_stalled = 1'b0;
+    if (offers.size() > 0) begin
+      current = offers.pop_front();
+    end else if (auto_traffic) begin
+      if (auto_idle_percent > 0 && $urandom_range(99, 0) < auto_idle_percent) return;
+      candidates = auto_streams & pkt_space;
+      if (candidates == 8'h0) begin
+        space_stalled = 1'b1;
+        return;
+      end
+      do pick = $urandom_range(7, 0); while (!candidates[pick]);
+      current = make_offer(pick, $urandom_range(auto_max_words, auto_min_words));
+      current.gap_percent = auto_gap_percent;
+    end else begin
+      return;
+    end
+    current_words.delete();
+    for (int i = 0; i < current.length; i++) current_words.push_back({$urandom, $urandom});
+    word_index = 0;
+    gap_count = 0;
+    driving = 1'b1;
+    packets_offered++;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (word_taken) begin
+      word_taken = 1'b0;
+      word_index++;
+      if (word_index >= current.length) begin
+        driving = 1'b0;
+      end else if (word_index == 1) begin
+        gap_count = current.gap_after_first;
+      end else if (current.gap_percent > 0 && $urandom_range(99, 0) < current.gap_percent) begin
+        gap_count = $urandom_range(3, 1);
+      end
+    end
+
+    if (!driving && driver_on) start_packet();
+
+    if (!driving || !driver_on || gap_count > 0 ||
+        (word_index == 0 && !current.ignore_space && pkt_space[current.stream] !== 1'b1)) begin
+      if (gap_count > 0) gap_count--;
+      pkt_valid = 1'b0;
+      pkt_sop = $urandom_range(1, 0);
+      pkt_eop = $urandom_range(1, 0);
+      pkt_stream = $urandom_range(7, 0);
+      pkt_data = {$urandom, $urandom};
+    end else begin
+      pkt_valid = 1'b1;
+      // Word 65 of an over-long offer starts a packet, so it carries pkt_sop.
+      // A first word without pkt_sop and with pkt_eop has no stated count.
+      pkt_sop = word_index == 0 || word_index == MAX_WORDS;
+      pkt_data = current_words[word_index];
+      pkt_stream = word_index == 0 ? 3'(current.stream) : 3'($urandom_range(7, 0));
+      if (current.omit_eop) pkt_eop = 1'b0;
+      else if (word_index == 0) pkt_eop = current.eop_on_first;
+      else pkt_eop = word_index == current.length - 1;
+    end
+  end
+
+  // PACKET PORT MONITOR
+  // Samples at the rising edge, so it sees the values that the design takes.
+  always @(posedge clk_core) begin
+    core_cycles++;
+    if (monitors_on && por_n === 1'b1) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (pkt_space[s] === 1'b1 && !model.room_possible(s)) begin
+          fail($sformatf("pkt_space[%0d] high with %0d words and %0d packets held", s,
+                         model.words_reserved(s), model.packets_reserved(s)));
+        end
+      end
+      if (model.in_packet && pkt_ready !== 1'b1 && seq_asleep !== 1'b1) begin
+        fail("pkt_ready low inside a packet");
+      end
+      if ($isunknown(pkt_ready) || $isunknown(pkt_space)) fail("packet port outputs unknown");
+    end
+    if (por_n !== 1'b1 && pkt_ready === 1'b1 && monitors_on) fail("pkt_ready high while por_n is low");
+    if (pkt_valid === 1'b1 && pkt_ready === 1'b1 && por_n === 1'b1) begin
+      if (!model.in_packet) begin
+        last_accept_first = $realtime;
+        last_accept_stream = int'(pkt_stream);
+        if (model.trace) note($sformatf("first word: stream %0d sop %b eop %b", pkt_stream, pkt_sop, pkt_eop));
+      end
+      model.take_word(pkt_data, pkt_sop, pkt_eop, pkt_stream, pkt_space, $realtime);
+      words_accepted++;
+      word_taken = 1'b1;
+    end
+  end
+
+  // FORWARD LINK MONITORS
+  // A word is read in the middle of its clk_ftx cycle and dated by the
+  // rising edge that launched it.
+  realtime last_ftx_edge = 0.0;
+  word_kind_t previous_kind [2] = '{WORD_OTHER, WORD_OTHER};
+  longint     idle_words [2] = '{0, 0};
+  longint     data_words [2] = '{0, 0};
+  longint     pad_words [2] = '{0, 0};
+
+  always @(posedge clk_ftx) last_ftx_edge = $realtime;
+
+  function automatic void link_word(int link, logic [39:0] word);
+    word_kind_t kind;
+    kind = word_kind(word);
+    if (kind == WORD_TRAINING) begin
+      if (previous_kind[link] != WORD_TRAINING) begin
+        training_starts[link]++;
+        if (monitors_on && !link_reset_expected[link]) begin
+          fail($sformatf("link %0d started training with no reset of its own", link));
+        end
+      end
+      last_training_word[link] = last_ftx_edge;
+    end
+    if (kind == WORD_START) start_word_time[link].push_back(last_ftx_edge);
+    if (kind == WORD_IDLE) idle_words[link]++;
+    if (kind == WORD_START || kind == WORD_OTHER) data_words[link]++;
+    if (kind == WORD_PAD) pad_words[link]++;
+    if (start_word_time[link].size() > 64) void'(start_word_time[link].pop_front());
+    previous_kind[link] = kind;
+  endfunction
+
+  always @(negedge clk_ftx) begin
+    if (por_n === 1'b1) begin
+      link_word(0, ftx0_data);
+      link_word(1, ftx1_data);
+    end
+  end
+
+  // ftx data may change only with a rising edge of clk_ftx, or when its
+  // link reset asserts.
+  always @(ftx0_data) begin
+    if (monitors_on && por_n === 1'b1 && $realtime != last_ftx_edge && !link_reset_expected[0]) begin
+      fail("ftx0_data changed away from a clk_ftx edge");
+    end
+  end
+
+  always @(ftx1_data) begin
+    if (monitors_on && por_n === 1'b1 && $realtime != last_ftx_edge && !link_reset_expected[1]) begin
+      fail("ftx1_data changed away from a clk_ftx edge");
+    end
+  end
+
+  // FAR-END SCOREBOARD
+  typedef struct {
+    int         stream;
+    logic [7:0] seq;
+    realtime    start_time;
+  } frame_entry_t;
+
+  frame_entry_t frame_log [2][$];
+
+  // Sequence numbers of one stream's frames started after a given time.
+  function automatic string frames_after(int link, int stream, realtime from, output logic [7:0] seqs[$]);
+    string text = "";
+    seqs.delete();
+    foreach (frame_log[link][i]) begin
+      if (frame_log[link][i].stream == stream && frame_log[link][i].start_time > from) begin
+        seqs.push_back(frame_log[link][i].seq);
+        text = {text, $sformatf(" %02x", frame_log[link][i].seq)};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic void check_far_end(int link);
+    frame_t frame;
+    string problem;
+    while (link == 0 ? u_far0.delivered.size() > 0 : u_far1.delivered.size() > 0) begin
+      frame = link == 0 ? u_far0.delivered.pop_front() : u_far1.delivered.pop_front();
+      problem = model.deliver(link, int'(frame.stream), 8'(frame.seq), frame.words, stream_map_now);
+      if (problem != "") fail($sformatf("link %0d: %s", link, problem));
+    end
+    while (link == 0 ? u_far0.received.size() > 0 : u_far1.received.size() > 0) begin
+      frame = link == 0 ? u_far0.received.pop_front() : u_far1.received.pop_front();
+      frames_seen[link]++;
+      frame_log[link].push_back('{int'(frame.stream), 8'(frame.seq), frame.start_time});
+      if (frame_log[link].size() > 256) void'(frame_log[link].pop_front());
+      if (model.trace) note($sformatf("link %0d frame stream %0d seq %0d, %0d words, %0d pads, crc %b%s", link, frame.stream,
+                                      frame.seq, frame.words.size(), frame.pad_words, frame.crc_ok, frame.corrupted ? ", corrupted" : ""));
+      if (frame.corrupted || !frame.crc_ok) begin
+        bad_frames_seen[link]++;
+        if (!frame.corrupted) fail($sformatf("link %0d: frame of stream %0d seq %0d with a bad CRC-32", link, frame.stream, frame.seq));
+        continue;
+      end
+      problem = model.check_frame(int'(frame.stream), 8'(frame.seq), frame.words, frame.start_time);
+      if (problem != "") fail($sformatf("link %0d frame: %s", link, problem));
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    check_far_end(0);
+    check_far_end(1);
+  end
+
+  // BACK-CHANNEL MONITOR
+  // Times of the end code of each back-channel frame, as the design samples it.
+  realtime back_end_time [2][$];
+
+  always @(posedge clk_bcr0) begin
+    if (is_k29_7(bcr0_sym)) back_end_time[0].push_back($realtime);
+    if (back_end_time[0].size() > 16) void'(back_end_time[0].pop_front());
+  end
+
+  always @(posedge clk_bcr1) begin
+    if (is_k29_7(bcr1_sym)) back_end_time[1].push_back($realtime);
+    if (back_end_time[1].size() > 16) void'(back_end_time[1].pop_front());
+  end
+
+  // Waits for the end of the next back-channel frame of a link.
+  task automatic wait_back_frame(int link, real timeout_ns);
+    int count;
+    realtime start;
+    start = $realtime;
+    count = back_end_time[link].size();
+    back_end_time[link].delete();
+    while (back_end_time[link].size() == 0) begin
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("no back-channel frame on link %0d", link));
+        break;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // STOP AND SLEEP MONITOR
+  always @(posedge clk_aon) begin
+    if (monitors_on && por_n === 1'b1 && seq_asleep === 1'b1) begin
+      if (seq_lane_en !== 2'b00) fail("seq_asleep with a lane on");
+      if (pkt_ready !== 1'b0) fail("seq_asleep with pkt_ready high");
+    end
+    if (monitors_on && por_n === 1'b1 && scan_out !== '0) fail("scan_out not zero in functional mode");
+  end
+
+  // FAR-END KNOBS BY LINK
+  task automatic far_ack_hold(int link, bit hold);
+    if (link == 0) u_far0.ack_hold = hold;
+    else u_far1.ack_hold = hold;
+  endtask
+
+  task automatic far_send(int link, message_kind_t kind, int stream, logic [7:0] seq);
+    if (link == 0) u_far0.send_message(8'(kind), 8'(stream), seq);
+    else u_far1.send_message(8'(kind), 8'(stream), seq);
+  endtask
+
+  task automatic far_announce(int link);
+    link_reset_expected[link] = 1'b1;
+    if (link == 0) u_far0.announce_link_reset();
+    else u_far1.announce_link_reset();
+  endtask
+
+  function automatic int far_acks_sent(int link);
+    return link == 0 ? int'(u_far0.acks_sent) : int'(u_far1.acks_sent);
+  endfunction
+
+  // COMMON STEPS
+  task automatic wait_ns(real ns);
+    if (ns > 0.0) #(ns);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic power_on(real low_ns);
+    monitors_on = 1'b0;
+    driver_on = 1'b0;
+    link_reset_expected = '{1'b1, 1'b1};
+    por_n = 1'b0;
+    seq_wake = 1'b0;
+    #(low_ns);
+    model.reset();
+    stream_map_now = 8'hF0;
+    u_far0.reset_expectations();
+    u_far1.reset_expectations();
+    flush_far_ends();
+    por_n = 1'b1;
+    wait_core(2);
+    monitors_on = 1'b1;
+  endtask
+
+  function automatic void flush_far_ends();
+    u_far0.delivered.delete();
+    u_far0.received.delete();
+    u_far1.delivered.delete();
+    u_far1.received.delete();
+  endfunction
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, real timeout_ns, string what);
+    note($sformatf("waiting for %s", what));
+    expect_register(REG_STATUS, mask, value, timeout_ns);
+  endtask
+
+  // Links are up when both report it and the forward links carry idles.
+  task automatic wait_links_up(logic [1:0] links, real timeout_ns);
+    wait_status({30'h0, links}, {30'h0, links}, timeout_ns, $sformatf("links %b up", links));
+    wait_ns(200.0);
+    link_reset_expected = '{1'b0, 1'b0};
+  endtask
+
+  function automatic bit driver_idle();
+    return !driving && offers.size() == 0 && !model.in_packet;
+  endfunction
+
+  // Everything offered is taken and everything committed reaches the far end.
+  task automatic drain(real timeout_ns);
+    realtime start;
+    start = $realtime;
+    auto_traffic = 1'b0;
+    while (!driver_idle() || model.outstanding() > 0) begin
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("drain: %0d packets not delivered, driver %s", model.outstanding(), driver_idle() ? "idle" : "busy"));
+        for (int s = 0; s < STREAMS; s++) begin
+          if (model.expected[s].size() > 0) note($sformatf("stream %0d waits for seq %0d", s, model.expected[s][0].seq));
+        end
+        break;
+      end
+      wait_ns(100.0);
+    end
+  endtask
+
+  // Every stream acknowledged up to its last packet, nothing exhausted.
+  task automatic expect_settled(real timeout_ns);
+    for (int s = 0; s < STREAMS; s++) begin
+      expect_register(REG_STREAM_STATUS + 12'(4 * s), 32'h1000_FFFF,
+                      {16'h0, model.next_seq[s], model.next_seq[s]}, timeout_ns);
+    end
+  endtask
+
+  task automatic expect_ingress_counters(real timeout_ns);
+    expect_register(REG_PACKETS, 32'hFFFF, 32'(model.packets_committed), timeout_ns);
+    expect_register(REG_INGRESS_DROPS, 32'hFFFF_FFFF, {16'(model.format_errors), 16'(model.space_drops)}, timeout_ns);
+  endtask
+
+  task automatic read_stream(int stream, output stream_window_t window);
+    logic [31:0] data;
+    reg_read(REG_STREAM_STATUS + 12'(4 * stream), data);
+    window.oldest = data[7:0];
+    window.next_to_send = data[15:8];
+    window.allocate = data[23:16];
+    window.end_sent = data[23:16];
+    window.retries = int'(data[27:24]);
+    window.exhausted = data[28];
+  endtask
+
+  task automatic wait_start_word(int link, real timeout_ns);
+    realtime start;
+    start = $realtime;
+    while (start_word_time[link].size() == 0) begin
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("no frame started on link %0d", link));
+        break;
+      end
+      @(negedge clk_ftx);
+    end
+  endtask
+
+  task automatic send_packets(int stream, int count, int min_words, int max_words);
+    offer_t offer;
+    for (int i = 0; i < count; i++) begin
+      offer = make_offer(stream, $urandom_range(max_words, min_words));
+      offers.push_back(offer);
+    end
+  endtask
+
+  task automatic wait_offers_taken(real timeout_ns);
+    realtime start;
+    start = $realtime;
+    while (!driver_idle()) begin
+      if ($realtime - start > timeout_ns) begin
+        fail("offered packets not taken");
+        break;
+      end
+      wait_core(4);
+    end
+  endtask
+
+  task automatic wait_delivered(real timeout_ns);
+    realtime start;
+    start = $realtime;
+    wait_offers_taken(timeout_ns);
+    while (model.outstanding() > 0) begin
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%0d packets not delivered", model.outstanding()));
+        break;
+      end
+      wait_ns(100.0);
+    end
+  endtask
+
+  // Common start: power on at the minimum reset length and wait for both links.
+  task automatic start_block();
+    power_on(1000.0 + real'($urandom_range(200, 0)));
+    wait_links_up(2'b11, 150_000.0);
+    driver_on = 1'b1;
+  endtask
+
+  // TEST: WORKLOAD
+  function automatic longint backlog();
+    return words_accepted - (data_words[0] + data_words[1]) / 2;
+  endfunction
+
+  task automatic test_workload();
+    longint words_start;
+    longint cycles_start;
+    longint delivered_start;
+    int held_start;
+    longint idle_start [2];
+    longint pad_start [2];
+    int figure;
+    longint backlog_start;
+    int window = 24_000;
+    start_block();
+
+    auto_streams = 8'hFF;
+    auto_min_words = 2;
+    auto_max_words = 64;
+    auto_traffic = 1'b1;
+
+    // Steady state begins once the rings are full and ingress waits for
+    // space, so the words held in the buffer no longer grow.
+    fork
+      begin
+        wait (space_stalled);
+        note("rings full, ingress limited by space");
+      end
+      wait_core(40_000);
+    join_any
+    wait_core(3_000);
+
+    idle_start[0] = idle_words[0];
+    idle_start[1] = idle_words[1];
+    pad_start[0] = pad_words[0];
+    pad_start[1] = pad_words[1];
+    words_start = words_accepted;
+    cycles_start = core_cycles;
+    delivered_start = model.words_delivered;
+    held_start = model.words_committed - model.words_delivered;
+
+    // The window ends where the words accepted but not yet on the links are
+    // back to their number at the start, so that the rings' filling and
+    // draining cancel and the figure is the steady-state rate.
+    backlog_start = backlog();
+    wait_core(window);
+    while (core_cycles - cycles_start < 3 * window && (backlog() > backlog_start + 2 || backlog() < backlog_start - 2)) begin
+      wait_core(1);
+    end
+    figure = int'((real'(words_accepted - words_start) * 1000.0) / real'(core_cycles - cycles_start));
+    note($sformatf("accepted %0d words and delivered %0d in %0d core cycles, backlog %0d then %0d words",
+                   words_accepted - words_start, model.words_delivered - delivered_start, core_cycles - cycles_start,
+                   backlog_start, backlog()));
+    note($sformatf("idle words %0d and %0d, pad words %0d and %0d on links 0 and 1", idle_words[0] - idle_start[0],
+                   idle_words[1] - idle_start[1], pad_words[0] - pad_start[0], pad_words[1] - pad_start[1]));
+    $display("FIGURE ingress_words_per_kcycle %0d", figure);
+    if (figure < 900) fail($sformatf("ingress throughput %0d words per 1,000 cycles, below 900", figure));
+
+    drain(200_000.0);
+    expect_settled(50_000.0);
+    expect_ingress_counters(20_000.0);
+    for (int link = 0; link < LINKS; link++) begin
+      expect_register(link_register(REG_DROPPED_MESSAGES, link), 32'hFFFF, 32'h0, 2_000.0);
+      expect_register(link_register(REG_RX_CRC_ERRORS, link), 32'hFFFF, 32'h0, 2_000.0);
+      expect_register(link_register(REG_RX_CODE_ERRORS, link), 32'hFFFF, 32'h0, 2_000.0);
+      expect_register(link_register(REG_RX_DISPARITY_ERRORS, link), 32'hFFFF, 32'h0, 2_000.0);
+    end
+  endtask
+
+  // TEST: LATENCY
+  // Review cases: latency counted from the first word, and the frame opens on
+  // the first word (slow protocol layer). The figure runs from the clk_core
+  // edge that takes the first word to the start of the clk_ftx cycle that
+  // carries its start code. A late second word must show as pad words at the
+  // frame start and never as a broken frame, which the far end checks.
+  task automatic test_latency();
+    real worst = 0.0;
+    real limit;
+    real latency;
+    int stream;
+    int lengths[2] = '{2, 64};
+    offer_t offer;
+    start_block();
+    limit = 10.0 * core_period + 8.0 * 13.333;
+
+    for (int round = 0; round < 3; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        foreach (lengths[l]) begin
+          for (int slow = 0; slow < 2; slow++) begin
+            // Empty link: nothing queued and every ACK back.
+            wait_delivered(50_000.0);
+            wait_ns(3_000.0 + real'($urandom_range(100, 0)));
+            do stream = $urandom_range(7, 0); while (int'(stream_map_now[stream]) != link);
+            offer = make_offer(stream, lengths[l]);
+            offer.gap_after_first = slow ? 20 : 0;
+            start_word_time[link].delete();
+            offers.push_back(offer);
+            wait_delivered(50_000.0);
+            latency = -1.0;
+            foreach (start_word_time[link][i]) begin
+              if (start_word_time[link][i] > last_accept_first) begin
+                latency = start_word_time[link][i] - last_accept_first;
+                break;
+              end
+            end
+            if (latency < 0.0) begin
+              fail($sformatf("no start code seen on link %0d", link));
+              continue;
+            end
+            note($sformatf("link %0d, %0d words, second word %0d cycles late: %0.2f ns", link, lengths[l],
+                           offer.gap_after_first, latency));
+            if (latency > worst) worst = latency;
+          end
+        end
+      end
+    end
+    $display("FIGURE idle_latency_ns %0.2f", worst);
+    if (worst > limit) fail($sformatf("idle latency %0.2f ns over %0.2f ns", worst, limit));
+    drain(50_000.0);
+    expect_settled(20_000.0);
+  endtask
+
+  // TEST: REPLAY
+  int retry_limit = 8;
+
+  task automatic set_replay(int timeout_cycles, int retries);
+    retry_limit = retries;
+    reg_write(REG_REPLAY_CFG, {12'h0, 4'(retries), 16'(timeout_cycles)});
+  endtask
+
+  // Applies one message to the model and to the design, then compares.
+  task automatic message_case(int link, int stream, message_kind_t kind, logic [7:0] seq, string label);
+    stream_window_t current_window;
+    stream_window_t predicted;
+    stream_window_t seen;
+    logic [31:0] dropped_before;
+    logic [31:0] naks_before;
+    bit taken;
+    read_stream(stream, current_window);
+    current_window.end_sent = model.next_seq[stream];
+    predicted = current_window;
+    taken = apply_message(predicted, kind, seq, retry_limit);
+    reg_read(link_register(REG_DROPPED_MESSAGES, link), dropped_before);
+    reg_read(link_register(REG_NAKS, link), naks_before);
+    far_send(link, kind, stream, seq);
+    wait_ns(3_000.0);
+
+    // A taken NAK replays up to end-of-sent, so next-to-send ends there.
+    if (taken && kind == MESSAGE_NAK && !predicted.exhausted) predicted.next_to_send = predicted.end_sent;
+    expect_register(REG_STREAM_STATUS + 12'(4 * stream), 32'h1FFF_FFFF, stream_status_word(predicted), 20_000.0);
+    expect_register(link_register(REG_DROPPED_MESSAGES, link), 32'hFFFF, dropped_before + (taken ? 0 : 1), 5_000.0);
+    expect_register(link_register(REG_NAKS, link), 32'hFFFF, naks_before + (taken && kind == MESSAGE_NAK ? 1 : 0), 5_000.0);
+    read_stream(stream, seen);
+    note($sformatf("%s: %s(%0d) %s, O %0d N %0d retries %0d", label, kind == MESSAGE_ACK ? "ACK" : "NAK", seq,
+                   taken ? "taken" : "dropped", seen.oldest, seen.next_to_send, seen.retries));
+  endtask
+
+  function automatic int register_value(logic [31:0] data);
+    return int'(data[15:0]);
+  endfunction
+
+  task automatic read_counter(logic [11:0] base, int link, output int value);
+    logic [31:0] data;
+    reg_read(link_register(base, link), data);
+    value = int'(data[15:0]);
+  endtask
+
+  // Brings a stream to O = N = E = A = target with short packets.
+  task automatic prefill(int stream, logic [7:0] target);
+    while (model.next_seq[stream] != target) begin
+      offers.push_back(make_offer(stream, 2));
+      wait_offers_taken(20_000.0);
+    end
+    wait_delivered(100_000.0);
+    expect_register(REG_STREAM_STATUS + 12'(4 * stream), 32'h1000_FFFF, {16'h0, target, target}, 20_000.0);
+  endtask
+
+  // Queues one packet and waits until its first word is taken.
+  task automatic offer_now(int stream, int length);
+    offers.push_back(make_offer(stream, length));
+    wait_offers_taken(20_000.0);
+  endtask
+
+  task automatic expect_stream(int stream, logic [31:0] mask, logic [31:0] value, real timeout_ns);
+    expect_register(REG_STREAM_STATUS + 12'(4 * stream), mask, value, timeout_ns);
+  endtask
+
+  // Window order O <= N <= A, as far as STREAM_STATUS shows it.
+  task automatic check_window_order(int stream, string label);
+    stream_window_t window;
+    read_stream(stream, window);
+    if (distance(window.oldest, window.next_to_send) > distance(window.oldest, window.allocate) ||
+        distance(window.oldest, window.allocate) > DESCRIPTORS) begin
+      fail($sformatf("%s: stream %0d out of order, O %02x N %02x A %02x", label, stream,
+                     window.oldest, window.next_to_send, window.allocate));
+    end
+  endtask
+
+  task automatic test_replay();
+    int link;
+    int stream;
+    int count_before;
+    int count_after;
+    int dropped_before;
+    int naks_before;
+    realtime mark;
+    realtime calibration;
+    logic [7:0] base;
+    logic [7:0] seqs[$];
+    string seen;
+    stream_window_t window;
+    start_block();
+    set_replay(60_000, 8);
+
+    // Corrupted frames draw a NAK from the far end
+    u_far0.corrupt_frames(2);
+    send_packets(1, 6, 2, 40);
+    wait_delivered(100_000.0);
+    expect_settled(20_000.0);
+    expect_register(link_register(REG_NAKS, 0), 32'hFFFF, 32'h1, 5_000.0);
+
+    // Review case, ACK/NAK window: stale, duplicate and out-of-window
+    // messages across the sequence wrap
+    stream = 5;
+    link = 1;
+    prefill(stream, 8'd250);
+    far_ack_hold(link, 1'b1);
+    send_packets(stream, 10, 2, 6);
+    wait_delivered(100_000.0);
+    wait_ns(2_000.0);
+    message_case(link, stream, MESSAGE_ACK, 8'd249, "duplicate of the last ACK");
+    message_case(link, stream, MESSAGE_ACK, 8'd200, "stale ACK");
+    message_case(link, stream, MESSAGE_ACK, 8'd10, "ACK beyond end-of-sent");
+    message_case(link, stream, MESSAGE_NAK, 8'd4, "NAK at end-of-sent");
+    message_case(link, stream, MESSAGE_ACK, 8'd252, "ACK inside the window");
+    message_case(link, stream, MESSAGE_ACK, 8'd252, "duplicate ACK");
+    message_case(link, stream, MESSAGE_ACK, 8'd251, "stale ACK");
+    message_case(link, stream, MESSAGE_NAK, 8'd255, "NAK before the wrap");
+    message_case(link, stream, MESSAGE_NAK, 8'd255, "duplicate NAK");
+    message_case(link, stream, MESSAGE_NAK, 8'd1, "NAK across the wrap");
+    message_case(link, stream, MESSAGE_NAK, 8'd0, "stale NAK");
+    message_case(link, stream, MESSAGE_ACK, 8'd0, "duplicate across the wrap");
+    message_case(link, stream, MESSAGE_NAK, 8'd200, "NAK far outside");
+    message_case(link, stream, MESSAGE_ACK, 8'd3, "ACK of the last packet");
+    message_case(link, stream, MESSAGE_ACK, 8'd3, "duplicate at the end");
+    message_case(link, stream, MESSAGE_NAK, 8'd4, "NAK with nothing outstanding");
+    far_ack_hold(link, 1'b0);
+    drain(50_000.0);
+    expect_settled(20_000.0);
+
+    // Review case: ACKs of packets 0 to 9 lost, timeout, replay of 0, and
+    // ACK(9) must be taken although N was rewound
+    stream = 6;
+    link = 1;
+    set_replay(1_500, 8);
+    read_counter(REG_TIMEOUTS, link, count_before);
+    read_counter(REG_DROPPED_MESSAGES, link, dropped_before);
+    u_far1.drop_acks(10);
+    offer_now(stream, 64);
+    send_packets(stream, 9, 2, 8);
+    wait_delivered(100_000.0);
+    start_word_time[link].delete();
+    wait_start_word(link, 100_000.0);
+    mark = start_word_time[link][0] - 1.0;
+    far_send(link, MESSAGE_ACK, stream, 8'd9);
+    expect_stream(stream, 32'h1FFF_FFFF, {3'b0, 1'b0, 4'd0, 8'd10, 8'd10, 8'd10}, 20_000.0);
+    wait_ns(60_000.0);
+    expect_register(link_register(REG_TIMEOUTS, link), 32'hFFFF, 32'(count_before + 1), 2_000.0);
+    expect_register(link_register(REG_DROPPED_MESSAGES, link), 32'hFFFF, 32'(dropped_before), 2_000.0);
+    seen = frames_after(link, stream, mark, seqs);
+    if (seqs.size() != 1 || seqs[0] != 8'd0) fail($sformatf("replay after the timeout sent%s, expected only 00", seen));
+
+    // Retries exhausted and the packets held; exhaustion ends at a retrain
+    stream = 3;
+    link = 0;
+    set_replay(1_000, 2);
+    read_counter(REG_TIMEOUTS, link, count_before);
+    far_ack_hold(link, 1'b1);
+    send_packets(stream, 4, 2, 30);
+    wait_delivered(100_000.0);
+    expect_stream(stream, 32'h1F00_00FF, {3'b0, 1'b1, 4'd2, 24'h0}, 100_000.0);
+    expect_register(REG_STATUS, 32'h1 << (STATUS_EXHAUSTED + stream), 32'h1 << (STATUS_EXHAUSTED + stream), 5_000.0);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_EXHAUSTED, 32'h1 << IRQ_EXHAUSTED, 5_000.0);
+    mark = $realtime;
+    wait_ns(30_000.0);
+    expect_register(link_register(REG_TIMEOUTS, link), 32'hFFFF, 32'(count_before + 3), 2_000.0);
+    seen = frames_after(link, stream, mark, seqs);
+    if (seqs.size() != 0) fail($sformatf("exhausted stream sent%s", seen));
+    far_ack_hold(link, 1'b0);
+    expect_stream(stream, 32'h1FFF_FFFF, {3'b0, 1'b1, 4'd0, 8'd4, 8'd4, 8'd4}, 20_000.0);
+    send_packets(stream, 2, 2, 20);
+    wait_offers_taken(20_000.0);
+    mark = $realtime;
+    wait_ns(20_000.0);
+    seen = frames_after(link, stream, mark, seqs);
+    if (seqs.size() != 0) fail($sformatf("exhausted stream sent%s after an ACK", seen));
+    expect_stream(stream, 32'h10FF_0000, {3'b0, 1'b1, 4'd0, 8'd6, 16'h0}, 2_000.0);
+    retrain_link(link, 1_000.0);
+    wait_delivered(50_000.0);
+    expect_settled(20_000.0);
+    expect_register(REG_STATUS, 32'hFF00, 32'h0, 5_000.0);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_EXHAUSTED);
+
+    // Review case: an ACK arrives during a timeout replay on a full ring
+    stream = 0;
+    link = 0;
+    set_replay(2_000, 8);
+    far_ack_hold(link, 1'b1);
+    send_packets(stream, 4, 64, 64);
+    wait_delivered(100_000.0);
+    wait_core(4);
+    if (pkt_space[stream] !== 1'b0) fail("ring of four 64-word packets still reports space");
+    start_word_time[link].delete();
+    wait_start_word(link, 100_000.0);
+    far_send(link, MESSAGE_ACK, stream, model.next_seq[stream] - 8'd1);
+    far_ack_hold(link, 1'b0);
+    send_packets(stream, 6, 64, 64);
+    drain(100_000.0);
+    expect_settled(20_000.0);
+
+    protocol_cases();
+
+    // Random traffic with lost ACKs and corrupted frames
+    set_replay(3_000, 8);
+    auto_streams = 8'hFF;
+    auto_traffic = 1'b1;
+    u_far0.drop_acks(5);
+    u_far1.corrupt_frames(3);
+    wait_core(20_000);
+    drain(200_000.0);
+    expect_settled(50_000.0);
+    expect_ingress_counters(10_000.0);
+  endtask
+
+  // Directed cases of the lpm_rtb protocol models document: stream 2 on
+  // link 0 from O = 0x40 with a retry limit of 1. Cases that name a stage
+  // of the scoreboard pipeline are swept in steps of one or two core
+  // cycles over the arrival of the message, since the bench sees no stage.
+  task automatic protocol_cases();
+    int stream = 2;
+    int link = 0;
+    int count_before;
+    int count_after;
+    int dropped_before;
+    int naks_before;
+    realtime mark;
+    realtime calibration;
+    logic [7:0] base;
+    logic [7:0] seqs[$];
+    string seen;
+    stream_window_t window;
+    set_replay(60_000, 1);
+    prefill(stream, 8'h40);
+
+    // Case 1: ACKs of 0x40 and 0x41 lost, the replayed 0x40 answered with ACK(0x41)
+    set_replay(1_500, 1);
+    read_counter(REG_TIMEOUTS, link, count_before);
+    read_counter(REG_DROPPED_MESSAGES, link, dropped_before);
+    u_far0.drop_acks(2);
+    offer_now(stream, 64);
+    offer_now(stream, 3);
+    wait_delivered(50_000.0);
+    start_word_time[link].delete();
+    wait_start_word(link, 100_000.0);
+    mark = start_word_time[link][0] - 1.0;
+    far_send(link, MESSAGE_ACK, stream, 8'h41);
+    expect_stream(stream, 32'h1FFF_FFFF, {3'b0, 1'b0, 4'd0, 8'h42, 8'h42, 8'h42}, 20_000.0);
+    wait_ns(40_000.0);
+    expect_register(link_register(REG_TIMEOUTS, link), 32'hFFFF, 32'(count_before + 1), 2_000.0);
+    expect_register(link_register(REG_DROPPED_MESSAGES, link), 32'hFFFF, 32'(dropped_before), 2_000.0);
+    seen = frames_after(link, stream, mark, seqs);
+    if (seqs.size() != 1 || seqs[0] != 8'h40) fail($sformatf("case 1: replay sent%s, expected only 40", seen));
+
+    // Case 2: ring full, retrain, ACK(0x43) while the replay reads 0x43
+    set_replay(60_000, 1);
+    far_ack_hold(link, 1'b1);
+    send_packets(stream, 4, 64, 64);
+    wait_delivered(50_000.0);
+    wait_core(4);
+    if (pkt_space[stream] !== 1'b0) fail("case 2: full ring reports space");
+    far_announce(link);
+    mark_training();
+    u_phy.lose_lock(link, 1_000.0);
+    wait_retrained(2'b01, 50_000.0);
+    start_word_time[link].delete();
+    wait_start_word(link, 100_000.0);
+    start_word_time[link].delete();
+    wait_start_word(link, 100_000.0);
+    wait_ns(200.0);
+    far_send(link, MESSAGE_ACK, stream, 8'h43);
+    send_packets(stream, 4, 64, 64);
+    expect_stream(stream, 32'h0000_00FF, 32'h44, 20_000.0);
+    far_ack_hold(link, 1'b0);
+    wait_links_up(2'b11, 50_000.0);
+    wait_delivered(100_000.0);
+    expect_settled(20_000.0);
+
+    // Cases 5 and 6: an out-of-window ACK, and an ACK with no effect, met by
+    // the first word of a new packet of the same stream
+    for (int step = 0; step < 48; step++) begin
+      base = model.next_seq[stream];
+      read_counter(REG_DROPPED_MESSAGES, link, dropped_before);
+      far_send(link, MESSAGE_ACK, stream, step % 2 == 0 ? base + 8'd5 : base - 8'd1);
+      wait_back_frame(link, 10_000.0);
+      wait_core(step / 2);
+      mark = $realtime;
+      offer_now(stream, 2 + step % 3);
+      wait_delivered(20_000.0);
+      expect_stream(stream, 32'h10FF_FFFF, {3'b0, 1'b0, 4'd0, base + 8'd1, base + 8'd1, base + 8'd1}, 10_000.0);
+      expect_register(link_register(REG_DROPPED_MESSAGES, link), 32'hFFFF,
+                      32'(dropped_before + (step % 2 == 0 ? 1 : 0)), 5_000.0);
+      seen = frames_after(link, stream, mark, seqs);
+      if (seqs.size() != 1 || seqs[0] != base) fail($sformatf("case %0d step %0d: sent%s", 5 + step % 2, step, seen));
+    end
+
+    // Case 7: NAK(P) and then ACK(P), with the replay of P held back by a
+    // long frame of stream 1 on the same link
+    for (int step = 0; step < 30; step++) begin
+      base = model.next_seq[stream];
+      read_counter(REG_NAKS, link, naks_before);
+      far_ack_hold(link, 1'b1);
+      offer_now(stream, 2 + step % 4);
+      wait_delivered(20_000.0);
+      start_word_time[link].delete();
+      offer_now(1, 64);
+      wait_start_word(link, 20_000.0);
+      wait_ns(real'(step) * 24.0 - 300.0 > 0.0 ? real'(step) * 24.0 - 300.0 : 0.0);
+      far_send(link, MESSAGE_NAK, stream, base);
+      far_send(link, MESSAGE_ACK, stream, base);
+      wait_ns(4_000.0);
+      expect_stream(stream, 32'h1F00_00FF, {3'b0, 1'b0, 4'd0, 16'h0, base + 8'd1}, 10_000.0);
+      far_ack_hold(link, 1'b0);
+      wait_delivered(20_000.0);
+      expect_settled(20_000.0);
+      expect_register(link_register(REG_NAKS, link), 32'hFFFF, 32'(naks_before + 1), 5_000.0);
+    end
+
+    // Cases 8 and 10: ACK(0x40) or ACK(0x41) against the timer expiry of
+    // three packets. The first round finds the expiry.
+    set_replay(400, 1);
+    calibration = 0.0;
+    for (int step = 0; step < 34; step++) begin
+      base = model.next_seq[stream];
+      far_ack_hold(link, 1'b1);
+      offer_now(stream, 64);
+      offer_now(stream, 2);
+      offer_now(stream, 2);
+      wait_delivered(20_000.0);
+      mark = start_word_time[link][$];
+      start_word_time[link].delete();
+      if (step == 0) begin
+        wait_start_word(link, 50_000.0);
+        calibration = start_word_time[link][0] - mark;
+        note($sformatf("replay starts %0.1f ns after the last frame of the stream", calibration));
+      end else begin
+        wait_ns(calibration - ($realtime - mark) - 640.0 + real'((step - 1) % 17) * 24.0 - 200.0);
+        far_send(link, MESSAGE_ACK, stream, step < 18 ? base : base + 8'd1);
+        wait_ns(3_000.0);
+        check_window_order(stream, $sformatf("case %0d step %0d", step < 18 ? 8 : 10, step));
+        if (step >= 18) begin
+          seen = frames_after(link, stream, mark + 1.0, seqs);
+          foreach (seqs[i]) begin
+            if (seqs[i] == base + 8'd1) fail($sformatf("case 10 step %0d: %02x sent again (frames%s)", step, base + 8'd1, seen));
+          end
+        end
+      end
+      far_ack_hold(link, 1'b0);
+      wait_delivered(20_000.0);
+      expect_settled(20_000.0);
+    end
+    set_replay(60_000, 1);
+
+    // Case 9: NAK(P+1) of three sent packets met by the start of P+3
+    for (int step = 0; step < 24; step++) begin
+      base = model.next_seq[stream];
+      far_ack_hold(link, 1'b1);
+      send_packets(stream, 3, 2, 6);
+      wait_delivered(20_000.0);
+      mark = $realtime;
+      far_send(link, MESSAGE_NAK, stream, base + 8'd1);
+      wait_back_frame(link, 10_000.0);
+      wait_core(step);
+      offer_now(stream, 64);
+      wait_delivered(20_000.0);
+      wait_ns(3_000.0);
+      seen = frames_after(link, stream, mark, seqs);
+      if (!(seqs.size() == 4 && seqs[0] == base + 8'd3 && seqs[1] == base + 8'd1 && seqs[2] == base + 8'd2 && seqs[3] == base + 8'd3) &&
+          !(seqs.size() == 3 && seqs[0] == base + 8'd1 && seqs[1] == base + 8'd2 && seqs[2] == base + 8'd3)) begin
+        fail($sformatf("case 9 step %0d: frames%s after NAK(%02x)", step, seen, base + 8'd1));
+      end
+      far_ack_hold(link, 1'b0);
+      expect_settled(20_000.0);
+    end
+    set_replay(60_000, 8);
+  endtask
+
+  // TEST: SPACE
+  // Review case: ingress never stalls mid-packet for space. The packet port
+  // monitor fails on pkt_ready low inside a packet in every run.
+  task automatic test_space();
+    offer_t offer;
+    int stream;
+    int accepted;
+    logic [31:0] data;
+    stream_window_t window;
+    start_block();
+    set_replay(60_000, 8);
+
+    // Four 64-word packets fill a ring
+    stream = 4;
+    far_ack_hold(1, 1'b1);
+    accepted = 0;
+    while (pkt_space[stream] === 1'b1 && accepted < 10) begin
+      offers.push_back(make_offer(stream, 64));
+      wait_offers_taken(20_000.0);
+      wait_core(3);
+      accepted++;
+    end
+    if (accepted != 4) fail($sformatf("ring took %0d packets of 64 words, expected 4", accepted));
+
+    // Offered against a low pkt_space: dropped and counted
+    offer = make_offer(stream, 5);
+    offer.ignore_space = 1'b1;
+    offers.push_back(offer);
+    wait_offers_taken(20_000.0);
+    expect_ingress_counters(5_000.0);
+    read_stream(stream, window);
+    if (window.allocate != 8'd4) fail($sformatf("space drop advanced the sequence to %0d", window.allocate));
+    far_ack_hold(1, 1'b0);
+    wait_delivered(50_000.0);
+    expect_settled(20_000.0);
+
+    // 32 descriptors before the ring is full
+    stream = 0;
+    far_ack_hold(0, 1'b1);
+    accepted = 0;
+    while (pkt_space[stream] === 1'b1 && accepted < 40) begin
+      offers.push_back(make_offer(stream, 2));
+      wait_offers_taken(20_000.0);
+      wait_core(3);
+      accepted++;
+    end
+    if (accepted != 32) fail($sformatf("stream took %0d short packets, expected 32", accepted));
+    far_ack_hold(0, 1'b0);
+    wait_delivered(50_000.0);
+
+    // Format errors: eop on the first word, a 65-word packet cut at 64
+    offer = make_offer(1, 6);
+    offer.eop_on_first = 1'b1;
+    offers.push_back(offer);
+    offer = make_offer(1, 64);
+    offer.omit_eop = 1'b1;
+    offers.push_back(offer);
+    offers.push_back(make_offer(1, 3));
+    offer = make_offer(2, 65);
+    offers.push_back(offer);
+    offers.push_back(make_offer(2, 4));
+    wait_delivered(50_000.0);
+    expect_ingress_counters(5_000.0);
+
+    // A followed packet on an idle link that fills its ring
+    stream = 6;
+    far_ack_hold(1, 1'b1);
+    send_packets(stream, 3, 64, 64);
+    wait_delivered(50_000.0);
+    wait_ns(2_000.0);
+    if (pkt_space[stream] !== 1'b1) fail("ring with 64 free words reports no space");
+    offer = make_offer(stream, 64);
+    offers.push_back(offer);
+    wait_delivered(50_000.0);
+    wait_core(4);
+    if (pkt_space[stream] !== 1'b0) fail("full ring still reports space");
+    far_ack_hold(1, 1'b0);
+
+    // Random traffic with the rule broken now and then
+    auto_streams = 8'hFF;
+    auto_traffic = 1'b1;
+    repeat (20) begin
+      wait_core($urandom_range(800, 200));
+      offer = make_offer($urandom_range(7, 0), $urandom_range(64, 2));
+      offer.ignore_space = 1'b1;
+      offer.gap_percent = 20;
+      offers.push_back(offer);
+    end
+    drain(200_000.0);
+    expect_settled(50_000.0);
+    expect_ingress_counters(10_000.0);
+  endtask
+
+  // TEST: AHB
+  // Review case: an AHB access to a stopped or reset domain completes.
+  task automatic test_ahb();
+    register_t entry;
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [11:0] bad_addresses[$];
+    logic [11:0] addresses[$];
+    bit writes[$];
+    logic [31:0] wdata[$];
+    logic [31:0] rdata[$];
+    bit error;
+    start_block();
+    reg_write(REG_CTRL, 32'h0);
+
+    // Reset values
+    for (int index = 0; index < REGISTERS; index++) begin
+      entry = register_entry(index);
+      if (entry.access == ACCESS_WO) continue;
+      reg_read(entry.address, data);
+      if (entry.address == REG_STATUS) begin
+        if (data != 32'h3) fail($sformatf("STATUS after power-on reads 0x%08x, expected 0x00000003", data));
+      end else if (entry.address == REG_CTRL) begin
+        continue;
+      end else if (entry.address == REG_TX_FRAMES || entry.address == link_register(REG_TX_FRAMES, 1)) begin
+        if (data != 32'h0) fail($sformatf("%s after power-on with no traffic reads 0x%08x", register_name(entry.address), data));
+      end else if (data != entry.reset_value) begin
+        fail($sformatf("%s reset value 0x%08x, expected 0x%08x", register_name(entry.address), data, entry.reset_value));
+      end
+    end
+
+    // Access types
+    for (int index = 0; index < REGISTERS; index++) begin
+      entry = register_entry(index);
+      case (entry.access)
+        ACCESS_RW: begin
+          for (int p = 0; p < 3; p++) begin
+            pattern = p == 0 ? 32'hFFFF_FFFF : p == 1 ? 32'hA5A5_5A5A : 32'h0;
+            if (entry.address == REG_LINK_CFG) pattern = pattern | 32'h0000_0440;
+            if (entry.address == REG_TRAIN_CFG) pattern = pattern | 32'h0000_0010;
+            reg_write(entry.address, pattern);
+            reg_read(entry.address, data);
+            if (data != (pattern & entry.field_mask)) begin
+              fail($sformatf("%s wrote 0x%08x, read 0x%08x", register_name(entry.address), pattern, data));
+            end
+          end
+          reg_write(entry.address, entry.address == REG_CTRL ? 32'h0 : entry.reset_value);
+        end
+        ACCESS_RO: begin
+          reg_read(entry.address, pattern);
+          reg_write(entry.address, ~pattern);
+          reg_read(entry.address, data);
+          if (!entry.dynamic && data != pattern) fail($sformatf("read-only %s changed by a write to 0x%08x", register_name(entry.address), data));
+        end
+        ACCESS_WO: begin
+          reg_write(entry.address, 32'h0);
+          reg_read(entry.address, data);
+          if (data != 32'h0) fail($sformatf("%s reads 0x%08x", register_name(entry.address), data));
+        end
+        default: ;
+      endcase
+    end
+
+    // ERROR responses change nothing
+    bad_addresses = '{12'h02C, 12'h030, 12'h03C, 12'h088, 12'h0FC, 12'h120, 12'h200, 12'hFFC, 12'h001, 12'h00E, 12'h102};
+    foreach (bad_addresses[i]) begin
+      ahb_access(1'b0, bad_addresses[i], 32'h0, 3'd2, data, error);
+      if (!error) fail($sformatf("read of 0x%03x got OKAY", bad_addresses[i]));
+      ahb_access(1'b1, bad_addresses[i], 32'hFFFF_FFFF, 3'd2, data, error);
+      if (!error) fail($sformatf("write of 0x%03x got OKAY", bad_addresses[i]));
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_access(1'b1, REG_IDLE_TIME, 32'h0000_1234, 3'(size), data, error);
+      if (!error) fail($sformatf("write of size %0d got OKAY", size));
+      ahb_access(1'b0, REG_ID, 32'h0, 3'(size), data, error);
+      if (!error) fail($sformatf("read of size %0d got OKAY", size));
+    end
+    expect_register(REG_IDLE_TIME, 32'hFFFF_FFFF, 32'd2000, 0.0);
+
+    // Back-to-back transfers with zero wait states
+    addresses = '{REG_IRQ_ENABLE, REG_IRQ_ENABLE, REG_ID, REG_IRQ_ENABLE, REG_IDLE_TIME, REG_IDLE_TIME};
+    writes = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+    wdata = '{32'h5, 32'h0, 32'h0, 32'h0, 32'd2000, 32'h0};
+    ahb_pipeline(addresses, writes, wdata, rdata);
+    if (rdata[1] != 32'h5 || rdata[2] != 32'h4C50_4D01 || rdata[5] != 32'd2000) begin
+      fail($sformatf("pipelined reads 0x%08x 0x%08x 0x%08x", rdata[1], rdata[2], rdata[5]));
+    end
+
+    // IRQ_STATUS is write-one-to-clear and irq follows the enable
+    u_far0.bad_crc16(1);
+    send_packets(0, 2, 2, 8);
+    wait_delivered(20_000.0);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_ERROR, 32'h1 << IRQ_ERROR, 20_000.0);
+    if (irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_ERROR);
+    wait_ns(100.0);
+    if (irq !== 1'b1) fail("irq low with an enabled event");
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_ERROR, 32'h1 << IRQ_ERROR, 0.0);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_ERROR);
+    expect_register(REG_IRQ_STATUS, 32'hF, 32'h0, 0.0);
+    wait_ns(100.0);
+    if (irq !== 1'b0) fail("irq high after its event was cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    expect_register(link_register(REG_RX_CRC_ERRORS, 0), 32'hFFFF, 32'h1, 5_000.0);
+
+    // Link registers while link 0 is in reset and while its clocks are stopped
+    driver_on = 1'b1;
+    auto_streams = 8'hFF;
+    auto_idle_percent = 50;
+    auto_traffic = 1'b1;
+    far_announce(0);
+    mark_training();
+    u_phy.lose_lock(0, 3_000.0);
+    repeat (60) link_register_sweep(0);
+    wait_retrained(2'b01, 50_000.0);
+    wait_links_up(2'b11, 100_000.0);
+
+    far_announce(0);
+    u_phy.unplug(0);
+    repeat (40) link_register_sweep(0);
+    reg_write(link_register(REG_RX_CRC_ERRORS, 0), 32'h0);
+    u_phy.plug(0);
+    retrain_command();
+    wait_links_up(2'b11, 200_000.0);
+
+    // Every register during sleep, with the core and link clocks stopped
+    drain(100_000.0);
+    reg_write(REG_IDLE_TIME, 32'd8);
+    reg_write(REG_CTRL, 32'h1);
+    far_announce(0);
+    far_announce(1);
+    driver_on = 1'b0;
+    wait (seq_asleep === 1'b1);
+    for (int index = 0; index < REGISTERS; index++) begin
+      entry = register_entry(index);
+      if (entry.access == ACCESS_WO) continue;
+      reg_read(entry.address, data);
+    end
+    reg_write(REG_REPLAY_CFG, 32'h0008_2000);
+    expect_register(REG_REPLAY_CFG, 32'hFFFF_FFFF, 32'h0008_2000, 0.0);
+    expect_register(REG_STATUS, 32'h1 << STATUS_ASLEEP, 32'h1 << STATUS_ASLEEP, 5_000.0);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CMD, CMD_WAKE);
+    wait_links_up(2'b11, 200_000.0);
+    driver_on = 1'b1;
+    send_packets(0, 4, 2, 64);
+    send_packets(7, 4, 2, 64);
+    drain(100_000.0);
+    expect_settled(20_000.0);
+  endtask
+
+  // Reads every register of one link and writes LINK_CFG with its own value.
+  task automatic link_register_sweep(int link);
+    logic [31:0] data;
+    for (int offset = 0; offset < 8; offset++) reg_read(link_register(REG_RX_CRC_ERRORS, link) + 12'(4 * offset), data);
+    reg_read(REG_STATUS, data);
+    reg_read(REG_LINK_CFG, data);
+    reg_write(REG_LINK_CFG, data);
+  endtask
+
+  // TEST: SLEEP
+  // Review case: sleep entry against arrival in each aon phase. The
+  // traffic of each cycle also carries the faults of protocol models case 12.
+  realtime sleep_expiry;
+
+  task automatic sleep_faults();
+    int stream;
+    case ($urandom_range(4, 0))
+      0: if ($urandom_range(1, 0)) u_far0.drop_acks($urandom_range(3, 1)); else u_far1.drop_acks($urandom_range(3, 1));
+      1: if ($urandom_range(1, 0)) u_far0.corrupt_frames($urandom_range(2, 1)); else u_far1.corrupt_frames($urandom_range(2, 1));
+      2: begin
+        stream = $urandom_range(7, 0);
+        repeat (2) begin
+          if (stream_map_now[stream]) u_far1.send_message(8'(MESSAGE_ACK), 8'(stream), u_far1.expected[stream] - 8'd1);
+          else u_far0.send_message(8'(MESSAGE_ACK), 8'(stream), u_far0.expected[stream] - 8'd1);
+        end
+      end
+      3: begin
+        hold_link = $urandom_range(1, 0);
+        hold_ns = real'($urandom_range(6_000, 1_000));
+      end
+      default: ;
+    endcase
+  endtask
+
+  // ACK delay of protocol models case 12, run beside the test
+  int  hold_link = 0;
+  real hold_ns = 0.0;
+
+  initial begin
+    forever begin
+      wait_ns(500.0);
+      if (hold_ns > 0.0) begin
+        far_ack_hold(hold_link, 1'b1);
+        wait_ns(hold_ns);
+        far_ack_hold(hold_link, 1'b0);
+        hold_ns = 0.0;
+      end
+    end
+  end
+
+  // Goes to sleep from an idle block and returns once seq_asleep is high.
+  task automatic wait_asleep(real timeout_ns);
+    realtime start;
+    start = $realtime;
+    while (seq_asleep !== 1'b1) begin
+      if ($realtime - start > timeout_ns) begin
+        fail("no sleep entry");
+        break;
+      end
+      wait_ns(100.0);
+    end
+  endtask
+
+  task automatic test_sleep();
+    realtime last_word;
+    realtime mark;
+    real offset;
+    int starts;
+    int count;
+    stream_window_t window;
+    start_block();
+    reg_write(REG_IDLE_TIME, 32'd12);
+    auto_streams = 8'hFF;
+    auto_idle_percent = 20;
+
+    // First cycle measures the time from the last word to seq_asleep.
+    auto_traffic = 1'b1;
+    wait_core(2_000);
+    auto_traffic = 1'b0;
+    wait_offers_taken(20_000.0);
+    last_word = $realtime;
+    far_announce(0);
+    far_announce(1);
+    wait_asleep(100_000.0);
+    sleep_expiry = $realtime - last_word;
+    note($sformatf("asleep %0.0f ns after the last word", sleep_expiry));
+    expect_register(REG_STATUS, 32'h3F, 32'h20, 5_000.0);
+    reg_write(REG_CMD, CMD_WAKE);
+    wait_links_up(2'b11, 200_000.0);
+
+    // Ten cycles with a packet arriving at a stepped offset from the expiry
+    for (int cycle = 0; cycle < 10; cycle++) begin
+      auto_traffic = 1'b1;
+      sleep_faults();
+      if (cycle % 4 == 3) retrain_link(cycle % 8 == 3 ? 0 : 1, 1_000.0);
+      wait_core($urandom_range(1_500, 500));
+      auto_traffic = 1'b0;
+      wait_offers_taken(20_000.0);
+      last_word = $realtime;
+      far_announce(0);
+      far_announce(1);
+      offset = -2_000.0 + real'(cycle) * 430.0;
+      wait_ns(sleep_expiry + offset > 0.0 ? sleep_expiry + offset : 0.0);
+      note($sformatf("cycle %0d, arrival %0.0f ns from the expiry, asleep %b", cycle, offset, seq_asleep));
+      send_packets($urandom_range(7, 0), 1, 2, 64);
+      wait_offers_taken(400_000.0);
+      wait_links_up(2'b11, 200_000.0);
+      wait_delivered(100_000.0);
+    end
+
+    // Wake by CMD.wake and by seq_wake
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      drain(100_000.0);
+      far_announce(0);
+      far_announce(1);
+      wait_asleep(100_000.0);
+      wait_ns(real'($urandom_range(3_000, 200)));
+      if (cycle % 2 == 0) begin
+        reg_write(REG_CMD, CMD_WAKE);
+      end else begin
+        seq_wake = 1'b1;
+        wait_ns(1_200.0);
+        seq_wake = 1'b0;
+      end
+      wait_links_up(2'b11, 200_000.0);
+      send_packets($urandom_range(7, 0), 2, 2, 64);
+      wait_delivered(100_000.0);
+    end
+    drain(100_000.0);
+    expect_settled(20_000.0);
+
+    // Protocol models case 12: no drop under these faults, then one foreign NAK
+    expect_register(link_register(REG_DROPPED_MESSAGES, 0), 32'hFFFF, 32'h0, 0.0);
+    expect_register(link_register(REG_DROPPED_MESSAGES, 1), 32'hFFFF, 32'h0, 0.0);
+    reg_write(REG_CTRL, 32'h0);
+    prefill(1, 8'h40);
+    u_far0.send_message(8'(MESSAGE_NAK), 8'd1, 8'h00);
+    expect_register(link_register(REG_DROPPED_MESSAGES, 0), 32'hFFFF, 32'h1, 10_000.0);
+    reg_write(REG_CTRL, 32'h1);
+
+    // Protocol models case 3: an exhausted stream and a lock loss after the
+    // sleep request; the link must not train before the entry completes
+    sleep_exhausted_case(1'b0);
+
+    // Protocol models case 4: an exhausted stream whose delayed ACK arrives
+    // during the entry; it stays exhausted until the wake
+    sleep_exhausted_case(1'b1);
+
+    reg_write(REG_CTRL, 32'h0);
+    drain(100_000.0);
+    expect_settled(20_000.0);
+    expect_ingress_counters(10_000.0);
+  endtask
+
+  task automatic wait_ready_low(real timeout_ns);
+    realtime start;
+    start = $realtime;
+    while (pkt_ready !== 1'b0) begin
+      if ($realtime - start > timeout_ns) begin
+        fail("pkt_ready never fell for the sleep request");
+        break;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic sleep_exhausted_case(bit late_ack);
+    int stream = 2;
+    int link = 0;
+    int starts;
+    realtime last_word;
+    logic [7:0] base;
+    logic [31:0] data;
+    set_replay(400, 1);
+    base = model.next_seq[stream];
+    if (late_ack) begin
+      far_ack_hold(link, 1'b1);
+      offer_now(stream, 4);
+      wait_delivered(20_000.0);
+    end
+    u_far0.corrupt_frames(1_000);
+    offer_now(stream, 6);
+    if (!late_ack) offer_now(stream, 5);
+    wait_offers_taken(20_000.0);
+    last_word = $realtime;
+    expect_stream(stream, 32'h1000_0000, 32'h1000_0000, 100_000.0);
+    if (model.trace) note($sformatf("far end 0: hold %b, %0d ACKs, %0d NAKs sent, %0d lost", u_far0.ack_hold,
+                                    u_far0.acks_sent, u_far0.naks_sent, u_far0.messages_lost));
+
+    // The sleep request holds ingress, so pkt_ready falls when it reaches
+    // the core.
+    far_announce(0);
+    far_announce(1);
+    wait_ready_low(100_000.0);
+    wait_ns(100.0);
+    if (late_ack) begin
+      u_far0.send_message(8'(MESSAGE_ACK), 8'(stream), base);
+    end else begin
+      starts = training_starts[link];
+      u_phy.lose_lock(link, 30_000.0);
+    end
+    wait_asleep(100_000.0);
+    if (!late_ack && training_starts[link] != starts) fail("case 3: link 0 trained during the sleep entry");
+    reg_read(REG_STREAM_STATUS + 12'(4 * stream), data);
+    if (data[28] !== 1'b1 || data[7:0] == data[23:16]) fail($sformatf("asleep without the exhausted packets held: 0x%08x", data));
+    if (late_ack && data[7:0] != base + 8'd1) fail($sformatf("case 4: delayed ACK not taken, STREAM_STATUS 0x%08x", data));
+    u_far0.corrupt_frames(0);
+    far_ack_hold(link, 1'b0);
+    wait_ns(late_ack ? 2_000.0 : 31_000.0);
+    reg_write(REG_CMD, CMD_WAKE);
+    wait_links_up(2'b11, 200_000.0);
+    wait_delivered(50_000.0);
+    expect_settled(20_000.0);
+    set_replay(60_000, 8);
+  endtask
+
+  // TEST: RESET_POR
+  // The first power-on starts from a random state when the run adds
+  // +verilator+rand+reset+2. Later rounds assert por_n alone in mid-traffic
+  // at its minimum length, once together with both link resets, and offer a
+  // first word and an AHB transfer from the first cycle after reset.
+  task automatic test_reset_por();
+    offer_t offer;
+    start_block();
+    auto_streams = 8'hFF;
+    auto_traffic = 1'b1;
+
+    for (int round = 0; round < 5; round++) begin
+      wait_core($urandom_range(6_000, 2_000));
+      if (round > 0) begin
+        auto_traffic = 1'b0;
+        wait_offers_taken(20_000.0);
+        expect_ingress_counters(5_000.0);
+        auto_traffic = 1'b1;
+        wait_core($urandom_range(300, 20));
+      end
+      if (round == 2) begin
+        far_announce(0);
+        far_announce(1);
+        u_phy.lose_lock(0, 3_000.0);
+        u_phy.lose_lock(1, 3_000.0);
+        wait_ns(real'($urandom_range(2_500, 300)));
+      end
+      monitors_on = 1'b0;
+      far_announce(0);
+      far_announce(1);
+      por_n = 1'b0;
+      wait_ns(1.0);
+      if (pkt_ready !== 1'b0) fail("pkt_ready high right after por_n fell");
+      wait_ns(999.0);
+      model.reset();
+      stream_map_now = 8'hF0;
+      u_far0.reset_expectations();
+      u_far1.reset_expectations();
+      flush_far_ends();
+      link_reset_expected = '{1'b1, 1'b1};
+
+      // Even rounds abandon the packet in progress, odd rounds go on with it,
+      // unless only its last word is left.
+      if (round % 2 == 0 || word_index >= current.length - 1) driving = 1'b0;
+      offer = make_offer($urandom_range(7, 0), $urandom_range(64, 2));
+      offer.ignore_space = 1'b1;
+      offers.push_front(offer);
+      fork
+        begin
+          @(negedge hclk);
+          por_n = 1'b1;
+        end
+        first_ahb_accesses();
+      join
+      monitors_on = 1'b1;
+      wait_links_up(2'b11, 150_000.0);
+      expect_register(REG_ID, 32'hFFFF_FFFF, 32'h4C50_4D01, 0.0);
+    end
+    drain(200_000.0);
+    expect_settled(50_000.0);
+    expect_ingress_counters(10_000.0);
+  endtask
+
+  // The ahb domain leaves reset two hclk edges after por_n rises, so the
+  // first transfer has its address phase at the third edge. The request is
+  // queued after the second edge and driven at the falling edge before the
+  // third.
+  task automatic first_ahb_accesses();
+    logic [31:0] data;
+    bit error;
+    @(posedge por_n);
+    @(posedge hclk);
+    @(posedge hclk);
+    ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+    if (error || data != 32'h4C50_4D01) fail($sformatf("first read after reset: 0x%08x, error %b", data, error));
+    ahb_access(1'b1, REG_IRQ_ENABLE, 32'h0000_000A, 3'd2, data, error);
+    ahb_access(1'b0, REG_IRQ_ENABLE, 32'h0, 3'd2, data, error);
+    if (error || data != 32'h0000_000A) fail($sformatf("write in the first cycles after reset read back 0x%08x", data));
+    ahb_access(1'b1, REG_IRQ_ENABLE, 32'h0, 3'd2, data, error);
+  endtask
+
+  // TEST: RESET_LINK
+  // Review cases: a link reset in each cycle of an ACK transfer, and the
+  // scoreboard takes no message from a link in reset.
+  task automatic test_reset_link();
+    int link;
+    int other;
+    int other_training;
+    int stream;
+    realtime edge_time;
+    logic [7:0] acked;
+    logic [7:0] seqs[$];
+    string seen;
+    stream_window_t window;
+    start_block();
+    set_replay(8_000, 8);
+    auto_streams = 8'hFF;
+    auto_idle_percent = 10;
+    auto_traffic = 1'b1;
+
+    // Retrain of one link by lose_lock in mid-traffic
+    for (int round = 0; round < 6; round++) begin
+      link = round % 2;
+      other = 1 - link;
+      wait_core($urandom_range(3_000, 800));
+      other_training = training_starts[other];
+      retrain_link(link, real'($urandom_range(3_000, 600)));
+      if (training_starts[other] != other_training) fail($sformatf("link %0d retrained with link %0d", other, link));
+    end
+
+    // ACK transfer swept against the link reset
+    auto_traffic = 1'b0;
+    drain(100_000.0);
+    link = 0;
+    stream = 1;
+    // Protocol models case 11: the first packet after link-up is O, with O
+    // taken before or after the ACK.
+    for (int step = 0; step < 24; step++) begin
+      read_stream(stream, window);
+      far_ack_hold(link, 1'b1);
+      send_packets(stream, 3, 2, 16);
+      wait_delivered(50_000.0);
+      wait_ns(1_000.0);
+      @(posedge clk_aon);
+      edge_time = $realtime;
+      far_announce(link);
+      mark_training();
+      u_phy.lose_lock(link, 600.0);
+      wait_ns(real'(step) * 100.0 + 20.0);
+      acked = model.next_seq[stream] - 8'd2;
+      far_send(link, MESSAGE_ACK, stream, acked);
+      far_ack_hold(link, 1'b0);
+      wait_retrained(2'b01 << link, 50_000.0);
+      wait_links_up(2'b11, 100_000.0);
+      wait_delivered(50_000.0);
+      wait_ns(3_000.0);
+      seen = frames_after(link, stream, edge_time, seqs);
+      if (seqs.size() > 0 && seqs[0] != window.oldest && seqs[0] != acked + 8'd1) begin
+        fail($sformatf("step %0d: first frames after link-up%s, O was %02x and ACK(%02x) sent", step, seen, window.oldest, acked));
+      end
+    end
+    expect_settled(50_000.0);
+
+    // Retrain command with traffic on both links
+    auto_traffic = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      wait_core($urandom_range(3_000, 1_000));
+      retrain_command();
+      wait_links_up(2'b11, 150_000.0);
+    end
+    drain(200_000.0);
+    expect_settled(50_000.0);
+    expect_ingress_counters(10_000.0);
+  endtask
+
+  // TEST: TRAINING
+  // Review case: half-rate fallback or failure of one link never retrains the other.
+  task automatic test_training();
+    logic [31:0] data;
+    int other_training;
+    start_block();
+    reg_write(REG_TRAIN_CFG, 32'h0008_3320);
+    if (seq_half_rate !== 1'b0) fail("power-on training did not end at full rate");
+    expect_register(REG_STATUS, 32'h1F, 32'h03, 0.0);
+
+    // Half rate at a wake when no far end answers at full rate
+    u_far0.reply_at_full_rate = 1'b0;
+    u_far1.reply_at_full_rate = 1'b0;
+    reg_write(REG_IDLE_TIME, 32'd8);
+    far_announce(0);
+    far_announce(1);
+    wait_asleep(100_000.0);
+    reg_write(REG_IDLE_TIME, 32'd2000);
+    reg_write(REG_CMD, CMD_WAKE);
+    wait_status(32'h1F, 32'h13, 400_000.0, "half-rate training at a wake");
+    link_reset_expected = '{1'b0, 1'b0};
+    if (seq_half_rate !== 1'b1) fail("seq_half_rate low after fallback");
+    if (u_phy.ftx_rate_changes == 0) fail("clk_ftx never changed rate");
+    auto_streams = 8'hFF;
+    auto_idle_percent = 30;
+    auto_traffic = 1'b1;
+    wait_core(4_000);
+    u_far0.reply_at_full_rate = 1'b1;
+    u_far1.reply_at_full_rate = 1'b1;
+
+    // Back to full rate by the retrain command
+    retrain_command();
+    wait_status(32'h1F, 32'h03, 400_000.0, "full-rate training");
+    link_reset_expected = '{1'b0, 1'b0};
+
+    // Half rate when one far end reports no full-rate capability
+    u_far1.full_rate_capable = 1'b0;
+    retrain_command();
+    wait_status(32'h1F, 32'h13, 400_000.0, "half rate for a far end without full rate");
+    link_reset_expected = '{1'b0, 1'b0};
+    u_far1.full_rate_capable = 1'b1;
+    retrain_command();
+    wait_status(32'h1F, 32'h03, 400_000.0, "full rate again");
+    link_reset_expected = '{1'b0, 1'b0};
+
+    // Link 0 fails to retrain while link 1 carries traffic
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_FAILED);
+    other_training = training_starts[1];
+    u_far0.reply_at_full_rate = 1'b0;
+    u_far0.reply_at_half_rate = 1'b0;
+    far_announce(0);
+    mark_training();
+    u_phy.lose_lock(0, 1_000.0);
+    wait_retrained(2'b01, 50_000.0);
+    wait_status(32'h1F, 32'h06, 400_000.0, "link 0 failed, link 1 up");
+    expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, 10_000.0);
+    wait_ns(200.0);
+    if (irq !== 1'b1) fail("irq low with link 0 failed and enabled");
+    if (training_starts[1] != other_training) fail("link 1 retrained while link 0 failed");
+    if (seq_half_rate !== 1'b0) fail("rate changed by the failure of one link");
+    auto_streams = 8'hF0;
+    wait_core(6_000);
+    if (training_starts[1] != other_training) fail("link 1 retrained while link 0 was down");
+
+    // Recovery by the retrain command
+    u_far0.reply_at_full_rate = 1'b1;
+    u_far0.reply_at_half_rate = 1'b1;
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    retrain_command();
+    wait_status(32'h1F, 32'h03, 400_000.0, "recovery by retrain");
+    link_reset_expected = '{1'b0, 1'b0};
+    auto_streams = 8'hFF;
+    wait_core(4_000);
+    drain(200_000.0);
+    expect_settled(50_000.0);
+  endtask
+
+  // TEST: ERRORS
+  task automatic test_errors();
+        start_block();
+    set_replay(4_000, 8);
+    auto_streams = 8'hFF;
+    auto_idle_percent = 30;
+    auto_traffic = 1'b1;
+    wait_core(3_000);
+
+    // Back-channel frames with a bad CRC-16, a code error or a disparity error
+    u_far0.bad_crc16(3);
+    expect_register(link_register(REG_RX_CRC_ERRORS, 0), 32'hFFFF, 32'd3, 50_000.0);
+    u_far1.code_error(2);
+    expect_register(link_register(REG_RX_CODE_ERRORS, 1), 32'hFFFF, 32'd2, 50_000.0);
+    u_far0.disparity_error(2);
+    expect_register(link_register(REG_RX_DISPARITY_ERRORS, 0), 32'hFFFF, 32'd2, 50_000.0);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_ERROR, 32'h1 << IRQ_ERROR, 5_000.0);
+    expect_register(link_register(REG_RX_LOCK_LOSSES, 0), 32'hFFFF, 32'd0, 1_000.0);
+    expect_register(link_register(REG_RX_LOCK_LOSSES, 1), 32'hFFFF, 32'd0, 1_000.0);
+    wait_core(2_000);
+
+    // Loss of lock in the middle of a frame
+    for (int round = 0; round < 4; round++) begin
+      int link = round % 2;
+      start_word_time[link].delete();
+      wait_start_word(link, 100_000.0);
+      wait_ns(real'($urandom_range(200, 20)));
+      retrain_link(link, 600.0);
+    end
+
+    // A burst of invalid symbols takes the receiver out of lock
+    far_announce(1);
+    mark_training();
+    u_far1.code_error_burst(8);
+    wait_retrained(2'b10, 50_000.0);
+    wait_links_up(2'b11, 100_000.0);
+    drain(200_000.0);
+    expect_settled(50_000.0);
+  endtask
+
+  // TEST: SETTINGS
+  // Review case: settings are sent again after a link reset. LINK_CFG is
+  // changed only while both links are idle, because the transmitter may take
+  // a new scramble setting at any word.
+  task automatic traffic_burst(int cycles);
+    auto_streams = 8'hFF;
+    auto_idle_percent = 40;
+    auto_traffic = 1'b1;
+    wait_core(cycles);
+    auto_traffic = 1'b0;
+    drain(200_000.0);
+  endtask
+
+  task automatic set_scramble(bit enable, int writes);
+    repeat (writes) reg_write(REG_LINK_CFG, {20'h0, 4'd4, 4'd4, 3'b0, enable});
+    wait_ns(2_000.0);
+    u_far0.scramble = enable;
+    u_far1.scramble = enable;
+  endtask
+
+  task automatic test_settings();
+    logic [31:0] value;
+    int starts;
+    start_block();
+    traffic_burst(2_000);
+
+    // Scramble off written once, then each link retrains
+    set_scramble(1'b0, 1);
+    retrain_link(0, 1_000.0);
+    retrain_link(1, 1_000.0);
+    traffic_burst(3_000);
+
+    // Scramble off written twice, then retrains by lock loss and by command
+    set_scramble(1'b0, 2);
+    retrain_link(0, 1_000.0);
+    retrain_link(1, 1_000.0);
+    traffic_burst(3_000);
+    retrain_command();
+    wait_links_up(2'b11, 200_000.0);
+    traffic_burst(2_000);
+    set_scramble(1'b1, 1);
+
+    // loss_count written twice and ending at 2: three invalid symbols retrain link 0
+    reg_write(REG_LINK_CFG, 32'h0000_0841);
+    reg_write(REG_LINK_CFG, 32'h0000_0241);
+    retrain_link(0, 1_000.0);
+    far_announce(0);
+    mark_training();
+    u_far0.code_error_burst(3);
+    wait_retrained(2'b01, 20_000.0);
+    wait_links_up(2'b11, 100_000.0);
+
+    // loss_count written once to 8: six invalid symbols keep the lock
+    reg_write(REG_LINK_CFG, 32'h0000_0841);
+    retrain_link(0, 1_000.0);
+    starts = training_starts[0];
+    u_far0.code_error_burst(6);
+    wait_ns(10_000.0);
+    if (training_starts[0] != starts) fail("six invalid symbols with loss_count 8 retrained link 0");
+    expect_register(link_register(REG_RX_CODE_ERRORS, 0), 32'hFFFF, 32'd6, 10_000.0);
+    expect_register(link_register(REG_RX_LOCK_LOSSES, 0), 32'hFFFF, 32'd0, 1_000.0);
+    reg_write(REG_LINK_CFG, 32'h0000_0441);
+
+    // Snapshots across a link reset carry the old value or a new count
+    u_far1.bad_crc16(2);
+    traffic_burst(2_000);
+    expect_register(link_register(REG_RX_CRC_ERRORS, 1), 32'hFFFF, 32'd2, 20_000.0);
+    far_announce(1);
+    mark_training();
+    u_phy.lose_lock(1, 2_000.0);
+    repeat (60) begin
+      reg_read(link_register(REG_RX_CRC_ERRORS, 1), value);
+      if (value != 32'd2 && value != 32'd0) fail($sformatf("RX_CRC_ERRORS[1] read 0x%08x across a link reset", value));
+      reg_read(link_register(REG_RX_CODE_ERRORS, 1), value);
+      if (value != 32'd0) fail($sformatf("RX_CODE_ERRORS[1] read 0x%08x across a link reset", value));
+      reg_read(link_register(REG_TX_FRAMES, 1), value);
+      if (value > 32'hFFFF) fail($sformatf("TX_FRAMES[1] read 0x%08x across a link reset", value));
+      wait_ns(150.0);
+    end
+    wait_retrained(2'b10, 20_000.0);
+    wait_links_up(2'b11, 100_000.0);
+    expect_register(link_register(REG_RX_CRC_ERRORS, 1), 32'hFFFF, 32'd0, 5_000.0);
+    expect_register(link_register(REG_TX_FRAMES, 1), 32'hFFFF, 32'd0, 5_000.0);
+    traffic_burst(2_000);
+    expect_settled(50_000.0);
+
+    // Two writes in a row: the destination must take the second one
+    // (lpm_rtb interface, Collisions). A timeout of 60,000 cycles followed
+    // by 400 must give a timeout within 8 us. The gap between the writes
+    // steps over the handshake of the first.
+    for (int gap = 0; gap < 16; gap++) begin
+      far_ack_hold(0, 1'b1);
+      set_replay(60_000, 8);
+      repeat (gap) @(posedge hclk);
+      set_replay(400, 8);
+      read_counter(REG_TIMEOUTS, 0, starts);
+      offer_now(1, 4);
+      wait_delivered(20_000.0);
+      wait_ns(8_000.0);
+      read_counter(REG_TIMEOUTS, 0, value);
+      if (value == starts) fail($sformatf("REPLAY_CFG written twice %0d hclk cycles apart: the core kept the first value", gap));
+      far_ack_hold(0, 1'b0);
+      wait_delivered(20_000.0);
+      expect_settled(20_000.0);
+    end
+    set_replay(60_000, 8);
+
+    // Scramble off and on again with no retrain between; the LFSR steps
+    // while scrambling is off, so the far end stays in step.
+    set_scramble(1'b0, 1);
+    traffic_burst(2_000);
+    set_scramble(1'b1, 1);
+    traffic_burst(3_000);
+    expect_settled(50_000.0);
+  endtask
+
+  // RUN SELECTION
+  // Each run has its own process, which keeps the generated code of one run
+  // apart from the others.
+  initial begin
+    #0.5;
+    if (!(test_name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors", "space", "settings"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "replay") begin
+      test_replay();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "sleep") begin
+      test_sleep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "reset_por") begin
+      test_reset_por();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "reset_link") begin
+      test_reset_link();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "ahb") begin
+      test_ahb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "training") begin
+      test_training();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "errors") begin
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "space") begin
+      test_space();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "settings") begin
+      test_settings();
+      finish_run();
+    end
+  end
+
+endmodule
