@@ -23,6 +23,7 @@ module lpm_far_end #(
   // - code_error(n): the next n back-channel frames carry an invalid type symbol
   // - disparity_error(n): the next n back-channel frames carry the type symbol in the wrong disparity
   // - code_error_burst(n): the next n back-channel symbols, frames or idles, are invalid
+  // - wrong_length(n, length): the next n ACK or NAK frames are sent with length symbols (6 or 8)
   // - reset_expectations(): expected sequence numbers to 0 and pending messages cleared, after por_n
   // - announce_link_reset(): forward-link errors and cut frames are allowed until the next training ends
   // Variables:
@@ -68,6 +69,8 @@ module lpm_far_end #(
   int unsigned code_error_remaining = 0;
   int unsigned disparity_error_remaining = 0;
   int unsigned burst_remaining = 0;
+  int unsigned wrong_length_remaining = 0;
+  int unsigned wrong_length_symbols = 8;
   bit          reset_announced = 1'b0;
   message_t    injected[$];
 
@@ -119,6 +122,11 @@ module lpm_far_end #(
 
   task automatic code_error_burst(input int unsigned count);
     burst_remaining = count;
+  endtask
+
+  task automatic wrong_length(input int unsigned count, input int unsigned length);
+    wrong_length_remaining = count;
+    wrong_length_symbols = length;
   endtask
 
   task automatic announce_link_reset();
@@ -397,10 +405,11 @@ module lpm_far_end #(
   // BACK CHANNEL
   // Symbols change on the falling edge, half a period from the sampling edge.
   bit          back_positive;
-  logic [7:0]  frame_bytes [7];
+  logic [7:0]  frame_bytes [8];
+  int unsigned frame_length = 7;
   bit          frame_code_error = 1'b0;
   bit          frame_disparity_error = 1'b0;
-  int unsigned frame_index = 7;
+  int unsigned frame_index = 8;
   int unsigned gap_remaining = 16;
   realtime     last_back_edge = 0.0;
 
@@ -423,6 +432,19 @@ module lpm_far_end #(
     frame_bytes[4] = crc[15:8];
     frame_bytes[5] = crc[7:0];
     frame_bytes[6] = CODE_END;
+    frame_length = 7;
+
+    // A short frame loses the CRC low byte, a long one repeats it.
+    if (wrong_length_remaining > 0 && message.kind inside {MESSAGE_ACK, MESSAGE_NAK}) begin
+      wrong_length_remaining--;
+      frame_length = wrong_length_symbols;
+      if (frame_length == 6) begin
+        frame_bytes[5] = CODE_END;
+      end else begin
+        frame_bytes[6] = crc[7:0];
+        frame_bytes[7] = CODE_END;
+      end
+    end
     frame_code_error = code_error_remaining > 0;
     if (frame_code_error)
       code_error_remaining--;
@@ -478,21 +500,21 @@ module lpm_far_end #(
     // The running disparity carries on, since the symbol set before the
     // stop is the first one sampled after it.
     if ($realtime - last_back_edge > 200.0) begin
-      frame_index = 7;
+      frame_index = frame_length;
       gap_remaining = reply_gap;
     end
     last_back_edge = $realtime;
 
-    if (frame_index >= 7) begin
+    if (frame_index >= frame_length) begin
       if (gap_remaining > 0)
         gap_remaining--;
       else if (lane_en === 1'b1)
         choose_frame();
     end
 
-    if (frame_index < 7) begin
+    if (frame_index < frame_length) begin
       value = frame_bytes[frame_index];
-      is_k = frame_index == 0 || frame_index == 6;
+      is_k = frame_index == 0 || frame_index == frame_length - 1;
     end else begin
       value = CODE_COMMA;
       is_k = 1'b1;
@@ -510,7 +532,7 @@ module lpm_far_end #(
     back_positive = disparity_after(symbol, back_positive);
     bcr_sym <= symbol;
 
-    if (frame_index < 7)
+    if (frame_index < frame_length)
       frame_index++;
   end
 

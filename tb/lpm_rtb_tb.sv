@@ -421,11 +421,35 @@ module lpm_rtb_tb;
         ahb_low_last <= 1'b1;
       end else begin
         if (ahb_low_last && hresp !== 1'b1) fail("second cycle of an ERROR response without hresp");
+        if (!ahb_low_last && hresp !== 1'b0) fail("hresp high outside an ERROR response");
         ahb_low_last <= 1'b0;
       end
       if (irq === 1'bx) fail("irq unknown");
     end else begin
       ahb_low_last <= 1'b0;
+    end
+  end
+
+  // The slave answers OKAY and ready from the first hclk edge in reset until
+  // its first transfer, also from a random start.
+  int  hclk_edges_in_reset = 0;
+  bit  ahb_transfer_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (por_n !== 1'b1) begin
+      hclk_edges_in_reset <= hclk_edges_in_reset + 1;
+      ahb_transfer_seen <= 1'b0;
+    end else begin
+      hclk_edges_in_reset <= 0;
+      if (hsel === 1'b1 && htrans[1] === 1'b1) ahb_transfer_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if ((por_n !== 1'b1 && hclk_edges_in_reset > 0) || (por_n === 1'b1 && !ahb_transfer_seen)) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        fail($sformatf("hreadyout %b hresp %b %s", hreadyout, hresp, por_n === 1'b1 ? "before the first transfer" : "in reset"));
+      end
     end
   end
 
@@ -572,12 +596,19 @@ module lpm_rtb_tb;
 
   always @(posedge clk_ftx) last_ftx_edge = $realtime;
 
+  // Time from the lanes turning on to the first training word of link 0
+  realtime lanes_on_time = 0.0;
+  real     bring_up_ns = 0.0;
+
+  always @(posedge seq_lane_en[0]) lanes_on_time = $realtime;
+
   function automatic void link_word(int link, logic [39:0] word);
     word_kind_t kind;
     kind = word_kind(word);
     if (kind == WORD_TRAINING) begin
       if (previous_kind[link] != WORD_TRAINING) begin
         training_starts[link]++;
+        if (link == 0) bring_up_ns = last_ftx_edge - lanes_on_time;
         if (monitors_on && !link_reset_expected[link]) begin
           fail($sformatf("link %0d started training with no reset of its own", link));
         end
@@ -1469,6 +1500,24 @@ module lpm_rtb_tb;
     logic [31:0] wdata[$];
     logic [31:0] rdata[$];
     bit error;
+
+    // Test mode with scan_en low hands por_n to every domain, so the block
+    // runs as usual with its gates open
+    test_mode = 1'b1;
+    start_block();
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0005);
+    expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_0005, 0.0);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    send_packets(5, 8, 2, 32);
+    send_packets(1, 6, 2, 32);
+    wait_delivered(50_000.0);
+    expect_settled(20_000.0);
+    driver_on = 1'b0;
+    monitors_on = 1'b0;
+    por_n = 1'b0;
+    wait_ns(100.0);
+    test_mode = 1'b0;
+
     start_block();
     reg_write(REG_CTRL, 32'h0);
 
@@ -1757,6 +1806,7 @@ module lpm_rtb_tb;
     // Protocol models case 4: an exhausted stream whose delayed ACK arrives
     // during the entry; it stays exhausted until the wake
     sleep_exhausted_case(1'b1);
+    unacknowledged_sleep_case();
 
     reg_write(REG_CTRL, 32'h0);
     drain(100_000.0);
@@ -1774,6 +1824,41 @@ module lpm_rtb_tb;
       end
       @(posedge clk_core);
     end
+  endtask
+
+  // A packet of stream 6 that is sent but not acknowledged makes every sleep
+  // request end in abort. Once the ACK is back the block sleeps, and
+  // CMD.retrain wakes it.
+  task automatic unacknowledged_sleep_case();
+    int stream = 6;
+    int link = 1;
+    realtime start;
+    logic [7:0] base;
+    reg_write(REG_CTRL, 32'h0);
+    drain(100_000.0);
+    expect_settled(20_000.0);
+    base = model.next_seq[stream];
+    far_ack_hold(link, 1'b1);
+    offer_now(stream, 4);
+    wait_delivered(20_000.0);
+    reg_write(REG_CTRL, 32'h1);
+    start = $realtime;
+    while ($realtime - start < 40_000.0) begin
+      if (seq_asleep === 1'b1) begin
+        fail("asleep with a packet of stream 6 not acknowledged");
+        break;
+      end
+      wait_ns(100.0);
+    end
+    expect_stream(stream, 32'h10FF_00FF, {3'b0, 1'b0, 4'd0, base + 8'd1, 8'd0, base}, 0.0);
+    far_announce(0);
+    far_announce(1);
+    far_ack_hold(link, 1'b0);
+    wait_asleep(100_000.0);
+    expect_stream(stream, 32'h00FF_00FF, {8'd0, base + 8'd1, 8'd0, base + 8'd1}, 0.0);
+    wait_ns(real'($urandom_range(2_000, 200)));
+    reg_write(REG_CMD, CMD_RETRAIN);
+    wait_links_up(2'b11, 200_000.0);
   endtask
 
   task automatic sleep_exhausted_case(bit late_ack);
@@ -1833,12 +1918,21 @@ module lpm_rtb_tb;
   // first word and an AHB transfer from the first cycle after reset.
   task automatic test_reset_por();
     offer_t offer;
+    real bring_up [$];
+    real wake_bring_up;
     start_block();
+    bring_up.push_back(bring_up_ns);
     auto_streams = 8'hFF;
     auto_traffic = 1'b1;
 
     for (int round = 0; round < 5; round++) begin
       wait_core($urandom_range(6_000, 2_000));
+      // A retrain command toggles CMD.retrain, which must leave no
+      // command behind for the next power-on.
+      if (round == 3) begin
+        retrain_command();
+        wait_links_up(2'b11, 150_000.0);
+      end
       if (round > 0) begin
         auto_traffic = 1'b0;
         wait_offers_taken(20_000.0);
@@ -1853,12 +1947,25 @@ module lpm_rtb_tb;
         u_phy.lose_lock(1, 3_000.0);
         wait_ns(real'($urandom_range(2_500, 300)));
       end
+      // One round asserts por_n in the first cycle of an ERROR response
+      if (round == 1) begin
+        fork
+          begin
+            logic [31:0] data;
+            bit error;
+            ahb_access(1'b0, 12'h0FC, 32'h0, 3'd2, data, error);
+          end
+        join_none
+        wait (hreadyout === 1'b0);
+        wait_ns(2.0);
+      end
       monitors_on = 1'b0;
       far_announce(0);
       far_announce(1);
       por_n = 1'b0;
       wait_ns(1.0);
       if (pkt_ready !== 1'b0) fail("pkt_ready high right after por_n fell");
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("hreadyout %b hresp %b right after por_n fell", hreadyout, hresp));
       wait_ns(999.0);
       model.reset();
       stream_map_now = 8'hF0;
@@ -1882,11 +1989,30 @@ module lpm_rtb_tb;
       join
       monitors_on = 1'b1;
       wait_links_up(2'b11, 150_000.0);
+      bring_up.push_back(bring_up_ns);
       expect_register(REG_ID, 32'hFFFF_FFFF, 32'h4C50_4D01, 0.0);
     end
     drain(200_000.0);
     expect_settled(50_000.0);
     expect_ingress_counters(10_000.0);
+
+    // After por_n the sequencer runs the same sequence as at a wake, so
+    // each power-on reaches training as fast as a wake does, within one
+    // aon cycle.
+    reg_write(REG_IDLE_TIME, 32'd8);
+    far_announce(0);
+    far_announce(1);
+    wait_asleep(100_000.0);
+    reg_write(REG_IDLE_TIME, 32'd2000);
+    reg_write(REG_CMD, CMD_WAKE);
+    wait_links_up(2'b11, 150_000.0);
+    wake_bring_up = bring_up_ns;
+    foreach (bring_up[i]) begin
+      note($sformatf("power-on %0d: training %0.1f ns after the lanes, %0.1f ns at a wake", i, bring_up[i], wake_bring_up));
+      if (bring_up[i] > wake_bring_up + aon_period || bring_up[i] < wake_bring_up - aon_period) begin
+        fail($sformatf("power-on %0d reached training %0.1f ns after the lanes, a wake %0.1f ns", i, bring_up[i], wake_bring_up));
+      end
+    end
   endtask
 
   // The ahb domain leaves reset two hclk edges after por_n rises, so the
@@ -2097,6 +2223,35 @@ module lpm_rtb_tb;
     wait_links_up(2'b11, 100_000.0);
     drain(200_000.0);
     expect_settled(50_000.0);
+    wrong_length_case();
+  endtask
+
+  // An ACK in a frame of eight or six symbols is dropped with no count
+  // (lpm_rtb specification, Back channel).
+  task automatic wrong_length_case();
+    int stream = 1;
+    int link = 0;
+    int crc_before;
+    int dropped_before;
+    int lengths[3] = '{8, 6, 8};
+    logic [7:0] base;
+    read_counter(REG_RX_CRC_ERRORS, link, crc_before);
+    read_counter(REG_DROPPED_MESSAGES, link, dropped_before);
+    base = model.next_seq[stream];
+    far_ack_hold(link, 1'b1);
+    offer_now(stream, 4);
+    wait_delivered(20_000.0);
+    foreach (lengths[i]) begin
+      u_far0.wrong_length(1, lengths[i]);
+      far_send(link, MESSAGE_ACK, stream, base);
+      wait_ns(2_000.0);
+      expect_stream(stream, 32'h00FF_00FF, {8'd0, base + 8'd1, 8'd0, base}, 0.0);
+    end
+    expect_register(link_register(REG_RX_CRC_ERRORS, link), 32'hFFFF, 32'(crc_before), 5_000.0);
+    expect_register(link_register(REG_DROPPED_MESSAGES, link), 32'hFFFF, 32'(dropped_before), 5_000.0);
+    far_ack_hold(link, 1'b0);
+    wait_delivered(20_000.0);
+    expect_settled(20_000.0);
   endtask
 
   // TEST: SETTINGS
