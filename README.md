@@ -111,12 +111,15 @@ Other targets:
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan and clocking.
-- `doc/interface.rst`: ports, registers and the outcome where requests meet.
-- `doc/design_review.rst`: the review findings and what covers each.
-- `doc/protocol_models.rst`: the protocol models, their decisions and the
+The documents are in `doc/` and `runs/`:
+
+- *lpm_rtb specification*: the plan as the specification, with floorplan
+  and clocking.
+- *lpm_rtb interface*: ports, registers and the outcome where requests meet.
+- *lpm_rtb design review*: the review findings and what covers each.
+- *lpm_rtb protocol models*: the protocol models, their decisions and the
   directed cases taken from them.
-- `runs/runs.rst`: the table of runs and a record of each.
+- *Runs of lpm_rtb*: the table of runs and a record of each.
 
 ## Open
 
