@@ -59,6 +59,14 @@ set_input_delay {*}$outside -min 0.0 $east_inputs
 set_output_delay {*}$outside -max 250.0 $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
 
+# SCAN PORTS
+# scan_en is 0 here, so scan_in reaches no register and scan_out is held at
+# 0. The specification budgets scan_in only in shift mode, so here it is
+# bounded like an asynchronous input, by the shift budget.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 20.0
+# scan_in is static in this mode, so no hold check applies to it
+set_false_path -hold -from [get_ports {scan_in[*]}]
+
 # ASYNCHRONOUS INPUTS
 # seq_lock comes from the PHY with no clock and enters only through two-flop
 # synchronizers on clk_aon. Its wire is bounded by the half aon period that the
