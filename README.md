@@ -49,7 +49,7 @@ every target that needs them is open. The figures below come from commit
 | mutants caught | >= 85% (all), >= 70% (control) | 90%, 95% | CI at 2ba23de |
 | stop/restart simulation, RTL | no short pulse, no loss | pass (10 cycles, 371 packets) | `make stop-restart` |
 | four-state simulation | no unknown control output | pass (Yosys netlist of the RTL) | `make xstate` |
-| coverage | 90% lines and branches | not run | |
+| coverage | 90% lines and branches | 99.4% lines, 98.2% branches | `signoff run --only coverage` at a7e3f04, not yet in CI |
 
 ## Cell count by unit
 
@@ -128,7 +128,8 @@ The documents are in `doc/` and `runs/`:
 - clk_core misses by 0.29 ns at placement on the path from the scoreboard's
   next-to-send indices through the scheduler's stream choice to the
   descriptor read address.
-- Coverage is not yet in CI, and gate-level runs have not been made.
+- Coverage passes when run by hand but is not yet in CI, which waits for RTL
+  freeze, and gate-level runs have not been made.
 - Three mutants of the last draw survive: a counter bit that needs 512 lock
   losses, a synchronizer's lost reset that no port shows, and a round-robin
   order that the specification leaves free; one control mutant (the core
