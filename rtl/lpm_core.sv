@@ -225,6 +225,7 @@ module lpm_core
   logic [STREAMS-1:0][7:0] next_to_send;
   logic [STREAMS-1:0][3:0] retries;
   logic [STREAMS-1:0]      exhausted;
+  logic [STREAMS-1:0]      next_written;
   logic [LINKS-1:0]        message_pop;
 
   lpm_scoreboard u_scoreboard (
@@ -259,6 +260,7 @@ module lpm_core
     .next_to_send        (next_to_send),
     .retries             (retries),
     .exhausted           (exhausted),
+    .next_written        (next_written),
     .naks                (status.naks),
     .timeouts            (status.timeouts),
     .dropped             (status.dropped)
@@ -276,6 +278,7 @@ module lpm_core
       .next_to_send   (next_to_send),
       .committed      (committed),
       .exhausted      (exhausted),
+      .next_written   (next_written),
       .follow_valid   (follow_valid),
       .follow_stream  (follow_stream),
       .follow_seq     (follow_seq),

@@ -213,7 +213,7 @@ module lpm_ingress
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
         if (reserve && in_stream_q == 3'(s)) begin
-          allocate_q[s] <= seq + 8'd1;
+          allocate_q[s] <= allocate_q[s] + 8'd1;
           free_words_q[s] <= free_words_q[s] + word_change[s] - 9'd64;
           free_descriptors_q[s] <= free_descriptors_q[s] + descriptor_change[s] - 6'd1;
         end else if (commit && stream_q == 3'(s)) begin

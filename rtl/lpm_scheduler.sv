@@ -13,6 +13,7 @@ module lpm_scheduler
   input  logic [STREAMS-1:0][7:0]  next_to_send,     // N
   input  logic [STREAMS-1:0][7:0]  committed,
   input  logic [STREAMS-1:0]       exhausted,
+  input  logic [STREAMS-1:0]       next_written,     // N written at the last edge
 
   // PACKET BEING WRITTEN BY INGRESS
   input  logic                     follow_valid,
@@ -109,8 +110,17 @@ module lpm_scheduler
   logic       pick_any;
   logic [2:0] pick_stream;
 
+  // The stream taken in the previous cycle is left out, because its N
+  // moves only at the end of this cycle.
+  logic [STREAMS-1:0] taking;
+
+  always_comb begin
+    taking = '0;
+    taking[take_stream] = take_valid;
+  end
+
   lpm_round_robin u_choice (
-    .request (waiting_q),
+    .request (waiting_q & ~taking),
     .last    (last_pick_q),
     .valid   (pick_any),
     .choice  (pick_stream)
@@ -119,12 +129,16 @@ module lpm_scheduler
   assign pick = pick_any && run && !pick_valid_q && !fetch_wait_q && !next_valid_q;
 
   // DESCRIPTOR REQUEST
-  // The choice is one cycle old, so the stream is checked again here.
+  // The choice is one cycle old, so the stream is checked again here. The
+  // registered ready flag is one cycle old as well, and a stream whose N
+  // was written at the last edge waits for the flag to catch up, which
+  // keeps the request from fetching an uncommitted descriptor.
   logic pick_current;
 
   assign pick_current = run
                      && !exhausted[pick_stream_q]
-                     && sendable[pick_stream_q];
+                     && waiting_q[pick_stream_q]
+                     && !next_written[pick_stream_q];
   assign fetch_request = pick_valid_q && pick_current;
   assign fetch_address = {pick_stream_q, next_to_send[pick_stream_q][4:0]};
 
@@ -143,9 +157,25 @@ module lpm_scheduler
   end
 
   // PACKET TAKE
-  // N, the commit index and the exhausted flag are read live, because a
-  // rewind or an ACK may have passed the fetched packet since its request,
-  // and its space may then be freed.
+  // N and the exhausted flag are checked again, because a rewind or an ACK
+  // may have passed the fetched packet since its request, and its space
+  // may then be freed. The checks of N and of the commit index are
+  // registered. A stream whose N was written at the last edge holds the
+  // held descriptor for a cycle, neither taking nor dropping it.
+  logic next_match_q;                   // N still names the held packet
+  logic next_committed_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_match_q <= 1'b0;
+      next_committed_q <= 1'b0;
+    end else begin
+      next_match_q <= next_to_send[next_stream_q] == next_seq_q;
+      next_committed_q <= committed_after(committed[next_stream_q], next_seq_q);
+    end
+  end
+
+  logic take_hold;
   logic take_allowed;
   logic current_last;
   logic current_available;
@@ -155,14 +185,16 @@ module lpm_scheduler
   logic drop_next;
   logic follow_start_now;
 
+  assign take_hold = run && next_written[next_stream_q];
   assign take_allowed = run
-                     && next_to_send[next_stream_q] == next_seq_q
-                     && committed_after(committed[next_stream_q], next_seq_q)
+                     && !take_hold
+                     && next_match_q
+                     && next_committed_q
                      && !exhausted[next_stream_q];
 
   assign current_ends = current_valid_q && read_grant && current_last;
   assign take_next = next_valid_q && take_allowed && (!current_valid_q || current_ends);
-  assign drop_next = next_valid_q && !take_allowed;
+  assign drop_next = next_valid_q && !take_allowed && !take_hold;
 
   assign follow_start_now = run
                          && !current_valid_q

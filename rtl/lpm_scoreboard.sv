@@ -47,6 +47,7 @@ module lpm_scoreboard
   output logic [STREAMS-1:0][7:0]        next_to_send,
   output logic [STREAMS-1:0][3:0]        retries,
   output logic [STREAMS-1:0]             exhausted,
+  output logic [STREAMS-1:0]             next_written,    // N written at the last edge
 
   // COUNTERS
   output logic [LINKS-1:0][15:0]         naks,
@@ -69,6 +70,7 @@ module lpm_scoreboard
   logic [STREAMS-1:0]       replay_wait_q;  // timer held until the replay starts
   logic [STREAMS-1:0][15:0] timer_q;
   logic [STREAMS-1:0]       expired_q;
+  logic [STREAMS-1:0]       next_written_q;
 
   // EVENT SELECTION
   // An event waits while the read stage or the write stage holds its
@@ -152,6 +154,28 @@ module lpm_scoreboard
     end
   end
 
+  // DISTANCES FROM O
+  // E - O and N - O are kept per stream one cycle ahead, so that the read
+  // stage only selects them. O is fresh, because a stream is read again
+  // at the earliest in the cycle after its write. A take of the last
+  // cycle can leave E or N one behind, which no ACK or NAK test can tell
+  // apart: the packet just taken cannot have an answer yet, and an ACK
+  // that moves N behind it writes the same value either way.
+  logic [STREAMS-1:0][7:0] sent_reach_q;     // E - O
+  logic [STREAMS-1:0][7:0] next_reach_q;     // N - O
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_reach_q <= '0;
+      next_reach_q <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        sent_reach_q[s] <= end_q[s] - oldest_q[s];
+        next_reach_q[s] <= next_q[s] - oldest_q[s];
+      end
+    end
+  end
+
   // READ STAGE
   // Distances from O are taken here so that the write stage only compares.
   event_t      write_kind_q;
@@ -191,8 +215,8 @@ module lpm_scoreboard
         write_retries_q <= retries_q[read_stream_q];
         write_exhausted_q <= exhausted_q[read_stream_q];
         seq_distance_q <= read_seq_q - oldest_q[read_stream_q];
-        sent_distance_q <= end_q[read_stream_q] - oldest_q[read_stream_q];
-        next_distance_q <= next_q[read_stream_q] - oldest_q[read_stream_q];
+        sent_distance_q <= sent_reach_q[read_stream_q];
+        next_distance_q <= next_reach_q[read_stream_q];
       end
     end
   end
@@ -348,8 +372,12 @@ module lpm_scoreboard
       replay_wait_q <= '0;
       timer_q <= '0;
       expired_q <= '0;
+      next_written_q <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
+        next_written_q[s] <= rewind[s] || (written[s] && write_next)
+                          || (taken[s] && next_q[s] == taken_seq[s]);
+
         if (written[s] && write_oldest) begin
           oldest_q[s] <= new_oldest;
         end
@@ -403,6 +431,7 @@ module lpm_scoreboard
   assign next_to_send = next_q;
   assign retries = retries_q;
   assign exhausted = exhausted_q;
+  assign next_written = next_written_q;
 
   // COUNTERS
   logic [LINKS-1:0] nak_event_q;
@@ -452,9 +481,11 @@ module lpm_scoreboard
   // O. The start of the first uncommitted packet comes from ingress, every
   // other start from the descriptor store. One stream is handled at a time,
   // over several cycles, and a target can only grow in the meantime.
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     RELEASE_IDLE,
     RELEASE_LOAD,
+    RELEASE_REACH,
+    RELEASE_ORDER,
     RELEASE_TARGET,
     RELEASE_LOOKUP,
     RELEASE_WAIT,
@@ -467,6 +498,7 @@ module lpm_scoreboard
   logic [STREAMS-1:0][7:0]  head_q;           // start word of that packet
   logic [2:0]               release_stream_q;
   logic [7:0]               held_seq_q;
+  logic [7:0]               head_start_q;
   logic [7:0]               oldest_seq_q;
   logic [7:0]               reading_seq_q;
   logic [7:0]               committed_seq_q;
@@ -475,6 +507,9 @@ module lpm_scoreboard
   logic [7:0]               reach_oldest_q;   // O - held_from
   logic [7:0]               reach_reading_q;  // reading - held_from
   logic [7:0]               reach_committed_q;
+  logic                     reading_before_q;
+  logic                     oldest_at_commit_q;
+  logic                     reading_at_commit_q;
   logic [7:0]               target_q;
   logic [7:0]               target_start_q;
   logic [8:0]               release_words_q;
@@ -497,16 +532,22 @@ module lpm_scoreboard
     .choice  (release_pick_stream)
   );
 
+  // TARGET CHOICE
+  // The snapshot is taken in one cycle, its distances from the held packet
+  // in the next and their order in the third, so that each cycle holds one
+  // carry chain. A target at or past the commit index stops there.
   logic       hold_link;
-  logic       reading_before;
+  logic       at_commit;
   logic [7:0] reach_target;
   logic [7:0] target;
 
   assign hold_link = stream_map[release_stream_q];
-  assign reading_before = reading_stream_q && reach_reading_q < reach_oldest_q;
-  assign reach_target = reading_before ? reach_reading_q : reach_oldest_q;
-  assign target = reach_target > reach_committed_q ? committed_seq_q
-                : reading_before ? reading_seq_q
+  assign at_commit = reading_before_q ? reading_at_commit_q : oldest_at_commit_q;
+  assign reach_target = at_commit ? reach_committed_q
+                      : reading_before_q ? reach_reading_q
+                      : reach_oldest_q;
+  assign target = at_commit ? committed_seq_q
+                : reading_before_q ? reading_seq_q
                 : oldest_seq_q;
 
   assign lookup_request = release_state_q == RELEASE_LOOKUP;
@@ -519,6 +560,7 @@ module lpm_scoreboard
       head_q <= '0;
       release_stream_q <= '0;
       held_seq_q <= '0;
+      head_start_q <= '0;
       oldest_seq_q <= '0;
       reading_seq_q <= '0;
       committed_seq_q <= '0;
@@ -527,6 +569,9 @@ module lpm_scoreboard
       reach_oldest_q <= '0;
       reach_reading_q <= '0;
       reach_committed_q <= '0;
+      reading_before_q <= 1'b0;
+      oldest_at_commit_q <= 1'b0;
+      reading_at_commit_q <= 1'b0;
       target_q <= '0;
       target_start_q <= '0;
       release_words_q <= '0;
@@ -541,22 +586,32 @@ module lpm_scoreboard
         end
         RELEASE_LOAD: begin
           held_seq_q <= held_from_q[release_stream_q];
+          head_start_q <= head_q[release_stream_q];
           oldest_seq_q <= oldest_q[release_stream_q];
           reading_seq_q <= reading_seq[hold_link];
           committed_seq_q <= committed[release_stream_q];
           uncommitted_start_q <= next_start[release_stream_q];
           reading_stream_q <= reading[hold_link] && reading_stream[hold_link] == release_stream_q;
-          reach_oldest_q <= oldest_q[release_stream_q] - held_from_q[release_stream_q];
-          reach_reading_q <= reading_seq[hold_link] - held_from_q[release_stream_q];
-          reach_committed_q <= committed[release_stream_q] - held_from_q[release_stream_q];
+          release_state_q <= RELEASE_REACH;
+        end
+        RELEASE_REACH: begin
+          reach_oldest_q <= oldest_seq_q - held_seq_q;
+          reach_reading_q <= reading_seq_q - held_seq_q;
+          reach_committed_q <= committed_seq_q - held_seq_q;
+          release_state_q <= RELEASE_ORDER;
+        end
+        RELEASE_ORDER: begin
+          reading_before_q <= reading_stream_q && reach_reading_q < reach_oldest_q;
+          oldest_at_commit_q <= reach_oldest_q >= reach_committed_q;
+          reading_at_commit_q <= reach_reading_q >= reach_committed_q;
           release_state_q <= RELEASE_TARGET;
         end
         RELEASE_TARGET: begin
           target_q <= target;
-          release_descriptors_q <= 6'(target - held_seq_q);
-          if (target == held_seq_q) begin
+          release_descriptors_q <= 6'(reach_target);
+          if (reach_target == 8'd0) begin
             release_state_q <= RELEASE_IDLE;
-          end else if (target == committed_seq_q) begin
+          end else if (at_commit) begin
             target_start_q <= uncommitted_start_q;
             release_state_q <= RELEASE_SIZE;
           end else begin
@@ -577,9 +632,9 @@ module lpm_scoreboard
         RELEASE_SIZE: begin
           // Packets are at least two words long, so equal starts mean
           // that the whole ring is freed.
-          release_words_q <= target_start_q == head_q[release_stream_q]
+          release_words_q <= target_start_q == head_start_q
                            ? 9'd256
-                           : {1'b0, target_start_q - head_q[release_stream_q]};
+                           : {1'b0, target_start_q - head_start_q};
           release_state_q <= RELEASE_APPLY;
         end
         default: begin
