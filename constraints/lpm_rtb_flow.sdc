@@ -1,3 +1,6 @@
+# With scan_en free, scan_in takes the budgets below in place of its
+# functional bound, which the func SDC then leaves out
+set ::lpm_scan_free 1
 source constraints/lpm_rtb_func.sdc
 source constraints/lpm_rtb_scan.tcl
 

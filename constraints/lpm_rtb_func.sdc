@@ -63,9 +63,13 @@ set_output_delay {*}$outside -min 0.0 $east_outputs
 # scan_en is 0 here, so scan_in reaches no register and scan_out is held at
 # 0. The specification budgets scan_in only in shift mode, so here it is
 # bounded like an asynchronous input, by the shift budget.
-set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 20.0
-# scan_in is static in this mode, so no hold check applies to it
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# The flow's own SDC, which leaves scan_en free, times scan_in by its chain's
+# clock instead and sets lpm_scan_free before it reads this file.
+if {![info exists ::lpm_scan_free]} {
+    set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 20.0
+    # scan_in is static in this mode, so no hold check applies to it
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+}
 
 # ASYNCHRONOUS INPUTS
 # seq_lock comes from the PHY with no clock and enters only through two-flop

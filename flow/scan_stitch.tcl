@@ -17,7 +17,7 @@ proc port_inner_net {bterm} {
         return $net
     }
     set buffer [[lindex $iterms 0] getInst]
-    if {![string match *__buf_* [[$buffer getMaster] getName]]} {
+    if {![regexp {__(buf|clkbuf|clkdlybuf|dlygate)} [[$buffer getMaster] getName]]} {
         return $net
     }
     set inner [$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]]
@@ -25,6 +25,19 @@ proc port_inner_net {bterm} {
         $inner connect [odb::dbNet_create [ord::get_db_block] "[$bterm getName]_inner"]
     }
     return [$inner getNet]
+}
+
+# Items ordered along north-south strips 100 um wide, west to east and
+# alternately up and down. Each entry is {x y item}.
+proc serpentine_order {entries} {
+    set strip [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set keyed {}
+    foreach entry $entries {
+        lassign $entry x y item
+        set column [expr {$x / $strip}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $item]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
 # FLOPS BY DOMAIN
@@ -36,21 +49,13 @@ foreach inst [$block getInsts] {
 set scan_enable [port_inner_net [$block findBTerm scan_en]]
 
 # CHAINS BY LOCATION
-# Each domain's flops are ordered along strips 100 um wide, west to east and
-# alternately up and down, then cut into its chains of equal length.
-set strip [expr {100 * $dbu}]
+# Each domain's flops, in serpentine order, are cut into its chains of equal
+# length.
 set gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
 set core [$block getCoreArea]
 set chain 0
 foreach {domain clock sources chains} $scan_domains {
-    set ordered {}
-    foreach flop [dict get $flops $domain] {
-        lassign [$flop getLocation] x y
-        set column [expr {$x / $strip}]
-        set along [expr {$column % 2 ? -$y : $y}]
-        lappend ordered [list $column $along $flop]
-    }
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
+    set ordered [serpentine_order [lmap flop [dict get $flops $domain] { concat [$flop getLocation] [list $flop] }]]
     set total [llength $ordered]
     if {$total > $chains * $scan_chain_limit} {
         utl::error FLW 941 "scan domain $domain has $total flops for $chains chains"
@@ -117,5 +122,46 @@ foreach {domain clock sources chains} $scan_domains {
 if {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
     utl::error FLW 943 "scan_in\[$chain\] and above have no chain"
 }
+
+# SCAN ENABLE TREE
+# scan_en reaches every SCE pin. As one net of 9,206 pins it held repair for 21
+# minutes, and split here by location for 6. Each buf_4 drives 32 SCE pins and
+# each buf_8 above them drives 16 buf_4.
+proc buffer_by_location {driver_net loads group master prefix} {
+    set block [ord::get_db_block]
+    set ordered [serpentine_order [lmap iterm $loads { concat [[$iterm getInst] getLocation] [list $iterm] }]]
+    set inputs {}
+    for {set first 0} {$first < [llength $ordered]} {incr first $group} {
+        set members [lrange $ordered $first [expr {$first + $group - 1}]]
+        set index [llength $inputs]
+        set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+        set net [odb::dbNet_create $block "${prefix}_${index}_net"]
+        [$buffer findITerm X] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $driver_net
+        lappend inputs [$buffer findITerm A]
+    }
+    return $inputs
+}
+
+set enable_loads {}
+foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCE"} {
+        lappend enable_loads $iterm
+    }
+}
+set leaf_inputs [buffer_by_location $scan_enable $enable_loads 32 [$db findMaster sky130_fd_sc_hd__buf_4] scan_enable_leaf]
+set branch_inputs [buffer_by_location $scan_enable $leaf_inputs 16 [$db findMaster sky130_fd_sc_hd__buf_8] scan_enable_branch]
+utl::info FLW 944 "scan_en reaches [llength $enable_loads] SCE pins through [llength $branch_inputs] and [llength $leaf_inputs] buffers"
 
 global_connect

@@ -3,40 +3,60 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # ROWS AND WHAT IS ALREADY PLACED IN THEM
-set rows {}
+set ::driver_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box yMax]]
+    lappend ::driver_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box yMax]]
 }
-set taken [dict create]
+set ::driver_taken [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend ::driver_taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-proc is_free {taken y x0 x1} {
-    if {![dict exists $taken $y]} {
-        return 1
-    }
-    foreach span [dict get $taken $y] {
-        if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
-            return 0
+# Nearest free stretch of row of the given width to a point, taken once found.
+proc take_spot {width target_x target_y search} {
+    upvar #0 driver_rows rows driver_taken taken
+    set best ""
+    foreach row $rows {
+        lassign $row row_y row_lx row_ux orient site_width row_uy
+        set center_y [expr {($row_y + $row_uy) / 2}]
+        if {abs($center_y - $target_y) > $search} continue
+        set x [expr {max($row_lx, (($target_x - $width / 2 - $search - $row_lx) / $site_width) * $site_width + $row_lx)}]
+        for {} {$x + $width <= $row_ux && $x <= $target_x + $search} {incr x $site_width} {
+            set cost [expr {abs($x + $width / 2 - $target_x) + abs($center_y - $target_y)}]
+            if {$best ne "" && $cost >= [lindex $best 0]} continue
+            set free 1
+            if {[dict exists $taken $row_y]} {
+                foreach span [dict get $taken $row_y] {
+                    if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                        set free 0
+                        break
+                    }
+                }
+            }
+            if {$free} {
+                set best [list $cost $x $row_y $orient [expr {$x + $width / 2}] $center_y]
+            }
         }
     }
-    return 1
+    if {$best ne ""} {
+        dict lappend taken [lindex $best 2] [list [lindex $best 1] [expr {[lindex $best 1] + $width}]]
+    }
+    return $best
 }
 
 # DRIVERS
-# Each SRAM address and mask pin (addr0, addr1, wmask0) has a 40 ps slew limit.
-# At ss_100C_1v60 a clkinv_8 into a clkinv_16 gives 36 ps into 10 fF, where a
-# buf_16 or clkbuf_16 alone gives 50 to 57 ps. So every such pin gets its own
-# pair, with the clkinv_16 beside the pin.
-set first_master [$db findMaster sky130_fd_sc_hd__clkinv_8]
-set last_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
-set first_width [$first_master getWidth]
-set last_width [$last_master getWidth]
-set pair_width [expr {$first_width + $last_width}]
+# Each SRAM address and mask pin (addr0, addr1, wmask0) has a 40 ps slew limit,
+# taken from 10 to 90%, where the cells' tables run from 20 to 80%, so the timer
+# scales their slew by 4/3 at the pin. At ss_100C_1v60 a clkinv_16 fed by a
+# clkinv_16 gives 36 to 39 ps at the pin with up to 3 fF of wire, whatever the
+# slew of the register's net, where a buf_16 or clkbuf_16 alone gives 61 to
+# 76 ps. So every such pin gets its own chain of four inverters, the last one
+# beside the pin. Only the first stays free, since the resizer must buffer the
+# register's net and cannot end a buffer on a dont_touch pin.
+set stage_masters [lmap cell {clkinv_2 clkinv_8 clkinv_16 clkinv_16} { $db findMaster sky130_fd_sc_hd__$cell }]
 set search [expr {40 * $dbu}]
 set power [$block findNet VPWR]
 set ground [$block findNet VGND]
@@ -54,71 +74,70 @@ foreach inst [$block getInsts] {
         set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
 
-        # Nearest free spot for the pair, large inverter toward the pin
-        set candidates {}
-        foreach row $rows {
-            lassign $row row_y row_lx row_ux orient site_width row_uy
-            set center_y [expr {($row_y + $row_uy) / 2}]
-            if {abs($center_y - $pin_y) > $search} continue
-            set lowest [expr {max($row_lx, (($pin_x - $search - $row_lx) / $site_width) * $site_width + $row_lx)}]
-            for {set x $lowest} {$x + $pair_width <= $row_ux && $x <= $pin_x + $search} {incr x $site_width} {
-                # large inverter on the west end of the pair, then on the east end
-                set west_cost [expr {abs($x + $last_width / 2 - $pin_x) + abs($center_y - $pin_y)}]
-                set east_cost [expr {abs($x + $first_width + $last_width / 2 - $pin_x) + abs($center_y - $pin_y)}]
-                lappend candidates [list $west_cost $x $row_y $orient west] [list $east_cost $x $row_y $orient east]
-            }
-        }
-        set spot ""
-        foreach candidate [lsort -real -index 0 $candidates] {
-            lassign $candidate cost x y orient end
-            if {[is_free $taken $y $x [expr {$x + $pair_width}]]} {
-                set spot $candidate
-                break
-            }
-        }
-        if {$spot eq ""} {
-            utl::error FLW 921 "no room for a driver of [$inst getName]/[[$iterm getMTerm] getName]"
-        }
-        lassign $spot cost x y orient end
-        dict lappend taken $y [list $x [expr {$x + $pair_width}]]
-
-        # Inverter pair between the register and the pin
+        # Inverter chain between the register and the pin
         set name "sram_pin_driver_$count"
-        set first [odb::dbInst_create $block $first_master "${name}_first"]
-        set last [odb::dbInst_create $block $last_master "${name}_last"]
-        set middle_net [odb::dbNet_create $block "${name}_middle"]
-        set pin_net [odb::dbNet_create $block "${name}_out"]
+        set stages {}
+        set input $net
         $iterm disconnect
-        [$first findITerm A] connect $net
-        [$first findITerm Y] connect $middle_net
-        [$last findITerm A] connect $middle_net
-        [$last findITerm Y] connect $pin_net
-        $iterm connect $pin_net
-
-        if {$end eq "west"} {
-            set last_x $x
-            set first_x [expr {$x + $last_width}]
-        } else {
-            set first_x $x
-            set last_x [expr {$x + $first_width}]
+        for {set stage 1} {$stage <= 4} {incr stage} {
+            set cell [odb::dbInst_create $block [lindex $stage_masters $stage-1] "${name}_stage$stage"]
+            [$cell findITerm A] connect $input
+            set input [odb::dbNet_create $block [expr {$stage < 4 ? "${name}_net$stage" : "${name}_out"}]]
+            [$cell findITerm Y] connect $input
+            lappend stages $cell
         }
-        # Global connection skips dont_touch cells, so the supplies are joined here.
-        # The first inverter stays free, because the resizer cannot buffer a net
-        # that ends on a dont_touch pin.
-        foreach {cell cell_x} [list $first $first_x $last $last_x] {
+        $iterm connect $input
+
+        # The last stage goes nearest the pin and each earlier one nearest the next
+        set target [list $pin_x $pin_y]
+        foreach cell [lreverse $stages] {
+            set spot [take_spot [[$cell getMaster] getWidth] {*}$target $search]
+            if {$spot eq ""} {
+                utl::error FLW 921 "no room for [$cell getName] near [$inst getName]"
+            }
+            lassign $spot cost x y orient center_x center_y
+            if {$cell eq [lindex $stages end]} {
+                set farthest [expr {max($farthest, double($cost) / $dbu)}]
+            }
+            set target [list $center_x $center_y]
             $cell setOrient $orient
-            $cell setLocation $cell_x $y
+            $cell setLocation $x $y
             $cell setPlacementStatus FIRM
-            foreach {pin net} [list VPWR $power VPB $power VGND $ground VNB $ground] {
-                [$cell findITerm $pin] connect $net
+            # Global connection skips dont_touch cells, so the supplies are joined here
+            foreach {pin_name supply} [list VPWR $power VPB $power VGND $ground VNB $ground] {
+                [$cell findITerm $pin_name] connect $supply
             }
         }
-        $last setDoNotTouch 1
-        $middle_net setDoNotTouch 1
-        $pin_net setDoNotTouch 1
+        foreach cell $stages {
+            [[$cell findITerm Y] getNet] setDoNotTouch 1
+        }
+        foreach cell [lrange $stages 1 end] {
+            $cell setDoNotTouch 1
+        }
 
-        set farthest [expr {max($farthest, double($cost) / $dbu)}]
         incr count
     }
 }
-utl::info FLW 922 [format "%d SRAM pin drivers, the farthest %.1f um from its pin" $count $farthest]
+utl::info FLW 922 [format "%d SRAM pin drivers, the farthest last stage %.1f um from its pin" $count $farthest]
+
+# ROOT CLOCK GATES
+# Each root gate is fixed inside the core at its clock pin before placement, so
+# that its enable synchronizer is placed beside it and the tree starts there.
+foreach {gate port} {u_clocks.u_core_gate.u_cell clk_core u_clocks.u_ftx0_gate.u_cell clk_ftx
+                     u_clocks.u_ftx1_gate.u_cell clk_ftx} {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+        utl::error FLW 923 "no clock gate $gate"
+    }
+    set pin [[$block findBTerm $port] getBBox]
+    set spot [take_spot [[$inst getMaster] getWidth] [expr {([$pin xMin] + [$pin xMax]) / 2}] \
+        [expr {([$pin yMin] + [$pin yMax]) / 2}] [expr {40 * $dbu}]]
+    if {$spot eq ""} {
+        utl::error FLW 924 "no room for $gate near $port"
+    }
+    lassign $spot cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    utl::info FLW 925 [format "%s at %.1f um from %s" $gate [expr {double($cost) / $dbu}] $port]
+}
