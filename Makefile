@@ -12,6 +12,7 @@ include flow/Makefile.inc
 include tb/Makefile.inc
 include model/protocol/Makefile.inc
 include tests/Makefile.inc
+include scripts/Makefile.inc
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow through placement (scan is stitched
@@ -19,11 +20,29 @@ include tests/Makefile.inc
 # constraint check on the placed database and the floorplan and scan check.
 ci:
 	signoff lock
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place
 	signoff run $(CONFIG) --early $(LPM_RESULTS)/3_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+
+# SIGN-OFF
+# The whole flow to GDS, the sign-off command in both modes, and the
+# project's own checks on the final layout. Every step runs, and the target
+# fails at the end if any of them failed, or if the verdict is not SIGNOFF
+# PASS. The block is flat, so there is no hierarchy to time flat.
+OWN_CHECKS = check-floorplan scan-shift stop-restart stop-restart-netlist xstate-netlist \
+	clock-tree-check power-activity idle-power
+
+signoff: final
+	@mkdir -p build/signoff; failed=""; \
+	signoff run $(CONFIG) --out build/signoff/lpm_rtb 2>&1 | tee build/signoff/lpm_rtb.log; \
+	tail -n 1 build/signoff/lpm_rtb.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # PROTOCOL MODELS (outside CI)
 .PHONY: rumur
