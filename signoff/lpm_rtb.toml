@@ -23,6 +23,12 @@ model = ["model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["model/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are served alike, and bits 31 to 24 are reserved in every register (interface, register map)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -33,8 +39,15 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["seq_lock", "pkt_valid"]
-reason = "seq_lock comes from the PHY with no clock, and pkt_valid wakes the sequencer while clk_core may be stopped"
+from = ["seq_lock"]
+to = ["u_sequencer.u_sync_link.meta_q"]
+reason = "seq_lock comes from the PHY with no clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pkt_valid"]
+to = ["u_sequencer.u_sync_ingress.meta_q"]
+reason = "pkt_valid wakes the sequencer while clk_core may be stopped; ingress takes it on clk_core as a timed input"
 
 [[crossing]]
 scheme = "synchroniser"
