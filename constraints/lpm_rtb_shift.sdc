@@ -53,3 +53,10 @@ foreach clock {clk_core clk_ftx clk_bcr0 clk_bcr1 hclk clk_aon} {
     # por_n is held still during shift, so no removal check applies to it
     set_false_path -hold -from [get_ports por_n] -to [get_clocks $clock]
 }
+
+# CROSSINGS
+# Each chain holds one clock domain, so no shift path runs between clocks. The
+# paths between clocks are the functional crossings, whose captured values are
+# not used while the chains shift. They are bounded as in func mode, by the
+# shorter period.
+source constraints/lpm_rtb_crossings.tcl
