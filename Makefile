@@ -52,11 +52,11 @@ rumur:
 model: rumur
 
 # LAYOUT PICTURE
-# runs/lpm_rtb_place.png is made by this target from the placed database.
+# runs/lpm_rtb_final.png is made by this target from the final database.
 .PHONY: picture
-picture: $(LPM_RESULTS)/3_place.odb
-	echo 'read_db $(LPM_RESULTS)/3_place.odb; write_def $(LPM_BUILD)/picture.def' > $(LPM_BUILD)/picture.tcl
+picture: $(LPM_RESULTS)/6_final.gds
+	echo 'read_db $(LPM_RESULTS)/6_final.odb; write_def $(LPM_BUILD)/picture.def' > $(LPM_BUILD)/picture.tcl
 	openroad -no_init -no_splash -exit $(LPM_BUILD)/picture.tcl
 	PIC_DEF=$(LPM_BUILD)/picture.def PIC_OUT=$(abspath $(LPM_BUILD))/picture.png PIC_KIT=$(LPM_KIT) \
 	  $(PYTHON_EXE) scripts/layout_picture.py
-	cp $(LPM_BUILD)/picture.png runs/lpm_rtb_place.png
+	cp $(LPM_BUILD)/picture.png runs/lpm_rtb_final.png

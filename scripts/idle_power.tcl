@@ -98,7 +98,7 @@ read_vcd -scope $scope $vcd
 
 # ANNOTATED PINS AND NETS
 # Pins are counted on signal nets only, since an output left open has no
-# activity to take. A net counts as annotated when its driver takes its
+# activity to take, and antenna diodes are left out. A net counts as annotated when its driver takes its
 # activity from the VCD.
 with_output_to_variable activity { report_activity_annotation -report_annotated }
 set origins {}
@@ -117,6 +117,12 @@ foreach line [split $activity "\n"] {
 if {![dict exists $origins vcd] || [dict get $origins vcd] != [dict size $from_vcd]} {
     result 0 "$window activity: [dict size $from_vcd] pins listed from the VCD against the count $origins"
 }
+# Antenna diodes have no function, so no model pin of theirs is in the VCD,
+# and they draw no internal power.
+set diodes {}
+foreach cell [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__diode_*" *] {
+    dict set diodes [get_full_name $cell] 1
+}
 set pins 0
 set pins_vcd 0
 set nets 0
@@ -126,7 +132,13 @@ foreach net [get_nets *] {
     if {[$net is_power] || [$net is_ground]} {
         continue
     }
-    foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+    set counted [get_ports -quiet -of_objects $net]
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {![dict exists $diodes [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend counted $pin
+        }
+    }
+    foreach pin $counted {
         incr pins
         if {[dict exists $from_vcd [get_full_name $pin]]} {
             incr pins_vcd
