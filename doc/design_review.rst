@@ -4,7 +4,7 @@ lpm_rtb design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each row
 gives the failing case that was shown, its severity, the change made to the
-plan, and the test or run that covers it. Bench runs are named by their
+plan, the test or run that covers it, and its result. Bench runs are named by their
 plusargs (``test=replay`` and so on), and flow checks by the script or the
 sign-off check that reads them.
 
@@ -13,12 +13,13 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 8 32 32
+   :widths: 24 7 27 24 18
 
    * - failing case
      - severity
      - fix
      - covered by
+     - result
    * - Link 0 fails full-rate training while link 1 carries traffic. The old
        plan switched clk_ftx to half rate and retrained both links, so link 1
        was reset at every attempt.
@@ -28,6 +29,7 @@ First review
        link that fails stays down with a status bit and an interrupt.
      - ``test=training``: link 0 fails its retrain while link 1 carries
        traffic, and link 1 sees no reset, loss or reorder.
+     - Pass (bench in CI at 1183402).
    * - corelink0's reset lands just before a clk_core edge while its ACK
        register holds ACK(2, 0x45), and the scoreboard applies ACK(2, 0x00).
      - high
@@ -37,6 +39,7 @@ First review
        asynchronously.
      - ``test=reset_link``, with the retrain placed in each cycle of an ACK
        transfer; the far end's order and loss checks show any wrong ACK.
+     - Pass (bench in CI at 1183402).
    * - A read of a bcr0 counter crosses into bcr0 and clk_bcr0 stops before
        the request is sampled, so ``hreadyout`` stays low.
      - high
@@ -46,6 +49,7 @@ First review
      - ``test=ahb``: every link register read and written with the link's
        clocks stopped and in reset, with ``hreadyout`` never low outside an
        ERROR response.
+     - Pass (bench in CI at 1183402).
    * - With O = 0x40 and N = 0x50, NAK(2, 0x00) from a restarted far end
        acknowledges up to 0xFF, and NAK(2, 0x3A) rewinds into freed
        descriptors.
@@ -55,6 +59,8 @@ First review
        bound from N to E (see below).
      - ``test=replay`` (stale, duplicate and out-of-window messages across
        the sequence wrap) and the message model.
+     - Pass (bench in CI at 1183402); the message model passes, and fails as
+       it must when the test uses N.
    * - A 40-word packet is accepted between two clk_aon edges, the idle
        count expires on stale status, and the ftx gates close mid-frame.
      - high
@@ -64,6 +70,7 @@ First review
        source before the ftx gates close aborts the entry.
      - ``test=sleep`` (arrivals in each clk_aon phase around the idle
        expiry) and the message model's sleep rule.
+     - Pass (bench in CI at 1183402); the message model passes.
    * - A bypassed header reaches the transmit FIFO one clk_ftx cycle before
        word 1 can, so the frame has a hole.
      - high
@@ -72,6 +79,7 @@ First review
      - The far-end model checks every frame's words, pads and CRC in every
        run, with bank conflicts in ``test=workload`` and ingress stalls in
        ``test=latency``.
+     - Pass in every bench run (CI at 1183402).
    * - Stream 3's ring is full, a timeout replays seq 40 and the delayed
        ACK(3, 40) frees the space under the replay.
      - medium
@@ -79,24 +87,30 @@ First review
        ACK at or beyond N moves N past it.
      - ``test=replay`` (ACK during a timeout replay on a full ring) and the
        scoreboard pipeline model.
+     - Pass (bench in CI at 1183402); the scoreboard pipeline model passes.
    * - A 64-word packet counted from its last word cannot meet the latency
        limit counted from its first.
      - medium
      - The limit counts from the acceptance of the first word, and the
        scheduler follows the packet word by word.
      - ``test=latency`` (2 and 64 words), figure ``idle_latency_ns``.
+     - Pass, 149.62 ns against 226.66 ns (CI at 1183402).
    * - In test mode only the synchronizer outputs were bypassed, and the
        sequencer's requests still toggled their clear pins during shift.
      - medium
      - The sequencer's reset and gate requests are forced inactive in test
        mode.
      - The scan shift simulation through every chain of the final netlist.
+     - Pass on the final netlist of route-final: 24 chains, and no reset or
+       set pin moved and every root gate followed its clock while shifting.
    * - Macros flush with the core edge bury pins on every face.
      - high
      - Channels of about 120 um north and south and at least 30 um west and
        east, 60 um between macros, centre gaps of about 200 um.
      - The floorplan check in CI and global-route overflow at the first
        placement.
+     - The floorplan check passes in CI. route-a overflowed with heavier layer
+       adjustments, and route-final had no overflow.
    * - clk_core insertion to the south-west macro reaches 3.50 ns with the
        derate, at the 3.5 ns cap.
      - high
@@ -105,30 +119,37 @@ First review
        written down.
      - The insertion and skew script on every clock-tree run, and the
        estimate from the placed sinks.
+     - Miss on the final layout (route-final): clk_core 4.80 ns at ss, with
+       1.46 ns of skew. Listed as pending.
    * - At ss_100C_1v60 a buf_16 gives 47 ps at an SRAM address pin against
        its 40 ps limit.
      - medium
      - Each address and mask pin gets its own strong driver within about
        20 um, placed by script and kept through repair.
      - Sign-off's electrical check at every corner.
+     - 195 of 196 pins met at ss in route-final; wmask0[3] of bank 0 hi had
+       41.0 ps. Listed as pending with the other electrical misses.
    * - A met4 ring around each macro crosses its met4 signal pins.
      - medium
      - No ring of ours. met5 straps pass over each macro and join its own
        met4 ring.
      - Sign-off's grid and routing checks, and global route at the first
        placement.
+     - Pass: sign-off's grid, routing, antenna, DRC and LVS checks on
+       route-final, and no overflow at global route.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 8 32 32
+   :widths: 24 7 27 24 18
 
    * - failing case
      - severity
      - fix
      - covered by
+     - result
    * - A followed packet fills its stream's ring in mid-packet while four
        unacknowledged packets hold 250 words. The open frame waits for
        space, the space waits for a replay on the same link, and ingress
@@ -139,6 +160,7 @@ Second review
        packet for space.
      - ``test=space`` (followed packet on a nearly full ring) and the message
        model's deadlock check.
+     - Pass (bench in CI at 1183402); the message model passes.
    * - A stream whose link stays down fills its ring, its waiting packet
        holds ``pkt_valid`` high, ingress starves every stream, and the
        waiting packet also aborts every sleep entry.
@@ -148,6 +170,7 @@ Second review
        retrains both links with rate negotiation and restores retry counts
        without sleep.
      - ``test=space`` and ``test=training`` (recovery by ``CMD.retrain``).
+     - Pass (bench in CI at 1183402).
    * - Packets 0 to 9 are received but their ACKs are lost. A timeout
        rewinds N to 0, and the far end's ACK(9) after the first replay fails
        the window test on N, so the stream can use up its retries although
@@ -157,6 +180,8 @@ Second review
        window tests.
      - ``test=replay`` (this exact case) and the message model, which finds
        the fault when the test uses N.
+     - Pass (bench in CI at 1183402); the message model fails as it must when
+       the test uses N.
    * - A link setting written twice leaves the request toggle at 0. A link
        reset clears the destination's copy and its toggle, so no transfer is
        seen and the link runs with the default.
@@ -165,6 +190,7 @@ Second review
        domain and sends every setting again after it. A snapshot end takes
        no snapshot until the domain has sent one after its reset.
      - ``test=settings`` (one and two writes, then a retrain).
+     - Pass (bench in CI at 1183402).
    * - The protocol layer delivers the second word 20 core cycles after the
        first. A transmitter that waits for two words misses the latency
        limit.
@@ -172,3 +198,4 @@ Second review
      - The frame opens on the first word, and pads cover the late second
        word.
      - ``test=latency`` (slow protocol layer case).
+     - Pass (bench in CI at 1183402).

@@ -651,3 +651,35 @@ mm of trunk with clkbuf_16 about 1 mm apart, and two leaf levels of about
 0.37 ns each. The farthest sink is about 3.1 mm from the pin after the
 mirroring, which gives about 3.2 ns with the 5% derate against the 3.5 ns
 cap.
+
+Clock trees
+-----------
+
+Each root gate is fixed inside the core at its clock pin before placement,
+so its enable synchronizer is placed beside it. The clk_core gate drives a
+clkbuf_16 beside it, which runs down the centre gap to two clkbuf_16 north of
+the descriptor macro. Each of those roots the tree of one half of the die,
+west or east of the centre gap, so the two branches have the same length.
+The tree builder buffers only the nets below them, the two clk_ftx gates'
+nets and the ports of the ungated clocks. The SRAM clock pins are left off
+during tree building, since the tree builder would give the macros a tree
+of their own with an extra level, and each then joins the nearest clk_core
+leaf. The enable synchronizers of the root gates run on the port's own net
+ahead of the gate, so a chain of clkbuf_4 delays them to their clock's mean
+arrival.
+
+Below the trunk the tree builder puts five binary levels of clkbuf_16, each
+costing 0.3 to 0.6 ns at ss_100C_1v60, so the trunk budget above is not met.
+The flow's estimate of the mean clk_core arrival at the slow corner is
+4.15 ns, and on the final layout of run route-final the latest arrival is
+4.80 ns, with 1.46 ns of skew. The runs record has the structures that were
+tried.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit f3ad0a1, the RTL of the routed run. An RTL change
+after it needs a reason from a report, a review or a failing test, named in
+its commit message. At freeze the synthesized standard-cell area is
+417,211 um2, which with the 2,467,020 um2 of macros at 45% gives a core of
+6,400,714 um2 and a 3:2 die of 3,120.6 x 2,087.2 um (6,513,160 um2).
