@@ -25,9 +25,10 @@ The design is routed and streamed, and one whole `signoff run` in both modes
 has been made on it (run route-final, flow at commit 21bc102, RTL frozen at
 f3ad0a1). It is not signed off: the verdict was SIGNOFF FAIL, with 26 checks
 passed and slack, clocks and electrical failed. Each miss now stands in
-`signoff/pending` with its figure, so a run gives SIGNOFF OPEN. After the
-whole run the shift SDC took the crossing exceptions of func mode, which
-cleared the shift-mode hold misses, and a timing-only run recorded it. The
+`signoff/pending` with its figure. After the whole run the shift SDC took
+the crossing exceptions of func mode, which cleared the shift-mode hold
+misses, and a timing-only run recorded it, with slack, clocks and
+electrical open on their pending rows. The
 figures below come from those runs and from the project's own checks on the
 same layout, unless a row names another.
 
