@@ -60,15 +60,24 @@ set_output_delay {*}$outside -max 250.0 $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
 
 # SCAN PORTS
-# scan_en is 0 here, so scan_in reaches no register and scan_out is held at
-# 0. The specification budgets scan_in only in shift mode, so here it is
-# bounded like an asynchronous input, by the shift budget.
+# scan_en is 0 here, so no flop captures scan_in and scan_out is held at 0.
+# The timer still sees each scan_in reach the scan input of its chain's first
+# flop. The specification budgets scan_in only in shift mode, so here that
+# path is bounded like an asynchronous input, by the shift budget.
 # The flow's own SDC, which leaves scan_en free, times scan_in by its chain's
 # clock instead and sets lpm_scan_free before it reads this file.
 if {![info exists ::lpm_scan_free]} {
-    set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 20.0
-    # scan_in is static in this mode, so no hold check applies to it
-    set_false_path -hold -from [get_ports {scan_in[*]}]
+    source constraints/lpm_rtb_scan.tcl
+    set chain 0
+    foreach {domain clock sources chains} $scan_domains {
+        for {set last [expr {$chain + $chains}]} {$chain < $last} {incr chain} {
+            # The bound ends at the chain's clock. Without -to it also made the
+            # antenna diodes on the scan_in nets into path endpoints.
+            set_max_delay -ignore_clock_latency -from [get_ports "scan_in\[$chain\]"] -to [get_clocks $clock] 20.0
+            # scan_in is static in this mode, so no hold check applies to it
+            set_false_path -hold -from [get_ports "scan_in\[$chain\]"] -to [get_clocks $clock]
+        }
+    }
 }
 
 # ASYNCHRONOUS INPUTS

@@ -98,6 +98,11 @@ load_ff = 10.0
 figure = "macro_area_um2"
 min = 2460000.0                    # eight 512x32 and one 256x32 macro
 
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 6520000.0                    # 3:2 outline at 45% of 417,211 um2 cells and 2,467,020 um2 macros, 10 um margin
+
 # THROUGHPUT AND LATENCY
 [[goal]]
 figure = "bench_ingress_words_per_kcycle"
