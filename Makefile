@@ -13,6 +13,7 @@ include tb/Makefile.inc
 include model/protocol/Makefile.inc
 include tests/Makefile.inc
 include scripts/Makefile.inc
+include views/Makefile.inc
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow through placement (scan is stitched
@@ -27,14 +28,15 @@ ci:
 	$(MAKE) check-floorplan-bad
 
 # SIGN-OFF
-# The whole flow to GDS, the sign-off command in both modes, and the
-# project's own checks on the final layout. Every step runs, and the target
+# The whole flow to GDS and its ECO stage, the sign-off command in both modes
+# on the ECO stage's layout, the project's own checks on it, and the hand-off
+# views with their checks. Every step runs, and the target
 # fails at the end if any of them failed, or if the verdict is not SIGNOFF
 # PASS. The block is flat, so there is no hierarchy to time flat.
 OWN_CHECKS = check-floorplan scan-shift stop-restart stop-restart-netlist xstate-netlist \
-	clock-tree-check power-activity idle-power
+	clock-tree-check power-activity idle-power views check-views
 
-signoff: final
+signoff: eco
 	@mkdir -p build/signoff; failed=""; \
 	signoff run $(CONFIG) --out build/signoff/lpm_rtb 2>&1 | tee build/signoff/lpm_rtb.log; \
 	tail -n 1 build/signoff/lpm_rtb.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
@@ -54,8 +56,8 @@ model: rumur
 # LAYOUT PICTURE
 # runs/lpm_rtb_final.png is made by this target from the final database.
 .PHONY: picture
-picture: $(LPM_RESULTS)/6_final.gds
-	echo 'read_db $(LPM_RESULTS)/6_final.odb; write_def $(LPM_BUILD)/picture.def' > $(LPM_BUILD)/picture.tcl
+picture: $(LPM_ECO_RESULTS)/6_final.gds
+	echo 'read_db $(LPM_ECO_RESULTS)/6_final.odb; write_def $(LPM_BUILD)/picture.def' > $(LPM_BUILD)/picture.tcl
 	openroad -no_init -no_splash -exit $(LPM_BUILD)/picture.tcl
 	PIC_DEF=$(LPM_BUILD)/picture.def PIC_OUT=$(abspath $(LPM_BUILD))/picture.png PIC_KIT=$(LPM_KIT) \
 	  $(PYTHON_EXE) scripts/layout_picture.py

@@ -1,38 +1,43 @@
-# SRAM CLOCK PINS
-# Each SRAM clock pin joins the nearest leaf of the clk_core tree, so that the
-# macros are clocked with the registers around them.
+# SCRIPTED TREES
+# Leaves are held to 0.12 pF for the 150 ps clock-pin slew at the typical
+# corner, and upper levels to 0.3 to 0.5 pF, where a clkinv_16 stage costs
+# 0.3 to 0.45 ns at ss_100C_1v60. Each SRAM clock pin has its own leaf.
+source flow/clock_tree.tcl
 set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*clk_core_trunk_* [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list $x $y [[$inst findITerm X] getNet]]
-    }
+set tree_limits {0.12 0.30 0.35 0.40 0.45 0.50}
+set tree_masters {sky130_fd_sc_hd__clkinv_16}
+set macro_leaf sky130_fd_sc_hd__clkinv_8
+::lpm_tree::collect_macros
+
+proc gate_net {gate} {
+    return [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
 }
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin {clk0 clk1} {
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} continue
-        set box [$iterm getBBox]
-        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set best ""
-        foreach leaf $leaves {
-            lassign $leaf x y net
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $net]
-            }
-        }
-        if {$best eq ""} {
-            utl::error FLW 953 "no clk_core leaf for [$inst getName]/$pin"
-        }
-        $iterm connect [lindex $best 1]
-        utl::info FLW 954 [format "%s/%s on %s, %.1f um away" [$inst getName] $pin [[lindex $best 1] getName] \
-            [expr {double([lindex $best 0]) / [$block getDbUnitsPerMicron]}]]
-    }
+
+set core_gate u_clocks.u_core_gate.u_cell
+set levels [::lpm_tree::plan [::lpm_tree::input_sinks [gate_net $core_gate]] $tree_limits $tree_masters $macro_leaf]
+::lpm_tree::build core [gate_net $core_gate] $levels [::lpm_tree::inst_xy $core_gate 8.0 0.0]
+
+# The two clk_ftx trees are one domain, so the shallower one is padded with
+# inverter pairs to the depth of the other
+set ftx_levels {}
+foreach link {0 1} {
+    set gate u_clocks.u_ftx${link}_gate.u_cell
+    dict set ftx_levels $link [::lpm_tree::plan [::lpm_tree::input_sinks [gate_net $gate]] $tree_limits $tree_masters $macro_leaf]
 }
+set depths [lmap link {0 1} { llength [dict get $ftx_levels $link] }]
+set deepest [tcl::mathfunc::max {*}$depths]
+foreach link {0 1} {
+    set gate u_clocks.u_ftx${link}_gate.u_cell
+    set levels [::lpm_tree::pad [dict get $ftx_levels $link] [expr {($deepest - [lindex $depths $link]) / 2}]]
+    ::lpm_tree::build ftx$link [gate_net $gate] $levels [::lpm_tree::inst_xy $gate 8.0 0.0]
+}
+
+set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_box [[$block findBTerm hclk] getBBox]
+set levels [::lpm_tree::plan [::lpm_tree::input_sinks $hclk_net] $tree_limits $tree_masters $macro_leaf]
+::lpm_tree::build hclk $hclk_net $levels [list [expr {[::lpm_tree::microns [[$block getCoreArea] xMin]] + 4.0}] \
+    [::lpm_tree::microns [$hclk_box yMin]]]
+global_connect
 
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again with the tree marked built, so that every port budget
@@ -68,12 +73,24 @@ proc ungated_chain {port} {
     set probe [[lindex $sinks 0] getName]
     set target [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values [lindex [::clock_arrival::measure $port] 2]]]]
     lassign [[[lindex $sinks 0] getInst] getLocation] x y
+    # The first buffer sits at the pin, so that the port drives no long wire
+    set core [$block getCoreArea]
+    set pin_box [[$block findBTerm $port] getBBox]
+    set pin_x [expr {max([$core xMin], min([$core xMax] - 10000, [$pin_box xMin]))}]
+    set pin_y [expr {max([$core yMin] + 2720, min([$core yMax] - 5440, [$pin_box yMin]))}]
     set count 0
     set input $port_net
     set chain_net ""
+    set step 0.2
+    set previous ""
     while {$count < 40} {
+        # Stops at the buffer count whose arrival lies nearest the mean
         set arrival [sta::time_sta_ui [ungated_arrival $probe]]
-        if {$arrival >= $target - 0.1} break
+        if {$previous ne ""} {
+            set step [expr {max(0.05, $arrival - $previous)}]
+        }
+        if {$arrival >= $target - $step / 2.0} break
+        set previous $arrival
         set buffer [odb::dbInst_create $block $master ${port}_ungated_delay_$count]
         set output [odb::dbNet_create $block ${port}_ungated_clk_$count]
         foreach iterm $sinks {
@@ -86,7 +103,11 @@ proc ungated_chain {port} {
             [$buffer findITerm A] connect $input
         }
         [$buffer findITerm X] connect $output
-        $buffer setLocation $x $y
+        if {$count == 0} {
+            $buffer setLocation $pin_x $pin_y
+        } else {
+            $buffer setLocation $x $y
+        }
         $buffer setPlacementStatus PLACED
         set chain_net $output
         incr count
@@ -99,6 +120,12 @@ proc ungated_chain {port} {
 foreach port {clk_core clk_ftx} {
     ungated_chain $port
 }
+
+# LEGAL TREES
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clock [all_clocks]
 
 # SETUP AND HOLD
 repair_timing_helper

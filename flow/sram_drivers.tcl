@@ -120,6 +120,46 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 922 [format "%d SRAM pin drivers, the farthest last stage %.1f um from its pin" $count $farthest]
 
+# READ DATA DRIVERS
+# The SRAMs' read data pins are held to 27.6 fF at ss_100C_1v60, a few tens of
+# um of wire, while their capture registers sit in the logic beyond the
+# channel. Each loaded data pin gets a buf_8 beside it, whose input net stays
+# untouched and whose output the resizer may buffer further.
+set data_master [$db findMaster sky130_fd_sc_hd__buf_8]
+set data_count 0
+set data_farthest 0.0
+foreach inst [$block getInsts] {
+    if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+        set pin [$iterm getBBox]
+        set spot [take_spot [$data_master getWidth] [expr {([$pin xMin] + [$pin xMax]) / 2}] \
+            [expr {([$pin yMin] + [$pin yMax]) / 2}] $search]
+        if {$spot eq ""} {
+            utl::error FLW 926 "no room for a read data driver near [$inst getName]"
+        }
+        lassign $spot cost x y orient
+        set data_farthest [expr {max($data_farthest, double($cost) / $dbu)}]
+        set cell [odb::dbInst_create $block $data_master "sram_data_driver_$data_count"]
+        set pin_net [odb::dbNet_create $block "sram_data_driver_${data_count}_in"]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$cell findITerm A] connect $pin_net
+        [$cell findITerm X] connect $net
+        foreach {pin_name supply} [list VPWR $power VPB $power VGND $ground VNB $ground] {
+            [$cell findITerm $pin_name] connect $supply
+        }
+        $cell setOrient $orient
+        $cell setLocation $x $y
+        $cell setPlacementStatus FIRM
+        $pin_net setDoNotTouch 1
+        incr data_count
+    }
+}
+utl::info FLW 927 [format "%d SRAM read data drivers, the farthest %.1f um from its pin" $data_count $data_farthest]
+
 # ROOT CLOCK GATES
 # Each root gate is fixed inside the core at its clock pin before placement, so
 # that its enable synchronizer is placed beside it and the tree starts there.
@@ -141,3 +181,68 @@ foreach {gate port} {u_clocks.u_core_gate.u_cell clk_core u_clocks.u_ftx0_gate.u
     $inst setPlacementStatus FIRM
     utl::info FLW 925 [format "%s at %.1f um from %s" $gate [expr {double($cost) / $dbu}] $port]
 }
+
+# TEST MODE DRIVERS
+# test_mode is held by case analysis in every mode, so the resizer leaves its
+# net alone, and the port reaches the root gates' test enables from the east
+# edge across the die. A buf_16 at the pin drives a buf_16 in the centre band
+# of the core, which drives a buf_4 beside each root gate and the logic loads.
+set core [$block getCoreArea]
+set test_port [$block findBTerm test_mode]
+set test_net [$test_port getNet]
+set test_loads {}
+set gate_loads {}
+foreach iterm [$test_net getITerms] {
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_loads $iterm
+    } else {
+        lappend test_loads $iterm
+    }
+}
+proc test_driver {name master x y input {reach 40}} {
+    set block [ord::get_db_block]
+    set power [$block findNet VPWR]
+    set ground [$block findNet VGND]
+    set spot [take_spot [$master getWidth] $x $y [expr {$reach * [$block getDbUnitsPerMicron]}]]
+    if {$spot eq ""} {
+        utl::error FLW 928 "no room for $name"
+    }
+    lassign $spot cost px py orient
+    set cell [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $output
+    foreach {pin_name supply} [list VPWR $power VPB $power VGND $ground VNB $ground] {
+        [$cell findITerm $pin_name] connect $supply
+    }
+    $cell setOrient $orient
+    $cell setLocation $px $py
+    $cell setPlacementStatus FIRM
+    $cell setDoNotTouch 1
+    return $output
+}
+set strong [$db findMaster sky130_fd_sc_hd__buf_16]
+set local [$db findMaster sky130_fd_sc_hd__buf_4]
+set pin_box [$test_port getBBox]
+set edge_net [test_driver test_mode_pin_driver $strong [expr {[$core xMax] - 10 * $dbu}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $test_net]
+foreach iterm [concat $test_loads $gate_loads] {
+    $iterm disconnect
+}
+set centre_net [test_driver test_mode_centre_driver $strong [expr {([$core xMin] + [$core xMax]) / 2}] \
+    [expr {([$core yMin] + [$core yMax]) / 2}] $edge_net 300]
+foreach iterm $test_loads {
+    $iterm connect $centre_net
+}
+set gate_number 0
+foreach iterm $gate_loads {
+    set gate_box [[$iterm getInst] getBBox]
+    set gate_net [test_driver test_mode_gate_driver_$gate_number $local [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}] \
+        [expr {[$gate_box yMax] + 3 * $dbu}] $centre_net]
+    $iterm connect $gate_net
+    incr gate_number
+}
+foreach net [concat $test_net $edge_net $centre_net [lmap iterm $gate_loads { $iterm getNet }]] {
+    $net setDoNotTouch 1
+}
+utl::info FLW 929 "test_mode: [llength $test_loads] logic loads and $gate_number root gates behind the pin and centre drivers"

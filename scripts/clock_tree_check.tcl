@@ -3,7 +3,7 @@ set corner $::env(CLOCK_TREE_CORNER)
 set first_session [expr {![file exists $::env(CLOCK_TREE_REPORT)] || [file size $::env(CLOCK_TREE_REPORT)] == 0}]
 set report [open $::env(CLOCK_TREE_REPORT) a]
 if {$first_session} {
-    puts $report "Database $::env(CLOCK_TREE_DB), parasitics $::env(CLOCK_TREE_SPEF)."
+    puts $report "Database $::env(CLOCK_TREE_DB)."
     puts $report "Arrivals are counted from the clock port at each sink's active edge, with the SDC's derates."
     puts $report "max is the latest late arrival (the insertion delay), min the earliest late one, skew is max - min."
     puts $report "Limits are insertion/skew in ns, the insertion in parentheses where it is printed and not held."
@@ -38,6 +38,7 @@ set skew_limit 0.6
 # INPUTS
 set db $::env(CLOCK_TREE_DB)
 set spef $::env(CLOCK_TREE_SPEF)
+puts $report "$mode $corner reads the parasitics in $spef"
 set sdc $::env(CLOCK_TREE_SDC)
 set libs $::env(CLOCK_TREE_LIBS)
 foreach file [list $db $spef $sdc {*}$libs] {

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/lpm_rtb/results/1_2_yosys.v"
-odb = "build/lpm_rtb/results/6_final.odb"
-gds = "build/lpm_rtb/results/6_final.gds"
+odb = "build/lpm_rtb/eco/results/6_final.odb"
+gds = "build/lpm_rtb/eco/results/6_final.gds"
 
 [[mode]]
 name = "func"
