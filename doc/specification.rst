@@ -271,6 +271,12 @@ word with a start flag on the first word and an end flag on the last. When
 it takes a packet the scheduler sets N to N+1 and, when N equalled E, E to
 E+1.
 
+The order among streams that are ready in the same cycle is free, but the
+wait is bounded: once a stream's previous packet has been taken and its next
+packet is committed, the scheduler takes at most one packet of each other
+stream of its link ahead of it (three with the reset stream map). The
+testbench checks this bound in its workload test.
+
 On an idle link (no packet of its streams is waiting and the scheduler is
 between packets) the scheduler follows a packet that ingress is accepting
 for one of its streams, as long as that packet's index equals the stream's
@@ -646,34 +652,140 @@ Signals route on met1 to met4. met4 and met5 carry the grid, and the met5
 straps pass over each macro and join its own met4 ring, with no ring of ours.
 For IR analysis each buffer macro counts 4 mW and the descriptor macro 2 mW.
 
-The clk_core trunk budget is 0.5 ns for the root gate, at most 0.6 ns per
-mm of trunk with clkbuf_16 about 1 mm apart, and two leaf levels of about
-0.37 ns each. The farthest sink is about 3.1 mm from the pin after the
-mirroring, which gives about 3.2 ns with the 5% derate against the 3.5 ns
-cap.
-
 Clock trees
 -----------
 
-Each root gate is fixed inside the core at its clock pin before placement,
-so its enable synchronizer is placed beside it. The clk_core gate drives a
-clkbuf_16 beside it, which runs down the centre gap to two clkbuf_16 north of
-the descriptor macro. Each of those roots the tree of one half of the die,
-west or east of the centre gap, so the two branches have the same length.
-The tree builder buffers only the nets below them, the two clk_ftx gates'
-nets and the ports of the ungated clocks. The SRAM clock pins are left off
-during tree building, since the tree builder would give the macros a tree
-of their own with an extra level, and each then joins the nearest clk_core
-leaf. The enable synchronizers of the root gates run on the port's own net
-ahead of the gate, so a chain of clkbuf_4 delays them to their clock's mean
-arrival.
+The trees of clk_core, of both clk_ftx gates and of hclk are inverter trees
+built by our script after placement. The tree builder keeps the three small
+port-driven clocks (clk_bcr0, clk_bcr1, clk_aon), where its clkbuf_16 trees
+of three levels hold their skew under 0.2 ns.
 
-Below the trunk the tree builder puts five binary levels of clkbuf_16, each
-costing 0.3 to 0.6 ns at ss_100C_1v60, so the trunk budget above is not met.
-The flow's estimate of the mean clk_core arrival at the slow corner is
-4.15 ns, and on the final layout of run route-final the latest arrival is
-4.80 ns, with 1.46 ns of skew. The runs record has the structures that were
-tried.
+Sinks. clk_core has 7,217 register clock pins and the 18 clock pins of the
+nine SRAMs, spread over the whole 3.1 x 2.1 mm core. clk_ftx has 234
+registers behind each gate, at the south edge either side of the centre gap
+(the transmitters, the read side of their FIFOs and the forward ports).
+hclk has 980 registers around the register file in the west half. Each
+root gate sits at its clock pin, clk_core at the north centre and the two
+clk_ftx gates at the south centre.
+
+Structure. Every level is cut from the one below by bisection along the
+longer side of its bounding box, at the point that halves the load, until
+each driver's estimated load (pin capacitance plus 0.22 fF/um of Steiner
+wire) is within the level's limit. Stray groups join their nearest
+neighbour while that keeps within the limit. So every sink sits behind the
+same number of stages. Each driver stands at the load-weighted centre of its
+group, moved out of any macro. The limits are 0.12 pF for leaves, which holds
+the clock pins to 150 ps at tt_025C_1v80, and 0.30, 0.35, 0.40, 0.45 and
+0.50 pF for the levels above. The drivers of one level are then sized alike:
+each takes the smallest clkinv (2, 4, 8 or 16) whose delay at its load, from
+the kit's ss_100C_1v60 tables at 0.3 ns input slew, is within 20 ps of the
+level's slowest clkinv_16. The root beside the gate is a clkinv_16 or a
+clkbuf_16, whichever keeps the number of inversions even. Each SRAM clock
+pin has a leaf of its own beside the pin, sized like the register leaves,
+so the macros are planned sinks of the tree and not hung on a leaf after it.
+The tree nets are clock nets, which global routing keeps on met3 and met4
+above the leaves, at the default width and spacing.
+
+Ungated sinks. The enable synchronizers of the root gates run on the
+port's net ahead of the gate. A chain of clkbuf_4 starting at the pin brings
+them to the mean arrival of their clock at ss_100C_1v60, with the count that
+lands nearest it. The chain is sized at one corner, so the clock-tree check
+reads their skew at ff_n40C_1v95 as well.
+
+Stage budget. The tables give these levels for clk_core, with arrivals from
+the clk_core pin at ss_100C_1v60 with the 5% late derate, from the
+placement estimate with the slow corner's maximum-RC wire values, on the
+placement of route-final (run record cts-inverter).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drivers
+     - cells
+     - fan-out
+     - load limit (pF)
+     - output arrival (ns)
+     - output slew (ns)
+   * - root gate sdlclkp_4
+     - 1
+     -
+     - 1
+     -
+     - 0.50
+     - 0.22
+   * - root
+     - 1
+     - clkinv_16
+     - 1
+     -
+     - 0.64
+     - 0.25
+   * - 6 (die centre)
+     - 1
+     - clkinv_16
+     - 2
+     - 0.50
+     - 1.41
+     - 0.37
+   * - 5
+     - 2
+     - clkinv_16, clkinv_8
+     - 2
+     - 0.50
+     - 1.85 to 2.01
+     - 0.37
+   * - 4
+     - 4
+     - clkinv_16, 8, 2
+     - 1 to 3
+     - 0.45
+     - 2.24 to 2.49
+     - 0.34
+   * - 3
+     - 9
+     - clkinv_16, 8
+     - 2 to 3
+     - 0.40
+     - 2.62 to 2.90
+     - 0.35
+   * - 2
+     - 22
+     - clkinv_16, 8
+     - 2 to 6
+     - 0.35
+     - 2.99 to 3.42
+     - 0.37
+   * - 1
+     - 82
+     - clkinv_16, 8, 4
+     - 3 to 9
+     - 0.30
+     - 3.31 to 3.82
+     - 0.33
+   * - 0 (leaves)
+     - 468
+     - clkinv_16, 8, 4, 2
+     - 1 to 29
+     - 0.12
+     - 3.52 to 4.08
+     - 0.17
+
+The trunk from the gate at the north edge to level 6 in the die centre is
+about 1 mm, and each of levels 6 to 3 spans 0.4 to 0.8 mm of wire with a fan-out
+of two or three. Those four levels cost 0.38 to 0.77 ns each, 1.9 to 2.3 ns
+together, and the gate adds 0.5 ns, so the sum is about 4.1 ns against the
+3.5 ns cap. Wider fan-outs at these levels would load a clkinv_16 past
+0.5 pF, where its own delay and the next stage's slew rise faster than a level is
+saved. The estimate charges all clock wire at the routed average of met1 to
+met4 (1.1 to 1.3 ohm/um at ss), where the trunk levels route on met3 and met4
+(0.23 ohm/um), so the extracted figure of the routed layout is expected to
+be somewhat lower. The run records have the figure of the final layout.
+
+clk_ftx gives five levels below each gate: a clkbuf_16 root, then clkinv
+levels of 1, 2 or 3, 6 and 23 drivers, with leaf outputs at 2.05 to 2.33 ns.
+hclk has the same depth from the port (73 leaves) and its leaf outputs lie
+at 1.66 to 1.96 ns.
 
 RTL freeze
 ----------

@@ -23,6 +23,7 @@ module lpm_far_end #(
   // - code_error(n): the next n back-channel frames carry an invalid type symbol
   // - disparity_error(n): the next n back-channel frames carry the type symbol in the wrong disparity
   // - code_error_burst(n): the next n back-channel symbols, frames or idles, are invalid
+  // - lock_flaps(n): between frames, n invalid symbols each after one K28.5
   // - wrong_length(n, length): the next n ACK or NAK frames are sent with length symbols (6 or 8)
   // - reset_expectations(): expected sequence numbers to 0 and pending messages cleared, after por_n
   // - announce_link_reset(): forward-link errors and cut frames are allowed until the next training ends
@@ -69,6 +70,8 @@ module lpm_far_end #(
   int unsigned code_error_remaining = 0;
   int unsigned disparity_error_remaining = 0;
   int unsigned burst_remaining = 0;
+  int unsigned flaps_remaining = 0;
+  bit          flap_comma_sent = 1'b0;
   int unsigned wrong_length_remaining = 0;
   int unsigned wrong_length_symbols = 8;
   bit          reset_announced = 1'b0;
@@ -122,6 +125,11 @@ module lpm_far_end #(
 
   task automatic code_error_burst(input int unsigned count);
     burst_remaining = count;
+  endtask
+
+  task automatic lock_flaps(input int unsigned count);
+    flaps_remaining = count;
+    flap_comma_sent = 1'b0;
   endtask
 
   task automatic wrong_length(input int unsigned count, input int unsigned length);
@@ -520,7 +528,12 @@ module lpm_far_end #(
       is_k = 1'b1;
     end
 
-    if (burst_remaining > 0 || (frame_index == 1 && frame_code_error)) begin
+    // A flap is one K28.5 and then one invalid symbol, outside frames.
+    if (flaps_remaining > 0 && frame_index >= frame_length && flap_comma_sent) begin
+      flaps_remaining--;
+      flap_comma_sent = 1'b0;
+      symbol = invalid_symbol(back_positive);
+    end else if (burst_remaining > 0 || (frame_index == 1 && frame_code_error)) begin
       if (burst_remaining > 0)
         burst_remaining--;
       symbol = invalid_symbol(back_positive);
@@ -529,6 +542,8 @@ module lpm_far_end #(
     end else begin
       symbol = encode_symbol(value, is_k, back_positive).symbol;
     end
+    if (flaps_remaining > 0 && frame_index >= frame_length && symbol == encode_symbol(CODE_COMMA, 1'b1, back_positive).symbol)
+      flap_comma_sent = 1'b1;
     back_positive = disparity_after(symbol, back_positive);
     bcr_sym <= symbol;
 

@@ -558,6 +558,11 @@ module lpm_rtb_tb;
 
   // PACKET PORT MONITOR
   // Samples at the rising edge, so it sees the values that the design takes.
+  int         committed_before;
+  int         committed_stream;
+  logic [7:0] committed_seq;
+  realtime    commit_time [int];               // by stream * 256 + seq
+
   always @(posedge clk_core) begin
     core_cycles++;
     if (monitors_on && por_n === 1'b1) begin
@@ -579,7 +584,13 @@ module lpm_rtb_tb;
         last_accept_stream = int'(pkt_stream);
         if (model.trace) note($sformatf("first word: stream %0d sop %b eop %b", pkt_stream, pkt_sop, pkt_eop));
       end
+      committed_before = model.packets_committed;
       model.take_word(pkt_data, pkt_sop, pkt_eop, pkt_stream, pkt_space, $realtime);
+      if (model.packets_committed != committed_before) begin
+        committed_stream = model.stream_now;
+        committed_seq = model.next_seq[committed_stream] - 8'd1;
+        commit_time[committed_stream * 256 + int'(committed_seq)] = $realtime;
+      end
       words_accepted++;
       word_taken = 1'b1;
     end
@@ -666,6 +677,50 @@ module lpm_rtb_tb;
     return text;
   endfunction
 
+  // STREAM WAIT BOUND
+  // Each scheduler picks round robin over the streams of its link, so once a
+  // stream's previous packet is taken and its next one is committed, every
+  // other stream of the link has at most one packet taken ahead of that
+  // next one. Frames leave in the order in which they were taken, but up to
+  // a full transmit FIFO later, so a frame counts only if it follows the
+  // stream's previous frame and starts FAIR_LAG_NS after the commit. The
+  // workload turns the check on, since it replays no frame.
+  localparam real FAIR_READY_NS = 120.0;          // commit to the scheduler's request, 10 core cycles
+  localparam real FAIR_LAG_NS = 2_000.0;          // take to start code, above 32 entries of 26.7 ns
+
+  bit         fairness_on = 1'b0;
+  logic [7:0] first_sends [STREAMS] = '{default: 8'd0};
+  realtime    previous_start [2][STREAMS] = '{default: '{default: 0.0}};
+  int         fairness_checked = 0;
+
+  function automatic void check_wait_bound(int link, int stream, logic [7:0] seq, realtime start);
+    int      taken [STREAMS];
+    int      key;
+    realtime ready;
+    if (!fairness_on) return;
+    key = stream * 256 + int'(seq);
+    ready = (commit_time.exists(key) ? commit_time[key] : 0.0) + FAIR_READY_NS + FAIR_LAG_NS;
+    if (previous_start[link][stream] > ready) ready = previous_start[link][stream];
+    previous_start[link][stream] = start;
+    if (seq != first_sends[stream]) return;
+    first_sends[stream] = seq + 8'd1;
+    if (!commit_time.exists(key)) begin
+      fail($sformatf("link %0d: frame of stream %0d seq %0d with no commit time", link, stream, seq));
+      return;
+    end
+    foreach (taken[s]) taken[s] = 0;
+    for (int i = frame_log[link].size() - 1; i >= 0 && frame_log[link][i].start_time > ready; i--) begin
+      taken[frame_log[link][i].stream]++;
+    end
+    fairness_checked++;
+    foreach (taken[s]) begin
+      if (s != stream && taken[s] > 1) begin
+        fail($sformatf("link %0d: stream %0d seq %0d waited while stream %0d had %0d frames taken, round robin allows 1",
+                       link, stream, seq, s, taken[s]));
+      end
+    end
+  endfunction
+
   function automatic void check_far_end(int link);
     frame_t frame;
     string problem;
@@ -688,6 +743,7 @@ module lpm_rtb_tb;
       end
       problem = model.check_frame(int'(frame.stream), 8'(frame.seq), frame.words, frame.start_time);
       if (problem != "") fail($sformatf("link %0d frame: %s", link, problem));
+      check_wait_bound(link, int'(frame.stream), 8'(frame.seq), frame.start_time);
     end
   endfunction
 
@@ -914,6 +970,7 @@ module lpm_rtb_tb;
     longint backlog_start;
     int window = 24_000;
     start_block();
+    fairness_on = 1'b1;
 
     auto_streams = 8'hFF;
     auto_min_words = 2;
@@ -956,6 +1013,14 @@ module lpm_rtb_tb;
                    idle_words[1] - idle_start[1], pad_words[0] - pad_start[0], pad_words[1] - pad_start[1]));
     $display("FIGURE ingress_words_per_kcycle %0d", figure);
     if (figure < 900) fail($sformatf("ingress throughput %0d words per 1,000 cycles, below 900", figure));
+
+    // Short packets at full load make both schedulers fetch descriptors
+    // every few cycles, so that they often meet on the descriptor port
+    // while the wait bound is checked.
+    auto_max_words = 4;
+    wait_core(6_000);
+    note($sformatf("wait bound checked on %0d frames", fairness_checked));
+    if (fairness_checked == 0) fail("no frame checked against the round-robin wait bound");
 
     drain(200_000.0);
     expect_settled(50_000.0);
@@ -2109,6 +2174,8 @@ module lpm_rtb_tb;
 
   // TEST: TRAINING
   // Review case: half-rate fallback or failure of one link never retrains the other.
+  localparam int LOCK_FLAPS = 600;
+
   task automatic test_training();
     logic [31:0] data;
     int other_training;
@@ -2151,6 +2218,40 @@ module lpm_rtb_tb;
     retrain_command();
     wait_status(32'h1F, 32'h03, 400_000.0, "full rate again");
     link_reset_expected = '{1'b0, 1'b0};
+
+    // More than 512 lock losses in one training attempt of each link, with
+    // lock_count and loss_count at 1 and replies held back, so that no link
+    // reset clears the counter before it is read
+    reg_write(REG_TRAIN_CFG, 32'h0008_33FF);
+    reg_write(REG_LINK_CFG, 32'h0000_0111);
+    for (int link = 0; link < LINKS; link++) begin
+      if (link == 0) begin
+        u_far0.reply_at_full_rate = 1'b0;
+        u_far0.reply_at_half_rate = 1'b0;
+      end else begin
+        u_far1.reply_at_full_rate = 1'b0;
+        u_far1.reply_at_half_rate = 1'b0;
+      end
+      far_announce(link);
+      mark_training();
+      u_phy.lose_lock(link, 1_000.0);
+      wait_retrained(2'b01 << link, 50_000.0);
+      if (link == 0) u_far0.lock_flaps(LOCK_FLAPS);
+      else u_far1.lock_flaps(LOCK_FLAPS);
+      wait_ns(real'(LOCK_FLAPS) * 160.0 + 1_000.0);
+      expect_register(link_register(REG_RX_LOCK_LOSSES, link), 32'hFFFF, 32'(LOCK_FLAPS), 5_000.0);
+      expect_register(link_register(REG_RX_CODE_ERRORS, link), 32'hFFFF, 32'(LOCK_FLAPS), 1_000.0);
+      if (link == 0) begin
+        u_far0.reply_at_full_rate = 1'b1;
+        u_far0.reply_at_half_rate = 1'b1;
+      end else begin
+        u_far1.reply_at_full_rate = 1'b1;
+        u_far1.reply_at_half_rate = 1'b1;
+      end
+      wait_links_up(2'b11, 400_000.0);
+    end
+    reg_write(REG_LINK_CFG, 32'h0000_0441);
+    reg_write(REG_TRAIN_CFG, 32'h0008_3320);
 
     // Link 0 fails to retrain while link 1 carries traffic
     reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_FAILED);

@@ -202,6 +202,7 @@ module stop_restart_tb;
   int      pulses [3] = '{0, 0, 0};
   int      short_phases [3] = '{0, 0, 0};
   int      unknown_levels [3] = '{0, 0, 0};
+  int      asleep_pulses [3] = '{0, 0, 0};
   real     shortest [3] = '{1.0e9, 1.0e9, 1.0e9};
   string   clock_names [3] = '{"clk_core gate", "clk_ftx gate 0", "clk_ftx gate 1"};
 
@@ -229,6 +230,12 @@ module stop_restart_tb;
           end
         end
         if (gated_clock[clock] === 1'b1) pulses[clock]++;
+        // The sequencer closes every root gate before seq_asleep rises and
+        // opens them only after it falls
+        if (gated_clock[clock] === 1'b1 && seq_asleep === 1'b1 && por_n === 1'b1) begin
+          asleep_pulses[clock]++;
+          problem($sformatf("%s pulse while seq_asleep is high", clock_names[clock]));
+        end
         level = gated_clock[clock];
         last_edge = $realtime;
       end
@@ -532,9 +539,9 @@ module stop_restart_tb;
 
     for (int clock = 0; clock < 3; clock++) begin
       result($sformatf("%s pulses", clock_names[clock]),
-             pulses[clock] > 0 && short_phases[clock] == 0 && unknown_levels[clock] == 0,
-             $sformatf("%0d pulses, %0d short phases, %0d unknown, shortest %0.3f ns", pulses[clock],
-                       short_phases[clock], unknown_levels[clock], shortest[clock]));
+             pulses[clock] > 0 && short_phases[clock] == 0 && unknown_levels[clock] == 0 && asleep_pulses[clock] == 0,
+             $sformatf("%0d pulses, %0d while asleep, %0d short phases, %0d unknown, shortest %0.3f ns", pulses[clock],
+                       asleep_pulses[clock], short_phases[clock], unknown_levels[clock], shortest[clock]));
     end
     for (int s = 0; s < 8; s++) begin
       result($sformatf("stream %0d delivery", s), accepted[s].size() == 0 && delivered_per_stream[s] > 0,
