@@ -14,15 +14,24 @@ include model/protocol/Makefile.inc
 include tests/Makefile.inc
 include scripts/Makefile.inc
 include views/Makefile.inc
+include scripts/latency.mk
+include scripts/pictures.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow through placement (scan is stitched
 # before the resizer, so the chains exist only from 3_place on), the early
 # constraint check on the placed database and the floorplan and scan check.
+# The flow through placement runs beside the source checks, which need no
+# layout, so that CI takes the longer of the two and not their sum.
 ci:
 	signoff lock
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) place
+	@mkdir -p build
+	@$(MAKE) --no-print-directory place > build/ci_place.log 2>&1 & place=$$!; \
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci; checks=$$?; \
+	wait $$place; placed=$$?; \
+	tail -n 5 build/ci_place.log; \
+	if [ $$placed != 0 ]; then tail -n 40 build/ci_place.log; echo "make place failed"; fi; \
+	test $$checks = 0 && test $$placed = 0
 	signoff run $(CONFIG) --early $(LPM_RESULTS)/3_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
