@@ -7,3 +7,13 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.20
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# HELD NETS
+# The test_mode nets and the SRAM read data pin nets are held from the
+# floorplan on, so that placement and the tree leave them alone. They are
+# released here, since antenna repair must be free to put diodes on them.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [regexp {^(test_mode|sram_data_driver_\d+_in$)} [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
