@@ -6,8 +6,8 @@ display serializer bridge. It takes packets of eight streams from the protocol
 layer, stamps and stores them, sends them on two forward-channel links, and
 holds each one until the far end acknowledges it. It also sequences the
 block's clocks and resets through link sleep and wake. The block is
-implemented flat in sky130hd at 83.3 MHz, with about 36,000 cells and nine
-SRAM macros.
+implemented flat in sky130hd at 83.3 MHz, with about 41,000 cells after
+synthesis and nine SRAM macros.
 
 This document is the specification that the RTL, the reference model and the
 testbench are written against. Ports and registers are listed in the
@@ -90,8 +90,12 @@ replays cost link time only.
 
 ``TX_FIFO_DEPTH`` is 32. The plan put it at 16 and accepts 8 to 32, and it
 was set after the first synthesis to come nearest the planned 36,000 cells:
-at 16 the block synthesized to 26,078 cells, and each step of 8 entries adds
-about 2,400 cells for both links. Throughput holds over the whole range because the credit loop (read pointer synchronization,
+at 16 the block synthesized to 26,078 cells with the area script, and each
+step of 8 entries adds about 2,400 cells for both links. The flow now
+synthesizes for delay (ABC's delay script, no full-adder map), which gives
+41,014 cells at depth 32 (30,387 with the area script), so the planned size
+is about 41,000 cells. The delay mapping has more, smaller cells and about
+2% less standard-cell area (417,211 um2), from which the outline is set. Throughput holds over the whole range because the credit loop (read pointer synchronization,
 arbitration and read latency) is about 8 core cycles, in which a link drains
 fewer than four entries.
 
@@ -781,6 +785,16 @@ saved. The estimate charges all clock wire at the routed average of met1 to
 met4 (1.1 to 1.3 ohm/um at ss), where the trunk levels route on met3 and met4
 (0.23 ohm/um), so the extracted figure of the routed layout is expected to
 be somewhat lower. The run records have the figure of the final layout.
+
+The ECO stage on the routed layout balances the trees with the final
+extraction at ss_100C_1v60. A leaf whose farthest clock pin has more than
+0.22 ns of slew there (about 0.14 ns at tt_025C_1v80) is split by a copy of
+its driver on the same parent net, which takes half of its sinks. Each
+ungated synchronizer chain gives up clkbuf_4 until its sinks lie nearest
+the clock's mean. Then, in two passes from the top level down, each driver
+whose branch arrives more than 0.15 ns ahead of the clock's median takes
+the next smaller clkinv. Late branches are left alone, since a larger
+driver loads its parent and delays its siblings too.
 
 clk_ftx gives five levels below each gate: a clkbuf_16 root, then clkinv
 levels of 1, 2 or 3, 6 and 23 drivers, with leaf outputs at 2.05 to 2.33 ns.
