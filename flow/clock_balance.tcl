@@ -3,15 +3,14 @@
 # both at ss_100C_1v60, where the skew is widest:
 # - each ungated synchronizer chain gives up or gains clkbuf_4 until its
 #   sinks lie nearest their clock's mean arrival;
-# - each leaf of the scripted trees whose registers lie more than a margin
-#   ahead of their clock's median takes the next smaller clkinv. A larger
-#   leaf would load its parent and delay its siblings as well, so late
-#   leaves are left alone.
+# - each driver of the scripted trees whose branch ends more than a window
+#   ahead of its clock's latest sink takes the next smaller clkinv.
 
 namespace eval ::lpm_balance {
     variable sizes {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-    variable margin 0.15
+    variable window 0.45
     variable splits 0
+    variable delays 0
 }
 
 # Late arrival of a sink's rising clock edge at the slow corner, in ns
@@ -82,16 +81,43 @@ proc ::lpm_balance::chain {port} {
         set buffers [lrange $buffers 0 end-1]
         incr removed
     }
-    utl::info FLW 995 [format "%s: %d chain buffers removed, ungated sinks %.3f ns, then %.3f ns, against a mean of %.3f ns" \
-        $port $removed $before [arrival $probe] $target]
+    # Each buffer added goes between the last one and the sinks
+    set added 0
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    while {$removed == 0 && $added < 10} {
+        set last [lindex $buffers end]
+        set step [expr {[arrival [[$last findITerm X] getName]] - [arrival [[$last findITerm A] getName]]}]
+        if {$target - [arrival $probe] < $step / 2.0} break
+        set output_net [[$last findITerm X] getNet]
+        set index [llength $buffers]
+        set buffer [odb::dbInst_create $block $master ${port}_ungated_delay_$index]
+        set new_net [odb::dbNet_create $block ${port}_ungated_clk_$index]
+        $new_net setSigType CLOCK
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $last} {
+                $iterm disconnect
+                $iterm connect $new_net
+            }
+        }
+        [$buffer findITerm A] connect $output_net
+        [$buffer findITerm X] connect $new_net
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        incr added
+    }
+    utl::info FLW 995 [format "%s: %d chain buffers removed and %d added, ungated sinks %.3f ns, then %.3f ns, against a mean of %.3f ns" \
+        $port $removed $added $before [arrival $probe] $target]
 }
 
 # DRIVER SIZES
-# From the level below the root down to the leaves, each driver whose sinks
-# arrive on average more than a margin ahead of the clock's median takes the
-# next smaller clkinv, which delays its whole branch. A larger driver would
-# load its parent and delay its siblings as well, so late branches are left
-# alone.
+# From the level below the root down to the leaves, each driver whose latest
+# sink arrives more than the window ahead of the clock's latest sink takes
+# the next smaller clkinv, which delays its whole branch but not the latest,
+# or a clkbuf_4 ahead of it once it is at its smallest. A larger
+# driver would load its parent and delay its siblings as well, so late
+# branches are left alone. Leaves go no smaller than clkinv_8, which keeps
+# their clock pins' slew, and upper levels no smaller than clkinv_4.
 proc ::lpm_balance::branch_sinks {inst} {
     set sinks {}
     set pin [expr {[string match *clkinv* [[$inst getMaster] getName]] ? "Y" : "X"}]
@@ -108,7 +134,7 @@ proc ::lpm_balance::branch_sinks {inst} {
 
 proc ::lpm_balance::drivers {tag clock} {
     variable sizes
-    variable margin
+    variable window
     set block [ord::get_db_block]
     set levels [dict create]
     foreach inst [$block getInsts] {
@@ -116,23 +142,44 @@ proc ::lpm_balance::drivers {tag clock} {
             dict lappend levels $level $inst
         }
     }
-    set target [median [lmap sink [clock_sinks $clock] { arrival $sink }]]
+    set latest [tcl::mathfunc::max {*}[lmap sink [clock_sinks $clock] { arrival $sink }]]
+    set target [expr {$latest - $window}]
     set smaller 0
+    set delayed 0
     set count 0
     foreach level [lsort -integer -decreasing [dict keys $levels]] {
         foreach inst [dict get $levels $level] {
             set sinks [branch_sinks $inst]
             if {![llength $sinks]} continue
             incr count
-            set time [mean [lmap sink $sinks { arrival $sink }]]
+            set time [tcl::mathfunc::max {*}[lmap sink $sinks { arrival $sink }]]
             set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-            if {$index > 0 && $time < $target - $margin} {
+            set floor [expr {$level == 0 ? 2 : 1}]
+            if {$time >= $target} continue
+            if {$index > $floor} {
                 $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index-1]]
                 incr smaller
+            } elseif {$index >= 0} {
+                # At its smallest size the driver takes a clkbuf_4 ahead of it
+                variable delays
+                while {[$block findInst clk_tree_delay_[incr delays]] ne "NULL"} {}
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clk_tree_delay_$delays]
+                set delay_net [odb::dbNet_create $block clk_tree_delay_${delays}_net]
+                $delay_net setSigType CLOCK
+                set input [$inst findITerm A]
+                set parent [$input getNet]
+                $input disconnect
+                [$buffer findITerm A] connect $parent
+                [$buffer findITerm X] connect $delay_net
+                $input connect $delay_net
+                $buffer setLocation {*}[$inst getLocation]
+                $buffer setPlacementStatus PLACED
+                incr delayed
             }
         }
     }
-    utl::info FLW 996 [format "%s: median %.3f ns, %d of %d drivers made smaller" $tag $target $smaller $count]
+    utl::info FLW 996 [format "%s: latest %.3f ns, of %d drivers ahead of %.3f ns %d made smaller and %d delayed by a clkbuf_4" \
+        $tag $latest $count $target $smaller $delayed]
 }
 
 # SLOW LEAVES

@@ -50,13 +50,13 @@ foreach inst [$block getInsts] {
 # arrivals that the layout will have
 source flow/clock_balance.tcl
 ::lpm_balance::split_slow_leaves 0.22
-foreach port {clk_core clk_ftx} {
-    ::lpm_balance::chain $port
-}
-foreach pass {1 2} {
+foreach pass {1 2 3} {
     foreach {tag clock} {core clk_core ftx0 clk_ftx ftx1 clk_ftx hclk hclk} {
         ::lpm_balance::drivers $tag $clock
     }
+}
+foreach port {clk_core clk_ftx} {
+    ::lpm_balance::chain $port
 }
 
 # REPAIR
