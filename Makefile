@@ -62,12 +62,13 @@ rumur:
 
 model: rumur
 
-# LAYOUT PICTURE
-# runs/lpm_rtb_final.png is made by this target from the final database.
+# PICTURES
+# runs/lpm_rtb_layout.png, lpm_rtb_clock.png, lpm_rtb_clock_core.png and
+# lpm_rtb_routing.png are made by this target from the ECO stage's final
+# database (scripts/pictures.mk).
 .PHONY: picture
-picture: $(LPM_ECO_RESULTS)/6_final.gds
-	echo 'read_db $(LPM_ECO_RESULTS)/6_final.odb; write_def $(LPM_BUILD)/picture.def' > $(LPM_BUILD)/picture.tcl
-	openroad -no_init -no_splash -exit $(LPM_BUILD)/picture.tcl
-	PIC_DEF=$(LPM_BUILD)/picture.def PIC_OUT=$(abspath $(LPM_BUILD))/picture.png PIC_KIT=$(LPM_KIT) \
-	  $(PYTHON_EXE) scripts/layout_picture.py
-	cp $(LPM_BUILD)/picture.png runs/lpm_rtb_final.png
+picture: pictures
+	cp $(PICTURE_OUT)/layout.png runs/lpm_rtb_layout.png
+	cp $(PICTURE_OUT)/clock.png runs/lpm_rtb_clock.png
+	cp $(PICTURE_OUT)/clock_core.png runs/lpm_rtb_clock_core.png
+	cp $(PICTURE_OUT)/routing.png runs/lpm_rtb_routing.png

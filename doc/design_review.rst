@@ -199,3 +199,107 @@ Second review
        word.
      - ``test=latency`` (slow protocol layer case).
      - Pass (bench in CI at 1183402).
+
+Clock tree review
+-----------------
+
+The scripted tree plan (specification, Clock trees) was reviewed once more by
+a reviewer who had only the requirements and that section, and who
+recomputed its stage budget from the kit's Liberty tables and maximum
+extraction rules. Results are from the closing run (runs record closing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 27 24 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - The stage budget's sums were wrong, and cell delays alone reach
+       3.8 ns, 3.9 ns at the slowest sink with the trunk on met3 and met4.
+     - high
+     - The budget text was corrected. No structure of the three tried
+       meets 3.5 ns, and the miss stands in the pending list with its best
+       figure.
+     - ``make clock-tree-check`` at ss_100C_1v60 on the final layout with
+       sign-off's maximum-RC extraction.
+     - Miss: 4.42 ns on the closing layout before the ECO (4.80 route-final, 4.25 with clkbuf_16 upper levels at the tree stage).
+   * - The builder's 0.22 fF/um understates wire capacitance by up to 45%
+       of its wire part (0.23 to 0.32 fF/um in the maximum rules).
+     - high
+     - None in the builder. The flow's placement estimate uses the fitted
+       per-corner values, and the ECO stage balances the tree with the
+       extraction of the routed layout.
+     - Tree-stage estimate against the final extraction (runs record
+       closing).
+     - Confirmed: the tree-stage estimate gave 4.18 ns latest, the extraction 4.42 ns.
+   * - Skew at ss is at the limit: leaf outputs span 0.56 ns before wire
+       and derate.
+     - high
+     - The ECO stage splits slow leaves, trims the ungated chains and
+       gives early branches a smaller driver, from the final extraction.
+     - ``make clock-tree-check``, both modes, ss and ff.
+     - Miss before the ECO: 0.94 ns at ss (0.37 at ff). The balance gave 0.45 ns on the same extraction before rerouting; the rerouted layout is not read yet.
+   * - The ungated clkbuf_4 chain does not track the tree over corners: it
+       would arrive 0.33 ns early at ff.
+     - high
+     - The chain is set at ss, and its skew is read at ff as well; hold at
+       ff is repaired on it.
+     - ``make clock-tree-check`` at ff_n40C_1v95; sign-off ``slack`` hold
+       at ff in both modes.
+     - ff: clk_core 0.37 ns and clk_ftx 0.44 ns of skew with the chains before the ECO. After the ECO not read yet.
+   * - Inverter sizes matched at ss drift apart at the other corners, about
+       30 ps per level.
+     - medium
+     - None beyond reading every corner.
+     - ``make clock-tree-check`` at ff; sign-off ``slack`` hold at ff.
+     - Skew at ff at most 0.44 ns before the ECO; after the ECO not read yet.
+   * - The sizing rule puts clkinv_2 on heavy wires, and legalization
+       moves drivers after they are sized.
+     - medium
+     - The ECO balance works on the legalized, routed layout.
+     - ``make clock-tree-check`` on the final layout.
+     - See the skew row.
+   * - Pins above the leaves have 0.33 to 0.55 ns of slew at ss, so a
+       150 ps clock-path limit would fail there.
+     - medium
+     - The limit is the clock-pin slew at typical, which sign-off's
+       ``clocks`` check reads at every clock pin. The tree pins stay within
+       Liberty's transition limits.
+     - Sign-off ``clocks`` (slew at tt) and ``electrical``.
+     - Not read yet on the closing layout (route-final: 538 clock pins over 150 ps, mostly on the tree builder's 30-sink leaves).
+   * - The SRAM views are typical only, so every SRAM figure at ss and ff
+       is an estimate.
+     - medium
+     - The SDC gives the SRAM cells twice the derate (10%). The figures are
+       marked as estimates in the integration notes.
+     - Sign-off ``slack`` on the SRAM paths at ss and ff.
+     - Setup met at ss and hold at ff on the flow's extraction before the ECO; sign-off not read yet.
+   * - The gated high phase is 46 ps shorter than the source's at ss, so a
+       zero-tolerance pulse check at ss would fail.
+     - low
+     - The stop/restart check allows a stated tolerance on each phase and
+       runs at zero or unit delay. Minimum pulse width at ss is sign-off's.
+     - Sign-off ``slack`` (pulse width); ``make stop-restart-netlist``.
+     - Not read yet on the closing layout.
+   * - In shift mode one test clock would span all six trees.
+     - high
+     - Each clock pin carries its own test clock in the shift SDC, and each
+       chain holds one domain, so no shift path runs between trees.
+     - Sign-off ``slack`` in shift mode; ``make clock-tree-check`` in
+       shift mode.
+     - Shift skew per clock equals func skew before the ECO (clock-tree check, both modes).
+   * - The two clk_ftx trees are one domain but built apart, with nothing
+       shared below the pin.
+     - medium
+     - Skew is read over both trees and both synchronizer chains together.
+     - ``make clock-tree-check``, clk_ftx over its 470 sinks.
+     - Miss before the ECO: the two trees land 0.7 ns apart (1.02 ns of skew); 0.51 ns estimated after the balance.
+   * - Inversion parity (checked, no fault).
+     - low
+     - The root is an inverter or a buffer so that every sink sees an even
+       number of inversions.
+     - Sign-off ``equiv`` and ``gatesim`` on the final netlist.
+     - Not read yet on the closing layout.

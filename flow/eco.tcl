@@ -10,15 +10,14 @@ read_spef -corner slow $::env(RESULTS_DIR)/6_final_max.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final_min.spef
 
 proc eco_report {stage} {
-    set report [open $::env(REPORTS_DIR)/eco_$stage.rpt w]
+    set file $::env(REPORTS_DIR)/eco_$stage.rpt
+    file delete $file
     foreach corner {slow fast} {
         foreach side {max min} {
-            puts $report [with_output_to_variable text { report_checks -path_delay $side -scenes $corner \
-                -group_path_count 1 -format end }]
+            report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end >> $file
         }
     }
-    puts $report [with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }]
-    close $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     utl::info FLW 990 "ECO $stage: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
 }
 eco_report before
@@ -236,18 +235,24 @@ proc unroute_nets {names} {
     }
     return $count
 }
+proc route_clean {route_args drc_report} {
+    eco_route $route_args
+    for {set round 1} {$round <= 3} {incr round} {
+        set names [drc_nets $drc_report]
+        if {![llength $names]} break
+        utl::info FLW 997 "ECO: routing round $round, [unroute_nets $names] of [llength $names] nets in the router's report unrouted"
+        eco_route $route_args
+    }
+}
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
-eco_route $route_args
-for {set round 1} {$round <= 3} {incr round} {
-    set names [drc_nets $drc_report]
-    if {![llength $names]} break
-    utl::info FLW 997 "ECO: routing round $round, [unroute_nets $names] of [llength $names] nets in the router's report unrouted"
-    eco_route $route_args
-}
+route_clean $route_args $drc_report
+
+# Diodes that antenna repair places can sit under wires as new cells do,
+# so each of its rounds is routed clean the same way.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -iterations 5 -ratio_margin 30
-    eco_route $route_args
+    route_clean $route_args $drc_report
 }
 set remaining [llength [drc_nets $drc_report]]
 if {$remaining} {

@@ -71,6 +71,16 @@ of the final layout in both modes.
      - 0 router markers; kit deck: clean
      - 0.42 (synthesis), 0.59 placed
      - `route-final`_
+   * - closing
+     - 5943077 (RTL f3ad0a1)
+     - ECO stage, routed; sign-off run on it
+     - +0.27 (flow's final report, maximum-RC extraction, before the ECO)
+     - 0.00
+     - -0.01 at ff before the ECO, every other group met
+     - 0
+     - 0 router markers before the ECO; about 3,200 after its antenna rounds
+     - 0.42 (synthesis)
+     - `closing`_
 
 place-d16
 ---------
@@ -277,3 +287,417 @@ The project's own checks on the same layout:
 
 The clock check reads the flow's own extraction (6_final.spef, nominal
 RC) at both corners, not sign-off's.
+
+cts-scripted
+------------
+
+Trials of the scripted clock trees (flow/clock_tree.tcl) at the clock-tree
+stage, each an ORFS clock-tree step on a placed database with the tree built
+in the hook after the tree builder. Arrivals are the late rising-edge
+arrivals at the register and SRAM clock pins at ss_100C_1v60 with the SDC's
+derates, from the placement estimate (OpenROAD ``estimate_parasitics
+-placement`` written out as SPEF) with the slow corner's maximum-RC wire
+values, read by ``make clock-tree-check`` and by a per-pin listing. The
+ungated synchronizer chains are left out of the gated spread below.
+
+The first four trials ran on the placement of route-final with the
+platform's single set of wire values, before the per-corner RC file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - clk_core latest (ns)
+   * - inverters, leaves to 0.12 pF, levels to 0.30 to 0.50 pF, no merging
+       of stray groups (10 levels with the root)
+     - 4.19
+   * - the same with stray groups merged (8 levels)
+     - 3.73
+   * - the same, leaves to 0.18 pF
+     - 3.75
+   * - clkbuf_16 above inverter leaves
+     - 4.60
+   * - clkbuf_16 above two inverter levels
+     - 5.00
+
+On the placement of the closing run, with the per-corner RC and the sizing
+of each level's drivers to a common delay, two structures were compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - clk_core gated sinks (ns)
+     - skew
+     - clk_ftx
+     - hclk
+   * - inverter tree, 7 levels and a clkinv_16 root (the flow's)
+     - 3.43 to 4.18 (mean 3.81)
+     - 0.75
+     - 2.18 to 2.50
+     - 1.82 to 2.00
+   * - clkbuf_16 above inverter leaves, 6 levels (``LPM_TREE_MASTERS``)
+     - 3.79 to 4.25 (mean 4.12)
+     - 0.45
+     - 2.32 to 2.70
+     - 1.88 to 2.27
+
+A clkbuf_16 stage costs about 0.2 ns more than a clkinv_16 stage at the
+same load, which the one level that its lighter input saves does not repay.
+The inverter tree is the earlier one, and its wider spread comes from the
+upper levels, where one branch reaches the far SRAM clock pins of the
+north-east and south-west macros. The ECO stage balances it (``make eco``,
+flow/clock_balance.tcl): on this estimate, removing one clkbuf_4 of the
+clk_core chain and three of the clk_ftx chain brought the ungated sinks from
+4.13 to 3.88 ns and from 3.10 to 2.41 ns, and two passes that give a
+smaller clkinv to each driver whose branch arrives more than 0.15 ns ahead
+of the median (34 of 600 drivers) brought the clk_core spread to 3.58 to
+4.18 ns (0.60 ns). Making late branches' drivers larger was tried and
+made the spread wider (0.84 ns), since a larger inverter loads its parent
+and delays its siblings, so late branches are left as they are.
+
+Together with route-final's structure (a clkbuf_16 trunk with the tree
+builder's clkbuf_16 levels below it, 4.80 ns on sign-off's extraction of
+the final layout and 4.15 ns mean in the flow's estimate), three structures
+miss the 3.5 ns insertion limit of clk_core. The stage that limits them is
+the distribution from the gate at the north edge across the 3.1 x 2.1 mm
+core: four levels of long wire with a fan-out of two or three cost 1.9 to
+2.3 ns, and the gate 0.5 ns. clk_ftx meets its 3.5 ns with all of them but
+route-final's.
+
+eco-trial
+---------
+
+The ECO stage (flow/eco.tcl, ahead of fill in an ECO folder) was first run
+on a copy of route-final's routed database, with the per-corner extraction
+that the new final report writes (maximum rules at slow, minimum at fast).
+The flow's figure before repair equalled sign-off's: setup -0.634 ns at
+slow, hold -0.001 ns at fast. repair_design fixed 80 capacitance and 5
+fan-out faults (230 cells resized, 148 buffers), repair_timing resized 14
+cells for setup and added 36 hold buffers, and 706 nets changed.
+
+Routing the changes went wrong twice:
+
+- The detailed router stopped in its pin access step (DRT-1231) on a reset
+  pin of an untouched register beside a changed cell. Taking off the wires
+  of every net around that pin and routing again got past it.
+- Once past it, the router left 2,506 shorts and spacing faults between new
+  or moved cells and the wires of untouched nets over them, which it does
+  not reroute (12,499 markers in the first pass, 2,506 from the fifth on).
+
+Both have the same cause, so the stage now takes the wires off every net on
+a new, resized or moved cell or on a cell within 5 um of one (on this
+database 532 cells, 6,105 around them, 8,616 wires), and reroutes in up to
+three rounds the nets that the router's report still names. The second
+trial routed to no marker in one router run (39,543, 11,971, 9,936, ...,
+30, 0 markers by pass), then needed antenna repair on 46 nets and another
+route.
+
+closing
+-------
+
+``make signoff`` in a fresh clone with an empty build folder, flow at
+commit 5943077 (RTL f3ad0a1). Synthesis, floorplan, placement and the
+clock-tree step ran from f8c1c04, whose flow files for those stages equal
+5943077's. Global route first stopped on a held net (antenna repair could not put a
+diode on the test_mode centre net, ODB-0373) and ran again from the tree
+step's database after the fix of 79a9ab8; the ECO stage ran from 5943077,
+after a first start on 20b43a8 was stopped for the balance rule of
+5943077.
+
+- Floorplan hooks: 196 SRAM address and mask driver chains (the farthest
+  last stage 26.9 um from its pin), 279 SRAM read data drivers (at most
+  13.1 um away), root gates 11.5 to 14.2 um from their pins, test_mode
+  through a pin driver, a centre driver and a buf_4 at each root gate.
+- Clock trees: clk_core 474 leaves and 7 levels below a clkinv_16 root;
+  clk_ftx 22 and 25 leaves below each gate; hclk 73 leaves. The ungated
+  chains took 18 and 9 clkbuf_4. After the tree, setup +0.01 ns and hold
+  +0.05 ns on the placement estimate with the per-corner RC.
+- Global route: no overflow, 18.92% of the tracks used (met1 20.7%, met2
+  20.5%, met3 20.0%, met4 9.9%).
+- Detailed route: 1 hour 38 minutes, 49,249, 29,685, 28,099, 4,586, 345, 43,
+  5, 5 and 0 markers by pass, then two rounds of antenna repair, each routed
+  again to no marker.
+- Final report, with the slow corner extracted with the kit's maximum rules
+  and the fast corner with its minimum rules (flow/final_extraction.tcl):
+  every setup group met at slow (clk_core +0.27 ns, hclk +0.67 ns, clk_ftx
+  +2.19 ns, crossings +0.71 ns), every hold group met at fast but clk_core,
+  at -0.01 ns. Route-final's setup miss of -0.634 ns on sign-off's
+  parasitics is gone at its cause: repair now sees the slow corner's
+  maximum RC from placement on.
+
+The project's clock-tree check on that layout (maximum RC at ss, minimum at
+ff, both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss_100C_1v60 arrivals (ns)
+     - skew at ss
+     - skew at ff
+   * - clk_core
+     - 3.48 to 4.42
+     - 0.94
+     - 0.37
+   * - clk_ftx
+     - 2.12 to 3.14
+     - 1.02
+     - 0.44
+   * - hclk
+     - 1.66 to 1.88
+     - 0.22
+     - 0.08
+   * - clk_bcr0, clk_bcr1, clk_aon
+     - 2.33 to 3.10
+     - 0.08, 0.10, 0.03
+     - 0.04, 0.05, 0.02
+
+The extraction gives larger tree delays than the placement estimate (4.42
+against 4.18 ns latest on clk_core), as the tree review found, and the two
+clk_ftx trees, which differ by one level, land 0.7 ns apart. The ECO stage's
+clock balance, run on this extraction in a separate session before it ran
+in the flow, gave clk_core 3.94 to 4.39 ns (0.45 ns), clk_ftx 2.63 to 3.14
+ns (0.51 ns) and hclk 0.22 ns, with 9 slow leaves split, 143 drivers made
+smaller and 92 clkbuf_4 delays.
+
+The ECO stage then repaired on the extraction (hold -0.010 ns before, setup
++0.265 ns), took the wires off 5,757 nets around 378 changed cells, and
+routed to no marker. The first antenna repair's diodes then left 3,200
+shorts and spacing faults under untouched wires, which the stage's
+unrouting rounds, run only after the first route and not after antenna
+repair, did not reach. The stage was changed after this run so that each
+antenna round is routed clean the same way (flow/eco.tcl at the next
+commit); that version has not run yet.
+
+workload-seeds
+--------------
+
+``test=workload`` on the bench of commit b510727 (the bench takes
+``+seed=N``), RTL f3ad0a1. The measuring window starts 3,000 core cycles
+after the rings first fill and lasts at least 24,000 core cycles, and is
+extended, up to 72,000, until the backlog is within 2 words of its value at
+the start. The figure is ingress words per 1,000 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - figure
+   * - bench's own
+     - 899.958
+   * - 1, 2, 3, 4
+     - 899.926, 900.083, 900.000, 900.093
+   * - 5, 6, 7, 8
+     - 900.115, 900.132, 899.909, 899.922
+   * - 9, 10, 11, 12
+     - 899.911, 900.103, 899.908, 900.091
+   * - 13 to 40 (bench before the round-robin checks)
+     - 899.900 to 900.146
+
+Every seed rounds to 900, the target, with no idle or pad word. The links
+carry 900.02 words per 1,000 core cycles at full rate, and the window's
+tolerance of 2 words moves the figure by about 0.1. The figure of 899 that
+some seeds gave on an earlier bench did not recur on this one.
+
+exceptions
+----------
+
+The func and shift constraints hold 14 exception commands, counting each
+command once where a loop repeats it and counting the crossing file once,
+although both modes read it. We counted what each covers in OpenSTA
+(OpenROAD 26Q2) on the final database of run route-final, with sign-off's
+ss_100C_1v60 extraction, the ss standard-cell library and the typical SRAM
+views, clocks propagated after ``set ::clock_tree_built 1``. An endpoint is
+covered when at least one path that the exception names ends at it
+(``find_timing_paths -from/-to`` with one path per endpoint). Setup and hold
+are counted apart, and every instance of a loop is counted on its own, so an
+endpoint reached from two clocks counts twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 34 10 10
+
+   * - exception
+     - serves
+     - reason
+     - endpoints before (setup + hold)
+     - endpoints after
+   * - func: ``set_case_analysis 0 test_mode``
+     - test_mode
+     - functional mode opens no root gate and bypasses no reset
+       synchronizer (specification, Modes and test, Resets)
+     - 0 + 0
+     - 0 + 0
+   * - func: ``set_case_analysis 0 scan_en``
+     - scan_en
+     - every scan flop takes its functional input (specification, Modes
+       and test)
+     - 0 + 0
+     - 0 + 0
+   * - func: ``set_max_delay -ignore_clock_latency 20.0 -from scan_in``
+     - scan_in, one bound per chain
+     - scan_in has a budget only in shift mode (interface, Ports), so in
+       func mode its path to the first flop of a chain is bounded by the
+       shift budget
+     - 358 + 0
+     - 24 + 0
+   * - func: ``set_false_path -hold -from scan_in``
+     - scan_in, one per chain
+     - scan_in is static in func mode (interface, Ports)
+     - 0 + 358
+     - 0 + 24
+   * - func: ``set_max_delay -ignore_clock_latency 250.0 -from seq_lock -to clk_aon``
+     - seq_lock into the sequencer's two-flop synchronizer
+     - seq_lock has no clock and a 250 ns budget (interface, Ports;
+       specification, Training and rate)
+     - 2 + 0
+     - 2 + 0
+   * - func: ``set_false_path -hold -from seq_lock``
+     - seq_lock
+     - asynchronous input (interface, Ports)
+     - 0 + 2
+     - 0 + 2
+   * - func: ``set_max_delay -ignore_clock_latency PERIOD -from por_n -to CLOCK``, six clocks
+     - por_n into the reset and gate-enable synchronizers
+     - por_n asserts every domain asynchronously and each domain deasserts
+       through its own synchronizer (specification, Resets)
+     - 22 + 0
+     - 22 + 0
+   * - func: ``set_false_path -hold -from por_n -to CLOCK``, six clocks
+     - por_n
+     - no removal check on an asynchronous assertion (specification, Resets)
+     - 0 + 22
+     - 0 + 22
+   * - func: ``set_max_delay -ignore_clock_latency MIN_PERIOD -from CLOCK -to CLOCK``, 21 pairs
+     - every crossing between two clocks
+     - all clocks are asynchronous, and every crossing is a two-flop
+       synchronizer, a Gray pointer or held data (specification, Clocks,
+       Register crossings)
+     - 922 + 0
+     - 922 + 0
+   * - func: ``set_false_path -hold -from CLOCK -to CLOCK``, 21 pairs
+     - every crossing between two clocks
+     - asynchronous clocks (specification, Clocks)
+     - 0 + 922
+     - 0 + 922
+   * - shift: ``set_case_analysis 1 test_mode``
+     - test_mode
+     - root gates open and resets bypassed to por_n (specification, Modes
+       and test, Resets)
+     - 0 + 0
+     - 0 + 0
+   * - shift: ``set_case_analysis 1 scan_en``
+     - scan_en
+     - every scan flop takes its scan input (specification, Modes and test)
+     - 0 + 0
+     - 0 + 0
+   * - shift: ``set_max_delay -ignore_clock_latency 30.0 -from por_n -to CLOCK``, six clocks
+     - por_n through the synchronizer bypass to every reset and set pin
+     - the tester holds por_n still while it shifts (specification, Resets,
+       Modes and test)
+     - 4,599 + 0
+     - 4,599 + 0
+   * - shift: ``set_false_path -hold -from por_n -to CLOCK``, six clocks
+     - por_n
+     - por_n is held still during shift (specification, Modes and test)
+     - 0 + 4,599
+     - 0 + 4,599
+   * - shift: crossing file, ``set_max_delay`` (same command as in func)
+     - every crossing between two clocks
+     - each chain holds one domain, so no shift path crosses clocks
+       (specification, Modes and test)
+     - 903 + 0
+     - 903 + 0
+   * - shift: crossing file, ``set_false_path -hold`` (same command as in func)
+     - every crossing between two clocks
+     - as above
+     - 0 + 903
+     - 0 + 903
+   * - total
+     -
+     -
+     - 13,612
+     - 12,944
+
+The total before equals the excepted_endpoints figure that sign-off recorded
+(13,612), so that figure is the sum of the path exceptions alone and the
+case analyses add nothing to it. Freeing scan_en changes no endpoint count
+in either mode. Freeing test_mode adds 5 timed endpoints in shift mode, and
+in func mode it lets por_n reach 4,599 pins in place of 22. Counted once per endpoint,
+the crossings cover 893 endpoints in func mode and 874 in shift mode,
+because some synchronizers and capture registers are reached from two
+clocks. In shift mode the aon to bcr0 and aon to bcr1 pairs match no path,
+since test mode holds the sequencer's link resets inactive. Both pairs match
+in func mode.
+
+Scan inputs:
+
+In func mode the scan_in bound had no ``-to``. Its 358 endpoints were the
+24 first flops of the chains and 334 antenna diode pins on the nets from
+scan_in to the chains, which a path delay without ``-to`` turns into
+endpoints of their own. Both
+scan_in commands now end at the clock of the chain, one pair per chain from
+the scan domain table, as the shift constraints already do. The func count
+of timed setup endpoints falls from 28,989 to 28,655, which is exactly the
+334 diodes. The flow constraints set ``lpm_scan_free`` and never reach these
+commands.
+
+Every other exception covers only its own port or crossing. The crossing
+endpoints are the first stages of the synchronizers, the capture registers
+of held settings and snapshots, the transmitter's entry register, the
+scoreboard's ACK FIFO read registers and the reset synchronizers of the link
+domains. In func mode por_n reaches only the 22 reset pins of the reset and
+gate-enable synchronizers.
+
+Check after the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup (ns)
+     - failing setup endpoints
+     - worst hold (ns)
+     - failing hold endpoints
+     - unconstrained endpoints
+   * - func, ss_100C_1v60, before
+     - -0.634
+     - 46
+     - +0.233
+     - 0
+     - 0
+   * - func, ss_100C_1v60, after
+     - -0.634
+     - 46, the same pins
+     - +0.233
+     - 0
+     - 0
+   * - func, ff_n40C_1v95, after
+     - +3.337
+     - 0
+     - +0.012
+     - 0
+     - 0
+   * - shift, ss_100C_1v60
+     - +17.838
+     - 0
+     - +0.098
+     - 0
+     - 0
+   * - shift, ff_n40C_1v95
+     - +21.197
+     - 0
+     - +0.012
+     - 0
+     - 0
+
+The shift constraints and the files they read did not change, so one shift
+run at each corner stands for both before and after. The 46 setup misses at
+ss are the known scheduler and scoreboard paths of route-final, none of them
+on a scan or crossing path. The hold figures at ff agree with sign-off's
+(+0.012 ns in both modes).
+
+Not checked here: the tt corner, and sign-off itself on the changed
+constraints.
