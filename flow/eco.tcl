@@ -44,6 +44,14 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 
+# REPAIR
+# The incremental global route starts ahead of every change, the clock
+# balance's included, so that each new or changed net gets a route guide;
+# nets created before it got none and stayed unrouted.
+source $::env(FASTROUTE_TCL)
+source flow/global_route.tcl
+global_route -start_incremental
+
 # CLOCK BALANCE
 # Ahead of data repair, so that hold and setup are repaired on the clock
 # arrivals that the layout will have
@@ -58,10 +66,6 @@ foreach port {clk_core clk_ftx} {
     ::lpm_balance::chain $port
 }
 
-# REPAIR
-source $::env(FASTROUTE_TCL)
-source flow/global_route.tcl
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
