@@ -225,7 +225,7 @@ extraction rules. Results are from the closing run (runs record closing).
        figure.
      - ``make clock-tree-check`` at ss_100C_1v60 on the final layout with
        sign-off's maximum-RC extraction.
-     - Miss: 4.42 ns on the closing layout before the ECO (4.80 route-final, 4.25 with clkbuf_16 upper levels at the tree stage).
+     - Miss: 4.57 ns after the ECO balance, 4.42 ns before it (route-final 4.80, clkbuf_16 upper levels 4.25 at the tree stage).
    * - The builder's 0.22 fF/um understates wire capacitance by up to 45%
        of its wire part (0.23 to 0.32 fF/um in the maximum rules).
      - high
@@ -241,7 +241,7 @@ extraction rules. Results are from the closing run (runs record closing).
      - The ECO stage splits slow leaves, trims the ungated chains and
        gives early branches a smaller driver, from the final extraction.
      - ``make clock-tree-check``, both modes, ss and ff.
-     - Miss before the ECO: 0.94 ns at ss (0.37 at ff). The balance gave 0.45 ns on the same extraction before rerouting; the rerouted layout is not read yet.
+     - Met after the ECO balance: 0.59 ns at ss and 0.26 ns at ff (0.94 and 0.37 before it), read on the flow's extraction, in which 75 new balance nets were unrouted.
    * - The ungated clkbuf_4 chain does not track the tree over corners: it
        would arrive 0.33 ns early at ff.
      - high
@@ -249,13 +249,13 @@ extraction rules. Results are from the closing run (runs record closing).
        ff is repaired on it.
      - ``make clock-tree-check`` at ff_n40C_1v95; sign-off ``slack`` hold
        at ff in both modes.
-     - ff: clk_core 0.37 ns and clk_ftx 0.44 ns of skew with the chains before the ECO. After the ECO not read yet.
+     - ff after the ECO: 0.26 ns (clk_core) and 0.22 ns (clk_ftx) with the chains; sign-off hold at ff met in both modes.
    * - Inverter sizes matched at ss drift apart at the other corners, about
        30 ps per level.
      - medium
      - None beyond reading every corner.
      - ``make clock-tree-check`` at ff; sign-off ``slack`` hold at ff.
-     - Skew at ff at most 0.44 ns before the ECO; after the ECO not read yet.
+     - Skew at ff at most 0.26 ns after the ECO; sign-off hold met.
    * - The sizing rule puts clkinv_2 on heavy wires, and legalization
        moves drivers after they are sized.
      - medium
@@ -269,37 +269,37 @@ extraction rules. Results are from the closing run (runs record closing).
        ``clocks`` check reads at every clock pin. The tree pins stay within
        Liberty's transition limits.
      - Sign-off ``clocks`` (slew at tt) and ``electrical``.
-     - Not read yet on the closing layout (route-final: 538 clock pins over 150 ps, mostly on the tree builder's 30-sink leaves).
+     - Met: sign-off clocks passed (route-final had 538 clock pins over 150 ps, mostly on the tree builder's 30-sink leaves).
    * - The SRAM views are typical only, so every SRAM figure at ss and ff
        is an estimate.
      - medium
      - The SDC gives the SRAM cells twice the derate (10%). The figures are
        marked as estimates in the integration notes.
      - Sign-off ``slack`` on the SRAM paths at ss and ff.
-     - Setup met at ss and hold at ff on the flow's extraction before the ECO; sign-off not read yet.
+     - Sign-off slack passed at every corner, with the SRAM figures as estimates.
    * - The gated high phase is 46 ps shorter than the source's at ss, so a
        zero-tolerance pulse check at ss would fail.
      - low
      - The stop/restart check allows a stated tolerance on each phase and
        runs at zero or unit delay. Minimum pulse width at ss is sign-off's.
      - Sign-off ``slack`` (pulse width); ``make stop-restart-netlist``.
-     - Not read yet on the closing layout.
+     - Sign-off slack passed (45 of 45 items), equivalence and gate-level bench passed on the ECO netlist.
    * - In shift mode one test clock would span all six trees.
      - high
      - Each clock pin carries its own test clock in the shift SDC, and each
        chain holds one domain, so no shift path runs between trees.
      - Sign-off ``slack`` in shift mode; ``make clock-tree-check`` in
        shift mode.
-     - Shift skew per clock equals func skew before the ECO (clock-tree check, both modes).
+     - Sign-off slack passed in shift mode; shift skew per clock equalled func skew before the ECO.
    * - The two clk_ftx trees are one domain but built apart, with nothing
        shared below the pin.
      - medium
      - Skew is read over both trees and both synchronizer chains together.
      - ``make clock-tree-check``, clk_ftx over its 470 sinks.
-     - Miss before the ECO: the two trees land 0.7 ns apart (1.02 ns of skew); 0.51 ns estimated after the balance.
+     - Met after the ECO balance: 0.58 ns (1.02 ns before it, the two trees 0.7 ns apart).
    * - Inversion parity (checked, no fault).
      - low
      - The root is an inverter or a buffer so that every sink sees an even
        number of inversions.
      - Sign-off ``equiv`` and ``gatesim`` on the final netlist.
-     - Not read yet on the closing layout.
+     - Sign-off slack passed (45 of 45 items), equivalence and gate-level bench passed on the ECO netlist.

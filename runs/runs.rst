@@ -461,14 +461,120 @@ in the flow, gave clk_core 3.94 to 4.39 ns (0.45 ns), clk_ftx 2.63 to 3.14
 ns (0.51 ns) and hclk 0.22 ns, with 9 slow leaves split, 143 drivers made
 smaller and 92 clkbuf_4 delays.
 
-The ECO stage then repaired on the extraction (hold -0.010 ns before, setup
-+0.265 ns), took the wires off 5,757 nets around 378 changed cells, and
+The ECO stage then repaired on the extraction (setup +0.265 ns and hold
+-0.010 ns before), split 9 slow clock leaves, made 82 tree drivers smaller,
+put 149 clkbuf_4 delays ahead of early branches, took one clkbuf_4 off the
+clk_ftx chain, took the wires off 5,757 nets around 378 changed cells, and
 routed to no marker. The first antenna repair's diodes then left 3,200
 shorts and spacing faults under untouched wires, which the stage's
 unrouting rounds, run only after the first route and not after antenna
-repair, did not reach. The stage was changed after this run so that each
-antenna round is routed clean the same way (flow/eco.tcl at the next
-commit); that version has not run yet.
+repair, did not reach; the stage ended with a warning that the router's
+report still named 1,352 nets. ORFS's make then stopped on a log file that
+the interrupted first start of the step had moved, after the database was
+written, so fill, the final report, the GDS, the sign-off run and the own
+checks were run by hand with the commands of make signoff.
+
+The flow's final report on the ECO layout (maximum rules at slow, minimum
+at fast) met every group: setup at ss clk_core +0.39 ns, hclk +0.69 ns,
+clk_ftx +2.44 ns, crossings +0.74 ns; hold at ff clk_core +0.02 ns,
+recovery +0.02 ns, clk_ftx +0.12 ns. The project's clock-tree check on it
+(func mode, the same extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss arrivals (ns)
+     - skew at ss
+     - skew at ff
+   * - clk_core
+     - 3.98 to 4.57
+     - 0.59
+     - 0.26
+   * - clk_ftx
+     - 2.53 to 3.11
+     - 0.58
+     - 0.22
+   * - hclk
+     - 1.66 to 1.88
+     - 0.22
+     - 0.08
+   * - clk_bcr0, clk_bcr1, clk_aon
+     - 2.33 to 3.11
+     - 0.12, 0.11, 0.03
+     - 0.06, 0.05, 0.02
+
+It fails on its first item all the same, because 75 loaded nets have no
+parasitics: 75 of the 158 nets that the clock balance created stayed
+unrouted. They were made before the stage's incremental global route
+started, so they got no route guide. The stage now starts that route first
+(9e10492), which has not run.
+
+The whole sign-off run on the ECO layout, in both modes at every corner::
+
+    PASS  slack        45 of 45 items passed, 368 s
+    PASS  clocks       40 of 40 items passed, 624 s
+    FAIL  parasitics   0 of 3 items passed, 352 s
+        fail ss_100C_1v60: 75 of 45397 loaded nets have no or partial parasitics (unrouted or open?)
+    FAIL  antenna      0 of 1 items passed, 352 s
+        fail nets: 2 nets break an antenna rule: u_core.u_buffer.capture_q[165] on met3 (ratio 620.43,
+             at most 400.00), u_core.u_buffer.g_bank[3].read_data_lo[30] on met3 (ratio 1101.84, at most 400.00)
+    FAIL  electrical   14 of 19 items passed, 352 s
+        fail slew/func/ss_100C_1v60: 429 pins over; worst wire3594/A 2.45 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 2 pins over; worst clk_aon 463 fF (at most 353.4)
+        fail port_buffers: 27 ports meet logic with no buffer or pad between: scan_in[13], ...
+    FAIL  routing      5 of 6 items passed, 785 s
+        fail opens: 75 of 45703 signal nets open: clk_tree_delay_126_net ...
+    FAIL  lvs          10 of 11 items passed, 1454 s
+        fail opens: 75 opens: clk_leaf_split_4_net is in 16 pieces, ...
+    drc: still running when this record was written
+
+Every other check passed: design, size, structure, bench, equivalence,
+crossings, coverage, placement, gate-level bench, grid, mutants (29 of 30
+and 19 of 20), corners, macros, power, exceptions, constrained, SDC, IR and
+the RTL match.
+
+Before and after, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - route-final
+     - closing (ECO layout)
+   * - setup at ss
+     - -0.634 ns, 46 endpoints
+     - met in both modes
+   * - hold at ff, shift hold
+     - met in func; -1.35 ns in shift before the shift SDC fix
+     - met in both modes
+   * - clock port skew and clock-pin slew
+     - clk_ftx 0.78 ns, hclk 0.74 ns, 538 pins over 150 ps
+     - met
+   * - skew (own check, ss)
+     - clk_core 1.46, clk_ftx 1.69, hclk 0.96 ns
+     - clk_core 0.59, clk_ftx 0.58, hclk 0.22 ns
+   * - clk_core insertion (own check, ss)
+     - 4.80 ns
+     - 4.57 ns
+   * - slew and capacitance at ss
+     - 757 pins over slew, 102 over capacitance
+     - 429 over slew, 2 over capacitance
+   * - routing, LVS
+     - clean
+     - 75 open clock nets
+   * - antennas
+     - clean
+     - 2 nets
+
+A repair of this layout in a separate ECO folder (all reported nets
+unrouted, a full global route, detailed route) stopped in pin access
+(DRT-1231) after 11 minutes and was not continued.
+
+The own checks on the ECO layout: check-floorplan, scan-shift, stop-restart
+on the RTL (23 checks, with gated pulses in sleep counted) and on the final
+netlist, xstate-netlist, power-activity, views and check-views passed.
+The clock-tree check and idle power on sign-off's extraction run after the sign-off run.
 
 workload-seeds
 --------------

@@ -26,39 +26,45 @@ of the same layout.*
 
 Not signed off. The closing run (`make signoff` in a fresh clone, flow at
 commit 5943077, RTL frozen at f3ad0a1) built the flow to GDS with the
-scripted clock trees and per-corner RC: on the final layout, with the slow
-corner extracted by the kit's maximum rules and the fast one by its minimum
-rules, every setup group meets at ss_100C_1v60 (clk_core +0.27 ns, where
-route-final missed by 0.634 ns) and every hold group at ff_n40C_1v95 but
-clk_core at -0.01 ns. Its ECO stage repaired and rerouted the layout, but
-antenna repair's diodes then left about 3,200 router markers that the
-stage's unrouting rounds did not reach, so that layout cannot pass DRC; the
-stage has been changed and not yet rerun. The whole sign-off run on the ECO
-layout was still running when this README was written; the runs record
-(closing) has what it reached.
-
-The table gives each target with its figure, the run that made it and the
-commit of that run's flow. Runs: route-final (flow 21bc102), closing (flow
-5943077), bench at b510727.
+scripted clock trees and per-corner RC, ran its ECO stage, and the whole
+sign-off run on the ECO layout ended SIGNOFF FAIL: slack, clocks, power,
+IR, equivalence, gate-level bench, crossings, mutants, coverage and the
+rest passed, and parasitics, routing, LVS, antenna and electrical failed.
+Routing, LVS and parasitics fail on one cause: 75 clock nets that the ECO
+stage's clock balance created got no route guide and stayed unrouted. The
+make target itself stopped after the ECO step on a log file that an
+interrupted first start of that step had moved, so the ECO stage's last
+ORFS steps, the sign-off run and the own checks were run by hand with
+make signoff's commands. The ECO stage has been changed twice since (at
+9152358 and 9e10492) and has not run again. Every figure below names its
+run; runs: route-final (flow 21bc102), closing (flow 5943077), bench at
+b510727.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | bench `test=workload` (runs record workload-seeds) |
-| idle-link latency | <= 226.66 ns | 149.62 ns | bench `test=latency`, sign-off `bench` at b510727 |
-| setup, func, ss_100C_1v60 | >= 0 | +0.27 ns (clk_core), every group met | closing, flow's final report on maximum-RC extraction |
-| hold, ff_n40C_1v95 | >= 0 | -0.01 ns on clk_core before the ECO, every other group met | closing, same report |
-| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.42 ns (3.94 to 4.39 after the ECO balance, estimated) | closing, `make clock-tree-check` |
-| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.14 ns | closing, `make clock-tree-check` |
-| skew within a domain | <= 0.6 ns | ss: clk_core 0.94, clk_ftx 1.02 before the ECO balance (0.45 and 0.51 estimated after), hclk 0.22, bcr0 0.08, bcr1 0.10, aon 0.03; ff: at most 0.44 | closing, `make clock-tree-check` |
-| static IR drop | <= 3% per rail | 0.040% on VPWR and VGND (fed over every met5 strap) | route-final, sign-off `ir` |
-| idle standard-cell power | <= 15% of full load | 6.15% at tt; not yet read at ss | route-final, `make idle-power` |
-| DRC and LVS | clean | clean on route-final; the closing ECO layout has about 3,200 router markers | route-final, sign-off `drc`, `lvs` |
-| utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | route-final, `make check-floorplan` |
-| outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | route-final, sign-off `goals` |
-| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 95% (19 of 20) | sign-off `mutants` at b510727 |
-| coverage | 90% lines and branches | 99.45% lines, 98.27% branches | sign-off `coverage` at b510727 |
-| scan chains | <= 500 flops, one domain each | 24 chains, longest 452 | route-final, `make check-floorplan` |
-| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL (23 checks); on the final netlist: route-final passed before the sleep-pulse check was added | `make stop-restart` at b510727 |
+| ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | closing, sign-off `bench`; runs record workload-seeds |
+| idle-link latency | <= 226.66 ns | 149.62 ns | closing, sign-off `bench` |
+| setup and hold, both modes, every corner, with OCV | >= 0 | met: sign-off `slack` 45 of 45 items; the flow's report on its maximum/minimum-RC extraction: clk_core setup +0.39 ns at ss, hold +0.02 ns at ff | closing (ECO layout) |
+| recovery and removal | >= 0 | met | closing, sign-off `slack` |
+| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.57 ns (4.42 before the ECO); missed by three tree structures | closing, `make clock-tree-check` with the flow's extraction |
+| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.11 ns | closing, same |
+| skew within a domain | <= 0.6 ns | ss: clk_core 0.59, clk_ftx 0.58, hclk 0.22, bcr0 0.12, bcr1 0.11, aon 0.03; ff: at most 0.26 | closing, same, func mode |
+| port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items | closing |
+| slew and capacitance | Liberty's | 429 pins over slew at ss (worst 2.45 ns), 2 over capacitance (the clk_aon port net 463 fF); 27 scan ports without a buffer | closing, sign-off `electrical` |
+| static IR drop | <= 3% per rail | met (sign-off `ir`), with every met5 strap held at the supply | closing |
+| idle standard-cell power | <= 15% of full load | 6.15% at tt on route-final; ss not yet read | route-final, `make idle-power` |
+| routing, LVS | clean | 75 open clock nets; no short seen by LVS | closing, sign-off `routing`, `lvs` |
+| DRC | clean | clean on route-final; the closing ECO layout was still in the kit deck when this table was written | route-final and closing, sign-off `drc` |
+| antennas | clean | 2 nets over the ratio on met3 | closing, sign-off `antenna` |
+| equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | closing |
+| utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | closing, `make check-floorplan` |
+| outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | closing, sign-off `goals` |
+| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 95% (19 of 20) | closing, sign-off `mutants` |
+| coverage | 90% lines and branches | 99.45% lines, 98.27% branches | closing, sign-off `coverage` |
+| scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | closing, `make check-floorplan`, `make scan-shift` |
+| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and on the ECO netlist | closing, `make stop-restart`, `make stop-restart-netlist` |
+| four-state simulation | no unknown control output | pass on the ECO netlist | closing, `make xstate-netlist` |
+| hand-off views | built and checked | pass: `make views`, `make check-views` | closing |
 
 ## Closed
 
@@ -66,13 +72,17 @@ commit of that run's flow. Runs: route-final (flow 21bc102), closing (flow
   at slow and minimum at fast from placement on (flow/rc_corners.tcl,
   fitted by scripts/rc_fit.tcl), and its final report extracts each corner
   with its rules. On route-final's layout that report read -0.63 ns, as
-  sign-off did; on the closing layout it reads +0.27 ns.
+  sign-off did; on the closing layout it reads +0.27 ns before the ECO and
+  sign-off's `slack` passes after it.
+- Clocks: sign-off's `clocks` check passes (port registers within their
+  window, clock-pin slew at typical), and skew is under 0.6 ns in every
+  domain after the ECO stage's balance. The trees are designed level by
+  level in the specification (Clock trees), built by script as inverter
+  trees with every SRAM clock pin as a planned leaf, reviewed once (design
+  review, Clock tree review) and balanced on the routed layout.
 - Electrical causes of route-final: a buf_8 drives every loaded SRAM read
   data pin from within 13.1 um, and test_mode reaches the root gates
   through a pin driver, a centre driver and a buf_4 at each gate.
-- Clock trees: designed level by level in the specification (Clock trees)
-  and built by script as inverter trees with every SRAM clock pin as a
-  planned leaf; reviewed once (design review, Clock tree review).
 - Exceptions: each listed with the endpoints it covers (runs record
   exceptions); the scan_in bound now ends at each chain's clock, which took
   the excepted endpoints from 13,612 to 12,944.
@@ -82,28 +92,38 @@ commit of that run's flow. Runs: route-final (flow 21bc102), closing (flow
 - Hand-off views (`make views`) and their checks, the integration notes,
   the clock latency table (`make clock-latency`) and the pictures
   (`make picture`).
+- CI runs the flow through placement beside the source checks: 21.4
+  minutes on a fresh clone at 9152358, on a machine that was also running
+  the closing run's ECO stage.
 
 ## Open
 
-- The closing ECO layout has about 3,200 router markers left by antenna
-  repair; flow/eco.tcl now routes every antenna round clean like the first
-  route, and that has not run.
+- The ECO stage's layout is not clean: 75 clock nets from its clock balance
+  are unrouted, antenna repair left router markers under untouched wires,
+  and 2 nets break the antenna ratio. The stage now routes every antenna
+  round clean (9152358) and starts its incremental global route ahead of
+  the balance (9e10492); neither change has run. A repair of the closing
+  layout by a full global route and a detailed route of the reported nets
+  stopped on a pin without access point (DRT-1231) and was not continued.
+- Electrical at ss: 429 pins over the slew limit and the clk_aon port net
+  over its capacitance limit, and 27 scan ports without a port buffer. The
+  ECO's repair estimates changed nets from global routes, which read low
+  here (on route-final's layout it read +0.038 ns after repair where the
+  re-extraction gave -0.59 ns).
 - clk_core insertion: three tree structures miss 3.5 ns (route-final's
   trunk and tree builder 4.80 ns, the scripted inverter tree 4.42 ns on the
-  closing layout, the scripted tree with clkbuf_16 upper levels 4.25 ns at
-  the tree stage). The four upper levels that carry the clock from the gate
-  at the north edge across the core cost 1.9 to 2.3 ns and the gate 0.5 ns.
-  It stands in signoff/pending as a row of the project's own check.
-- Skew: the ECO balance brings clk_core and clk_ftx under 0.6 ns at ss on
-  the extraction it starts from; the rerouted layout has not been read.
+  closing layout and 4.57 ns after the balance, the scripted tree with
+  clkbuf_16 upper levels 4.25 ns at the tree stage). The four upper levels
+  that carry the clock from the gate at the north edge across the core
+  cost 1.9 to 2.3 ns and the gate 0.5 ns. It stands in signoff/pending as a
+  row of the project's own check.
 - The 538 slow clock pins of route-final were mostly on the tree builder's
-  30-sink clkbuf_16 leaves (508 pins on 33 leaves without an SRAM pin, 39 on
-  8 leaves with one), not on the SRAM pins alone. The scripted leaves are
-  held to 0.12 pF and the ECO splits leaves over 0.22 ns at ss, including
-  the tree builder's leaves of clk_bcr0, clk_bcr1 and clk_aon.
-- The ECO's repair estimates changed nets from global routes, which were
-  optimistic here: on route-final's layout the ECO read +0.038 ns after
-  repair and the re-extraction -0.59 ns on another path.
+  30-sink clkbuf_16 leaves (508 of 547 pins at tt, on 33 leaves without an
+  SRAM pin), not on the SRAM pins alone; the closing layout passes the
+  clock-pin slew check.
+- `runs/signoff.csv` still holds route-final's figures; no run with
+  `--record` was made on the closing layout, and no `--release` run.
+- Idle standard-cell power was not yet read at ss on the closing layout.
 - The stop/restart simulation with the final layout's delays (SDF) does not
   run: Icarus cannot compile the bench's SystemVerilog, and the kit's timed
   models did not finish annotating (234,677 SDF errors on escaped names in
@@ -114,8 +134,7 @@ commit of that run's flow. Runs: route-final (flow 21bc102), closing (flow
 - The IR figure holds every met5 strap at the supply along its length; the
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
-- CI: the flow through placement now runs beside the source checks; its
-  time on a fresh clone has not been measured since.
+- The integration notes' figures are still route-final's.
 
 ## Cell count by unit
 
