@@ -74,12 +74,12 @@ of the final layout in both modes.
    * - closing
      - 5943077 (RTL f3ad0a1)
      - ECO stage, routed; sign-off run on it
-     - +0.27 (flow's final report, maximum-RC extraction, before the ECO)
+     - +0.389 (sign-off, ECO layout; +0.27 before the ECO)
      - 0.00
-     - -0.01 at ff before the ECO, every other group met
+     - met, +0.018 (sign-off); -0.01 at ff before the ECO
      - 0
-     - 0 router markers before the ECO; about 3,200 after its antenna rounds
-     - 0.42 (synthesis)
+     - kit deck: clean; 75 clock nets open; about 3,200 router markers after the ECO's antenna rounds
+     - 0.42 (synthesis), 0.60 routed
      - `closing`_
 
 place-d16
@@ -527,12 +527,19 @@ The whole sign-off run on the ECO layout, in both modes at every corner::
         fail opens: 75 of 45703 signal nets open: clk_tree_delay_126_net ...
     FAIL  lvs          10 of 11 items passed, 1454 s
         fail opens: 75 opens: clk_leaf_split_4_net is in 16 pieces, ...
-    drc: still running when this record was written
+    PASS  drc          3 of 3 items passed, 2438 s
+    FAIL  record       15 of 17 items passed, 0 s
+        fail excepted_endpoints: 12944, recorded as 13612 (within 0.02)
+        fail setup_slack_ns: 0.38888, recorded as -0.63441 (within 0.24)
+    SIGNOFF FAIL lpm_rtb (not signed off): 24 passed; failed: routing, antenna, lvs, parasitics, electrical, record
 
 Every other check passed: design, size, structure, bench, equivalence,
 crossings, coverage, placement, gate-level bench, grid, mutants (29 of 30
-and 19 of 20), corners, macros, power, exceptions, constrained, SDC, IR and
-the RTL match.
+and 19 of 20), corners, macros, power (154.06 mW), exceptions, constrained,
+SDC, IR, the RTL match, goals and the kit's DRC deck. The router's markers
+that the ECO left are not faults of the GDS that the deck sees. The record
+check failed because runs/signoff.csv held route-final's figures; a run
+with ``--record`` on this layout followed.
 
 Before and after, by class:
 
@@ -574,7 +581,13 @@ unrouted, a full global route, detailed route) stopped in pin access
 The own checks on the ECO layout: check-floorplan, scan-shift, stop-restart
 on the RTL (23 checks, with gated pulses in sleep counted) and on the final
 netlist, xstate-netlist, power-activity, views and check-views passed.
-The clock-tree check and idle power on sign-off's extraction run after the sign-off run.
+On sign-off's extraction, ``make clock-tree-check`` read clk_core 3.98 to
+4.58 ns (0.59 ns of skew), clk_ftx 2.53 to 3.11 ns (0.58 ns) and hclk 0.22
+ns at ss in both modes, at most 0.26 ns of skew at ff, and ``make
+idle-power`` read idle standard-cell power at 6.80% of full load at ss
+(4.22 mW against 62.00 mW) and 6.20% at tt. Both fail on their first item,
+the 75 loaded nets without parasitics, and the clock-tree check also on
+clk_core insertion.
 
 workload-seeds
 --------------

@@ -29,7 +29,9 @@ commit 5943077, RTL frozen at f3ad0a1) built the flow to GDS with the
 scripted clock trees and per-corner RC, ran its ECO stage, and the whole
 sign-off run on the ECO layout ended SIGNOFF FAIL: slack, clocks, power,
 IR, equivalence, gate-level bench, crossings, mutants, coverage and the
-rest passed, and parasitics, routing, LVS, antenna and electrical failed.
+rest passed, DRC included, and parasitics, routing, LVS, antenna,
+electrical and record failed (record because runs/signoff.csv held
+route-final's figures).
 Routing, LVS and parasitics fail on one cause: 75 clock nets that the ECO
 stage's clock balance created got no route guide and stayed unrouted. The
 make target itself stopped after the ECO step on a log file that an
@@ -44,17 +46,18 @@ b510727.
 |---|---|---|---|
 | ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | closing, sign-off `bench`; runs record workload-seeds |
 | idle-link latency | <= 226.66 ns | 149.62 ns | closing, sign-off `bench` |
-| setup and hold, both modes, every corner, with OCV | >= 0 | met: sign-off `slack` 45 of 45 items; the flow's report on its maximum/minimum-RC extraction: clk_core setup +0.39 ns at ss, hold +0.02 ns at ff | closing (ECO layout) |
+| setup and hold, both modes, every corner, with OCV | >= 0 | met: sign-off `slack` 45 of 45 items, worst setup +0.389 ns, worst hold +0.018 ns | closing (ECO layout) |
 | recovery and removal | >= 0 | met | closing, sign-off `slack` |
-| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.57 ns (4.42 before the ECO); missed by three tree structures | closing, `make clock-tree-check` with the flow's extraction |
+| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.58 ns (4.42 before the ECO); missed by three tree structures | closing, `make clock-tree-check` on sign-off's extraction |
 | insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.11 ns | closing, same |
-| skew within a domain | <= 0.6 ns | ss: clk_core 0.59, clk_ftx 0.58, hclk 0.22, bcr0 0.12, bcr1 0.11, aon 0.03; ff: at most 0.26 | closing, same, func mode |
+| skew within a domain | <= 0.6 ns | ss: clk_core 0.59, clk_ftx 0.58, hclk 0.22, bcr0 0.12, bcr1 0.11, aon 0.03; ff: at most 0.26; both modes; the check fails on the 75 unannotated nets | closing, same |
 | port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items | closing |
 | slew and capacitance | Liberty's | 429 pins over slew at ss (worst 2.45 ns), 2 over capacitance (the clk_aon port net 463 fF); 27 scan ports without a buffer | closing, sign-off `electrical` |
 | static IR drop | <= 3% per rail | met (sign-off `ir`), with every met5 strap held at the supply | closing |
-| idle standard-cell power | <= 15% of full load | 6.15% at tt on route-final; ss not yet read | route-final, `make idle-power` |
+| power on the bench workload | | 154.06 mW | closing, sign-off `power` |
+| idle standard-cell power | <= 15% of full load | 6.80% at ss (4.22 mW against 62.00 mW), 6.20% at tt; the check fails on the 75 unannotated nets | closing, `make idle-power` |
 | routing, LVS | clean | 75 open clock nets; no short seen by LVS | closing, sign-off `routing`, `lvs` |
-| DRC | clean | clean on route-final; the closing ECO layout was still in the kit deck when this table was written | route-final and closing, sign-off `drc` |
+| DRC | clean | clean (the kit's deck; the SRAMs are the kit's, not checked inside) | closing, sign-off `drc` |
 | antennas | clean | 2 nets over the ratio on met3 | closing, sign-off `antenna` |
 | equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | closing |
 | utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | closing, `make check-floorplan` |
@@ -121,9 +124,7 @@ b510727.
   30-sink clkbuf_16 leaves (508 of 547 pins at tt, on 33 leaves without an
   SRAM pin), not on the SRAM pins alone; the closing layout passes the
   clock-pin slew check.
-- `runs/signoff.csv` still holds route-final's figures; no run with
-  `--record` was made on the closing layout, and no `--release` run.
-- Idle standard-cell power was not yet read at ss on the closing layout.
+- No `--release` run was made, and release 1.0 is not declared.
 - The stop/restart simulation with the final layout's delays (SDF) does not
   run: Icarus cannot compile the bench's SystemVerilog, and the kit's timed
   models did not finish annotating (234,677 SDF errors on escaped names in
