@@ -15,10 +15,10 @@ is flat, in sky130hd at 83.3 MHz, with six asynchronous clocks and two modes
 
 ![Cells, macros and clock drivers of the closing run](runs/lpm_rtb_layout.png)
 
-*Closing run, final layout before the ECO stage (`make picture`): the two
-rows of buffer macros with their read faces toward the centre band, the
-descriptor macro in the middle, cell density in blue, and the drivers of
-each clock tree. runs/ also holds each tree by level (lpm_rtb_clock.png,
+*Closing run, the ECO stage's layout (`make picture`): the two rows of
+buffer macros with their read faces toward the centre band, the descriptor
+macro in the middle, cell density in blue, and the drivers of each clock
+tree. runs/ also holds each tree by level (lpm_rtb_clock.png,
 lpm_rtb_clock_core.png) and the routed wire per tile (lpm_rtb_routing.png)
 of the same layout.*
 
