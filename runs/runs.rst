@@ -538,8 +538,10 @@ crossings, coverage, placement, gate-level bench, grid, mutants (29 of 30
 and 19 of 20), corners, macros, power (154.06 mW), exceptions, constrained,
 SDC, IR, the RTL match, goals and the kit's DRC deck. The router's markers
 that the ECO left are not faults of the GDS that the deck sees. The record
-check failed because runs/signoff.csv held route-final's figures; a run
-with ``--record`` on this layout followed.
+check failed because runs/signoff.csv held route-final's figures. A second
+whole run with ``--record`` on the same layout ended the same way but for
+record (24 passed; routing, antenna, LVS, parasitics and electrical
+failed) and renewed runs/signoff.csv.
 
 Before and after, by class:
 

@@ -232,9 +232,9 @@ The documents are in `doc/` and `runs/`:
 - *Runs of lpm_rtb*: the table of runs and a record of each.
 - *lpm_rtb integration notes*: what the chip top takes from the block and
   what it must balance.
-- `runs/signoff.csv`: the main figures of route-final's whole sign-off run,
-  with its timing figures renewed by the timing-only run after it, as
-  `signoff run --record` writes them. Sign-off's `record` check compares
-  the next run with it.
+- `runs/signoff.csv`: the main figures of the closing run's whole sign-off
+  run on the ECO layout, as `signoff run --record` wrote them in a second
+  whole run on the same layout (SIGNOFF FAIL on the same checks but
+  record). Sign-off's `record` check compares the next run with it.
 - `signoff/pending`: every check that fails now, with its figure and cause.
 
