@@ -2,7 +2,9 @@
 # Sourced ahead of fill in the ECO folder, on a copy of the routed database.
 # Repair reads the final extraction of each corner (maximum RC at slow,
 # minimum at fast), changes only what misses, and the nets that it touched
-# are routed again.
+# are routed again. The scan ports and far clock ports get their buffers,
+# the clock trees their balance, and after routing and antenna repair the
+# layout is extracted again and repaired for slew and capacitance.
 set ::clock_tree_built 1
 source $::env(LPM_SDC)
 set_propagated_clock [all_clocks]
@@ -22,7 +24,7 @@ proc eco_report {stage} {
 }
 eco_report before
 
-# NETS AND CELLS BEFORE
+# NETS AND CELLS BEFORE A ROUND
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -31,130 +33,113 @@ proc net_signature {net} {
     }
     return [lsort $pins]
 }
-set block [ord::get_db_block]
-set signatures [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set signatures [$net getName] [net_signature $net]
-}
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [$inst getLocation]
-}
-
-# REPAIR
-# The incremental global route starts ahead of every change, the clock
-# balance's included, so that each new or changed net gets a route guide;
-# nets created before it got none and stayed unrouted.
-source $::env(FASTROUTE_TCL)
-source flow/global_route.tcl
-global_route -start_incremental
-
-# CLOCK BALANCE
-# Ahead of data repair, so that hold and setup are repaired on the clock
-# arrivals that the layout will have
-source flow/clock_balance.tcl
-::lpm_balance::split_slow_leaves 0.22
-foreach pass {1 2 3} {
-    foreach {tag clock} {core clk_core ftx0 clk_ftx ftx1 clk_ftx hclk hclk} {
-        ::lpm_balance::drivers $tag $clock
+proc eco_snapshot {} {
+    set block [ord::get_db_block]
+    set ::eco_signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set ::eco_signatures [$net getName] [net_signature $net]
+    }
+    set ::eco_masters [dict create]
+    set ::eco_places [dict create]
+    foreach inst [$block getInsts] {
+        dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+        dict set ::eco_places [$inst getName] [$inst getLocation]
     }
 }
-foreach port {clk_core clk_ftx} {
-    ::lpm_balance::chain $port
-}
+set block [ord::get_db_block]
+eco_snapshot
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-
+# PLACEMENT OF NEW AND RESIZED CELLS, AND THEIR WIRES
+# Returns the number of changed or new nets.
+proc eco_place_and_unroute {} {
+    set block [ord::get_db_block]
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked, so that legalization moves only what repair
 # added or resized.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 
 # WIRES AROUND CHANGED CELLS
 # A new, resized or moved cell can sit under the wires of its neighbours'
 # nets, which the router would neither see as changed nor reroute. Every net
 # on such a cell or on a cell within 5 um of it loses its wires.
-set tile [expr {20 * [$block getDbUnitsPerMicron]}]
-set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-set buckets [dict create]
-set touched {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
-        for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
-            dict lappend buckets $tx,$ty $inst
+    set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+    set buckets [dict create]
+    set touched {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+            for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+                dict lappend buckets $tx,$ty $inst
+            }
+        }
+        set name [$inst getName]
+        if {![dict exists $::eco_masters $name] || [dict get $::eco_masters $name] ne [[$inst getMaster] getName]
+            || [dict get $::eco_places $name] ne [$inst getLocation]} {
+            lappend touched $inst
         }
     }
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-        || [dict get $places $name] ne [$inst getLocation]} {
-        lappend touched $inst
-    }
-}
-set around [dict create]
-foreach inst $touched {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
-        for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
-            if {![dict exists $buckets $tx,$ty]} continue
-            foreach other [dict get $buckets $tx,$ty] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-                dict set around $other 1
+    set around [dict create]
+    foreach inst $touched {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+            for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+                if {![dict exists $buckets $tx,$ty]} continue
+                foreach other [dict get $buckets $tx,$ty] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                    dict set around $other 1
+                }
             }
         }
     }
-}
-set unrouted 0
-foreach inst [dict keys $around] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+    set unrouted 0
+    foreach inst [dict keys $around] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr unrouted
+            }
+        }
+    }
+    utl::info FLW 989 "ECO: [llength $touched] cells new, resized or moved, [dict size $around] cells around them, $unrouted wires taken off"
+
+# WIRES OF CHANGED NETS
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $::eco_signatures $name] && [dict get $::eco_signatures $name] eq [net_signature $net]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr unrouted
         }
+        incr changed
     }
+    utl::info FLW 991 "ECO: $changed nets changed or new"
+    return $changed
 }
-utl::info FLW 989 "ECO: [llength $touched] cells new, resized or moved, [dict size $around] cells around them, $unrouted wires taken off"
-
-# WIRES OF CHANGED NETS
-set changed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
-}
-utl::info FLW 991 "ECO: $changed nets changed or new"
-global_route -end_incremental
 
 # ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net
@@ -248,17 +233,115 @@ proc route_clean {route_args drc_report} {
         eco_route $route_args
     }
 }
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
-route_clean $route_args $drc_report
-
-# Diodes that antenna repair places can sit under wires as new cells do,
-# so each of its rounds is routed clean the same way.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas -iterations 5 -ratio_margin 30
-    route_clean $route_args $drc_report
+# EXTRACTION
+# The routed layout is extracted as the final report extracts it: maximum
+# RC rules at the slow corner, minimum at the fast one, with the cut
+# resistances that go with them.
+proc eco_extract {} {
+    set rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    set kept {}
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        set cut [[ord::get_db_tech] findLayer $layer]
+        lappend kept $cut [$cut getResistance]
+        $cut setResistance $ohms
+    }
+    foreach {corner rules} {slow max fast min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rule_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::env(RESULTS_DIR)/eco_$rules.spef
+    }
+    # The database keeps the technology's own cut resistances
+    foreach {cut ohms} $kept {
+        $cut setResistance $ohms
+    }
+    read_spef -corner slow $::env(RESULTS_DIR)/eco_max.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/eco_min.spef
 }
-set remaining [llength [drc_nets $drc_report]]
+
+# REPAIR
+# The incremental global route starts ahead of every change, the clock
+# balance's included, so that each new or changed net gets a route guide;
+# nets created before it got none and stayed unrouted.
+source $::env(FASTROUTE_TCL)
+source flow/global_route.tcl
+global_route -start_incremental
+
+# PORT BUFFERS
+source flow/port_buffers.tcl
+::lpm_ports::data_ports
+::lpm_ports::clock_ports_far
+
+# CLOCK BALANCE
+# Ahead of data repair, so that hold and setup are repaired on the clock
+# arrivals that the layout will have
+source flow/clock_balance.tcl
+::lpm_balance::split_slow_leaves 0.22
+foreach pass {1 2 3} {
+    foreach {tag clock} {core clk_core ftx0 clk_ftx ftx1 clk_ftx hclk hclk} {
+        ::lpm_balance::drivers $tag $clock
+    }
+}
+foreach port {clk_core clk_ftx} {
+    ::lpm_balance::chain $port
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+eco_place_and_unroute
+global_route -end_incremental
+
+# ROUTE AND ANTENNAS
+set ::drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set ::route_args [list -output_drc $::drc_report -verbose 1]
+route_clean $::route_args $::drc_report
+
+# Diodes that antenna repair places sit under the wires of other nets as new
+# cells do: on the closing layout a round left 1,152 nets in the router's
+# report. Each round therefore takes the wires off around the new diodes
+# as the repair above does, and is routed clean. One repair iteration a
+# round: with five, the closing run's ECO put 73 to 106 diodes a round on
+# the same 8 to 13 nets, read from global routes, and those nets then broke
+# the slew limit; each round here is judged on the detailed routes.
+proc antenna_rounds {count} {
+    for {set round 0} {$round < $count && [check_antennas]} {incr round} {
+        eco_snapshot
+        repair_antennas -iterations 1 -ratio_margin 10
+        eco_place_and_unroute
+        route_clean $::route_args $::drc_report
+    }
+}
+antenna_rounds 2
+
+# ELECTRICAL ROUNDS ON THE ROUTED LAYOUT
+# Repair before routing sees the changed nets through their global routes,
+# and the routes and antenna diodes that follow can add wire and load: on
+# the closing run's layout 429 pins at ss_100C_1v60 ended over the slew
+# limit, on nets that the router had carried 1.5 mm over met1 and met2 and
+# nets with up to 107 diodes. Each round extracts the routed layout, repairs
+# slew and capacitance on it with a wider margin, routes again what changed
+# and repairs the antennas that are left, for at most two rounds.
+for {set round 1} {$round <= 2} {incr round} {
+    eco_extract
+    eco_report electrical_$round
+    eco_snapshot
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
+    set changed [eco_place_and_unroute]
+    global_route -end_incremental
+    utl::info FLW 973 "ECO: electrical round $round, $changed nets changed"
+    if {$changed} {
+        route_clean $::route_args $::drc_report
+    }
+    set antennas [check_antennas]
+    if {!$changed && !$antennas} break
+    antenna_rounds 1
+}
+
+set remaining [llength [drc_nets $::drc_report]]
 if {$remaining} {
     utl::warn FLW 998 "ECO: the router's report still names $remaining nets"
 }
