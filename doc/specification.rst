@@ -789,12 +789,24 @@ be somewhat lower. The run records have the figure of the final layout.
 The ECO stage on the routed layout balances the trees with the final
 extraction at ss_100C_1v60. A leaf whose farthest clock pin has more than
 0.22 ns of slew there (about 0.14 ns at tt_025C_1v80) is split by a copy of
-its driver on the same parent net, which takes half of its sinks. Each
-ungated synchronizer chain gives up clkbuf_4 until its sinks lie nearest
-the clock's mean. Then, in two passes from the top level down, each driver
-whose branch arrives more than 0.15 ns ahead of the clock's median takes
-the next smaller clkinv. Late branches are left alone, since a larger
-driver loads its parent and delays its siblings too.
+its driver on the same parent net, which takes half of its sinks. Then, in
+three passes from the level below the root down to the leaves, each driver
+whose branch ends more than 0.45 ns ahead of the clock's latest sink takes
+the next smaller clkinv (leaves no smaller than clkinv_8, upper levels no
+smaller than clkinv_4), or a clkbuf_4 ahead of it once it is at its
+smallest. Late branches are left alone, since a larger driver loads its
+parent and delays its siblings too. Each ungated synchronizer chain then
+gives up or gains clkbuf_4 until its sinks lie nearest the clock's mean.
+
+The same stage buffers the ports that the flow's port buffering cannot
+reach: the scan ports, tied off or unread in the RTL and joined to their
+chains by the scan stitch after the flow has buffered its ports, each get a
+buf_4 beside the port, and a clock port whose loads lie more than 1,800 um
+away (clk_aon, whose tree root sits at the centre of the sequencer 2 mm from
+its port) gets clkbuf_16 repeaters at most 900 um apart, so that the port's
+driving cell meets its capacitance limit. After routing it extracts the
+layout with the maximum and minimum rules, repairs slew and capacitance with
+a 20% margin and routes what changed, for at most two rounds.
 
 clk_ftx gives five levels below each gate: a clkbuf_16 root, then clkinv
 levels of 1, 2 or 3, 6 and 23 drivers, with leaf outputs at 2.05 to 2.33 ns.
