@@ -55,17 +55,53 @@ eco_snapshot
 proc eco_place_and_unroute {} {
     set block [ord::get_db_block]
 # PLACEMENT OF NEW AND RESIZED CELLS
-# Unchanged cells are locked, so that legalization moves only what repair
-# added or resized.
-    set locked {}
+# Cells that are neither new nor resized are locked, so that legalization
+# moves little, except those within 10 um of a new or resized cell, which
+# may give way to it: with every other cell locked, the closing layout's
+# first electrical round moved a new buffer 203 um, and its net then
+# carried three times the load that repair had sized it for.
+    set dbu [$block getDbUnitsPerMicron]
+    set room [expr {10 * $dbu}]
+    set tile [expr {20 * $dbu}]
+    set fresh {}
+    set buckets [dict create]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
         if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
+            set box [$inst getBBox]
+            dict lappend buckets [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}] $inst
+        } else {
+            lappend fresh $inst
+        }
+    }
+    set free [dict create]
+    foreach inst $fresh {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $room}]
+        set y0 [expr {[$box yMin] - $room}]
+        set x1 [expr {[$box xMax] + $room}]
+        set y1 [expr {[$box yMax] + $room}]
+        for {set tx [expr {$x0 / $tile - 1}]} {$tx <= $x1 / $tile} {incr tx} {
+            for {set ty [expr {$y0 / $tile - 1}]} {$ty <= $y1 / $tile} {incr ty} {
+                if {![dict exists $buckets $tx,$ty]} continue
+                foreach other [dict get $buckets $tx,$ty] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                    dict set free $other 1
+                }
+            }
+        }
+    }
+    set locked {}
+    foreach cells [dict values $buckets] {
+        foreach inst $cells {
+            if {[dict exists $free $inst] || [$inst isFixed]} continue
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+    utl::info FLW 974 "ECO: [llength $fresh] new or resized cells, [dict size $free] cells beside them free to move"
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -265,6 +301,14 @@ proc eco_extract {} {
 source $::env(FASTROUTE_TCL)
 source flow/global_route.tcl
 global_route -start_incremental
+
+# BUFFER SIZES
+# Repair here estimates the nets that it makes from wire load models
+# (EST-0027: the read extraction leaves no placement estimate), that is
+# with no wire, so it chose clkbuf_1 and buf_1 for long nets (a clkbuf_1 on
+# scan_in[21] drove 750 um, 134 fF against 81 fF). Its new buffers are
+# therefore at least buf_4.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 
 # PORT BUFFERS
 source flow/port_buffers.tcl

@@ -81,6 +81,16 @@ of the final layout in both modes.
      - kit deck: clean; 75 clock nets open; about 3,200 router markers after the ECO's antenna rounds
      - 0.42 (synthesis), 0.60 routed
      - `closing`_
+   * - closing-2
+     - ea43d8f (flow 5943077 to the route, RTL f3ad0a1)
+     - ECO stage with port buffers and electrical rounds; sign-off run on it
+     - -0.352 (sign-off, ECO layout, 1 endpoint; +0.27 before the ECO)
+     - -0.35
+     - met, +0.046 (sign-off)
+     - 0
+     - kit deck: clean; no open; 1 net over the antenna ratio
+     - 0.42 (synthesis), 0.60 routed
+     - `closing-2`_
 
 place-d16
 ---------
@@ -590,6 +600,112 @@ idle-power`` read idle standard-cell power at 6.80% of full load at ss
 (4.22 mW against 62.00 mW) and 6.20% at tt. Both fail on their first item,
 the 75 loaded nets without parasitics, and the clock-tree check also on
 clk_core insertion.
+
+closing-2
+---------
+
+``make signoff`` in a fresh clone with an empty build folder, started at
+a1eed2b at 17:50. The flow files up to the routed database equal those of
+5943077, and the routed database came out byte for byte equal to the
+closing run's (8 threads), as did the final report before the ECO. Before
+the ECO stage began, the clone took ea43d8f (flow/eco.tcl and the new
+flow/port_buffers.tcl only), and later 76e2c96 (the Makefile's sign-off
+recipe and the specification). When make reached its sign-off step it was
+stopped and ``make signoff`` started again, so that the own checks ran
+beside the sign-off command as 76e2c96 has it; make found every stage up to
+date and ran only the sign-off step.
+
+The ECO stage (2 hours 5 minutes at 8 threads)::
+
+    ECO before: setup 0.265 ns, hold -0.010 ns
+    ECO: 27 data ports buffered
+    ECO: clock port clk_aon, loads 2033 um away, 3 clkbuf_16 repeaters
+    9 clock leaf nets over 0.22 ns of slew at the slow corner, 9 split
+    Found 131 slew violations. Inserted 48 buffers in 84 nets.
+    ECO: 408 cells new, resized or moved, 3815 cells around them, 5806 wires taken off
+    antenna round 1: 26 nets, 84 diodes; round 2: 3 nets, 8 diodes
+    ECO electrical_1: setup 0.375 ns, hold 0.004 ns
+    Found 217 slew violations. Inserted 52 buffers in 78 nets.
+    ECO: electrical round 1, 704 nets changed; antenna: 16 nets, 42 diodes
+    ECO electrical_2: setup -1.176 ns, hold 0.052 ns
+    Found 50 slew violations. Inserted 14 buffers in 43 nets.
+    ECO: electrical round 2, 68 nets changed; antenna: 3 nets, 7 diodes
+
+The antenna rounds with one repair iteration and unrouting around the new
+diodes put 141 diodes in all, against over 750 in the closing run, and
+each round routed clean. The first electrical round's repair made the
+second's setup miss: it estimates the nets that it makes from wire load
+models (EST-0027: the read extraction leaves no placement estimate), that
+is with no wire, and chose clkbuf_1 for nets that routed to 170 to 220 fF;
+legalization with every unchanged cell locked also moved one new buffer
+203 um. The second round mended that path on its estimate, but its own
+clkbuf_1 buffers did the same again, and the stage does not extract after
+its last round. The flow's final report on the ECO layout: setup at ss
+clk_core -0.35 ns (capture_q[140], behind wire3683, a clkbuf_1 driving
+220 fF at 4.05 ns of slew), hclk +0.68, clk_ftx +2.47, crossings +0.74;
+hold at ff clk_core +0.05, clk_ftx +0.12, every other group above +0.15.
+
+The whole sign-off run on the ECO layout, both modes, every corner::
+
+    OPEN  antenna      0 of 1 items passed, 482 s
+        fail nets: 1 nets break an antenna rule: core_status[233] on met1 at
+             u_regs.u_core_snapshot.hold_q[181]$_DFFE_PP_/SCD (ratio 512.81, at most 400.00)
+    FAIL  parasitics   3 of 4 items passed, 720 s
+        fail pending/*: nothing fails under the pending row lpm_rtb:parasitics:*: remove the row
+    OPEN  electrical   7 of 19 items passed, 720 s
+        fail slew/func/ss_100C_1v60: 191 pins over; worst ANTENNA_1123/DIODE 4.068 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 3 pins over; worst wire3683/X 219.7 fF (at most 81.49)
+        fail slew/func/tt_025C_1v80: 11 pins over; fail slew/func/ff_n40C_1v95: 8 pins over
+        (the same in shift mode; capacitance also at tt and ff on wire3683/X)
+    FAIL  slack        44 of 45 items passed, 727 s
+        fail setup/func/ss_100C_1v60: -0.35184 ns (at least 0), u_core.u_buffer.g_bank[2].u_lo.u_sram/dout1[12]
+             to u_core.u_buffer.capture_q[140]$_DFFE_PN0P_/D; 1 of 23934 endpoints miss
+    PASS  clocks       40 of 40 items passed, 1054 s
+    FAIL  routing      6 of 7 items passed, 1269 s
+        fail pending/opens: nothing fails under the pending row lpm_rtb:routing:opens: remove the row
+    FAIL  lvs          11 of 12 items passed, 1908 s
+        fail pending/opens: nothing fails under the pending row lpm_rtb:lvs:opens: remove the row
+    PASS  drc          3 of 3 items passed, 3127 s
+    FAIL  record       16 of 17 items passed, 0 s
+        fail setup_slack_ns: -0.35184, recorded as 0.38888 (within 0.24)
+    figures: ... power_mw=154.19 setup_slack_ns=-0.35184 hold_slack_ns=0.045953 timed_endpoints=57329
+             exceptions=14 excepted_endpoints=12944
+    SIGNOFF FAIL lpm_rtb (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, record;
+             open: antenna, electrical
+
+Routing, LVS and parasitics are now clean: they fail only because their
+pending rows, written for the closing run's 75 unrouted clock nets, have
+nothing left to cover, and the rows are removed. The port buffers item of
+electrical passes (the 27 scan ports), and the clk_aon port net meets its
+capacitance limit. Of the 191 slew pins at ss, 3 nets lie behind the
+electrical rounds' clkbuf_1 buffers (wire3683, wire3687, wire3688); 6 are
+nets with 20 to 35 antenna diodes each (four read data nets of bank 2's hi
+macro at about 1.8 ns, and the two transmitter word nets that route 630 um
+behind buf_16 repeaters), and 4 are other long nets. Every other check
+passed: lock, design, size, structure, bench, equivalence, crossings,
+coverage, gate-level bench, grid, placement, mutants (29 of 30, 19 of 20),
+macros, power (154.19 mW), corners, exceptions, clocks, constrained, SDC,
+IR, RTL, goals and the kit's DRC deck. runs/signoff.csv was not renewed:
+it keeps the closing run's figures, so record fails on setup slack.
+
+Own checks (make signoff's logs): check-floorplan, scan-shift,
+stop-restart, stop-restart-netlist, xstate-netlist, power-activity, views
+and check-views passed, beside the sign-off command. On sign-off's
+extraction, with every loaded net annotated, ``make idle-power`` passed
+(6.82% of full load at ss, 4.234 mW against 62.105 mW; 6.21% at tt) and
+``make clock-tree-check`` failed on clk_core at ss in both modes: 3.974 to
+4.608 ns, so 4.61 ns of insertion against 3.5 and 0.634 ns of skew against
+0.6. clk_ftx read 2.549 to 3.135 ns (0.586), hclk 0.226, clk_bcr0 0.089,
+clk_bcr1 0.085 and clk_aon 0.029 ns (2.538 to 2.567 ns with its
+repeaters); at ff at most 0.273 ns. The balance ran before the electrical
+rounds; how their repairs moved clk_core's early end was not traced. The whole make took 5
+hours 29 minutes (17:50 to 23:19).
+
+After this run the ECO stage was changed at its cause: its repairs may not
+use buf_1, buf_2, clkbuf_1 or clkbuf_2 for new buffers, and legalization
+leaves the cells within 10 um of a new or resized cell free to give way.
+A trial of that stage on the same routed database at 6 threads was started
+at 22:04; TRIAL_LINE
 
 workload-seeds
 --------------

@@ -24,50 +24,48 @@ of the same layout.*
 
 ## Status
 
-Not signed off. The closing run (`make signoff` in a fresh clone, flow at
-commit 5943077, RTL frozen at f3ad0a1) built the flow to GDS with the
-scripted clock trees and per-corner RC, ran its ECO stage, and the whole
-sign-off run on the ECO layout ended SIGNOFF FAIL: slack, clocks, power,
-IR, equivalence, gate-level bench, crossings, mutants, coverage and the
-rest passed, DRC included, and parasitics, routing, LVS, antenna,
-electrical and record failed (record because runs/signoff.csv held
-route-final's figures).
-Routing, LVS and parasitics fail on one cause: 75 clock nets that the ECO
-stage's clock balance created got no route guide and stayed unrouted. The
-make target itself stopped after the ECO step on a log file that an
-interrupted first start of that step had moved, so the ECO stage's last
-ORFS steps, the sign-off run and the own checks were run by hand with
-make signoff's commands. The ECO stage has been changed twice since (at
-9152358 and 9e10492) and has not run again. Every figure below names its
-run; runs: route-final (flow 21bc102), closing (flow 5943077), bench at
-b510727.
+Not signed off. The last whole run, closing-2 (`make signoff` in a fresh
+clone; flow to the routed database as at 5943077, ECO stage at ea43d8f,
+RTL frozen at f3ad0a1), ended SIGNOFF FAIL with 23 checks passed. Routing,
+LVS and parasitics are clean now (the closing run's 75 unrouted clock nets
+are gone), and fail only on their pending rows, which had nothing left to
+cover and are removed. The scan ports are buffered and the clk_aon port net
+meets its limit. Still failing: one setup endpoint at ss (-0.352 ns) and
+191 slew pins behind buffers that the ECO's electrical repair sized for
+nets without wire, 10 nets with antenna diodes or long routes over the slew
+limit, one net over the antenna ratio, and record (runs/signoff.csv keeps
+the closing run's figures). The ECO stage was changed at that cause after
+the run (new buffers at buf_4 or larger, neighbours free to give way in
+legalization) and has not run through sign-off. Every figure below names
+its run; runs: route-final (flow 21bc102), closing (flow 5943077),
+closing-2 (ECO stage ea43d8f), bench at b510727.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | closing, sign-off `bench`; runs record workload-seeds |
 | idle-link latency | <= 226.66 ns | 149.62 ns | closing, sign-off `bench` |
-| setup and hold, both modes, every corner, with OCV | >= 0 | met: sign-off `slack` 45 of 45 items, worst setup +0.389 ns, worst hold +0.018 ns | closing (ECO layout) |
-| recovery and removal | >= 0 | met | closing, sign-off `slack` |
-| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.58 ns (4.42 before the ECO); missed by three tree structures | closing, `make clock-tree-check` on sign-off's extraction |
-| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.11 ns | closing, same |
-| skew within a domain | <= 0.6 ns | ss: clk_core 0.59, clk_ftx 0.58, hclk 0.22, bcr0 0.12, bcr1 0.11, aon 0.03; ff: at most 0.26; both modes; the check fails on the 75 unannotated nets | closing, same |
-| port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items | closing |
-| slew and capacitance | Liberty's | 429 pins over slew at ss (worst 2.45 ns), 2 over capacitance (the clk_aon port net 463 fF); 27 scan ports without a buffer | closing, sign-off `electrical` |
-| static IR drop | <= 3% per rail | met (sign-off `ir`), with every met5 strap held at the supply | closing |
-| power on the bench workload | | 154.06 mW | closing, sign-off `power` |
-| idle standard-cell power | <= 15% of full load | 6.80% at ss (4.22 mW against 62.00 mW), 6.20% at tt; the check fails on the 75 unannotated nets | closing, `make idle-power` |
-| routing, LVS | clean | 75 open clock nets; no short seen by LVS | closing, sign-off `routing`, `lvs` |
-| DRC | clean | clean (the kit's deck; the SRAMs are the kit's, not checked inside) | closing, sign-off `drc` |
-| antennas | clean | 2 nets over the ratio on met3 | closing, sign-off `antenna` |
-| equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | closing |
+| setup and hold, both modes, every corner, with OCV | >= 0 | setup -0.352 ns at ss on 1 of 23,934 endpoints (behind an ECO clkbuf_1 at 4.05 ns of slew), 44 of 45 items met; worst hold +0.046 ns | closing-2, sign-off `slack` (closing: met, +0.389 and +0.018 ns) |
+| recovery and removal | >= 0 | met | closing-2, sign-off `slack` |
+| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.61 ns (4.42 before the ECO); missed by three tree structures | closing-2, `make clock-tree-check` on sign-off's extraction |
+| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.14 ns | closing-2, same |
+| skew within a domain | <= 0.6 ns | ss: clk_core 0.634 (missed), clk_ftx 0.586, hclk 0.226, bcr0 0.089, bcr1 0.085, aon 0.029; ff: at most 0.273; both modes; every net annotated | closing-2, same (closing: clk_core 0.59) |
+| port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items | closing-2 |
+| slew and capacitance, port buffers | Liberty's | 191 pins over slew at ss on 13 nets (worst 4.07 ns), 11 at tt, 8 at ff; 3 over capacitance at ss (ECO clkbuf_1 buffers); every port buffered | closing-2, sign-off `electrical` (closing: 429 pins, clk_aon port net 463 fF, 27 scan ports unbuffered) |
+| static IR drop | <= 3% per rail | met (sign-off `ir`), with every met5 strap held at the supply | closing-2 |
+| power on the bench workload | | 154.19 mW | closing-2, sign-off `power` |
+| idle standard-cell power | <= 15% of full load | 6.82% at ss (4.234 mW against 62.105 mW), 6.21% at tt; pass | closing-2, `make idle-power` |
+| routing, LVS, parasitics | clean | clean; the checks fail only on their stale pending rows, now removed | closing-2, sign-off `routing`, `lvs`, `parasitics` |
+| DRC | clean | clean (the kit's deck; the SRAMs are the kit's, not checked inside) | closing-2, sign-off `drc` |
+| antennas | clean | 1 net over the ratio on met1 (512.8 against 400) | closing-2, sign-off `antenna` |
+| equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | closing-2 |
 | utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | closing, `make check-floorplan` |
 | outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | closing, sign-off `goals` |
-| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 95% (19 of 20) | closing, sign-off `mutants` |
+| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 95% (19 of 20) | closing-2, sign-off `mutants` |
 | coverage | 90% lines and branches | 99.45% lines, 98.27% branches | closing, sign-off `coverage` |
-| scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | closing, `make check-floorplan`, `make scan-shift` |
-| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and on the ECO netlist | closing, `make stop-restart`, `make stop-restart-netlist` |
-| four-state simulation | no unknown control output | pass on the ECO netlist | closing, `make xstate-netlist` |
-| hand-off views | built and checked | pass: `make views`, `make check-views` | closing |
+| scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | closing-2, `make check-floorplan`, `make scan-shift` |
+| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and on the ECO netlist | closing-2, `make stop-restart`, `make stop-restart-netlist` |
+| four-state simulation | no unknown control output | pass on the ECO netlist | closing-2, `make xstate-netlist` |
+| hand-off views | built and checked | pass: `make views`, `make check-views` | closing-2 |
 
 ## Closed
 
@@ -98,33 +96,48 @@ b510727.
 - CI runs the flow through placement beside the source checks: 21.4
   minutes on a fresh clone at 9152358, on a machine that was also running
   the closing run's ECO stage.
+- Routing, LVS and parasitics of the ECO layout (closing-2): the ECO
+  stage's incremental global route now starts ahead of the clock balance,
+  so every net that it makes is routed; its antenna rounds take one repair
+  iteration each and unroute around the new diodes, and route clean (141
+  diodes in all, against over 750 in the closing run).
+- Port buffers: the 27 scan ports get a buf_4 beside the port and clk_aon
+  gets three clkbuf_16 repeaters from its port (flow/port_buffers.tcl, in
+  the ECO stage); sign-off's port buffer item passes and the clk_aon port
+  net meets its capacitance limit.
+- `make signoff` runs the own checks that read no sign-off result beside
+  the sign-off command (closing-2's whole run took 5 hours 29 minutes).
 
 ## Open
 
-- The ECO stage's layout is not clean: 75 clock nets from its clock balance
-  are unrouted, antenna repair left router markers under untouched wires,
-  and 2 nets break the antenna ratio. The stage now routes every antenna
-  round clean (9152358) and starts its incremental global route ahead of
-  the balance (9e10492); neither change has run. A repair of the closing
-  layout by a full global route and a detailed route of the reported nets
-  stopped on a pin without access point (DRT-1231) and was not continued.
-- Electrical at ss: 429 pins over the slew limit and the clk_aon port net
-  over its capacitance limit, and 27 scan ports without a port buffer. The
-  ECO's repair estimates changed nets from global routes, which read low
-  here (on route-final's layout it read +0.038 ns after repair where the
-  re-extraction gave -0.59 ns).
+- Setup and electrical after the ECO stage (closing-2): the stage's
+  electrical repair estimates the nets that it makes from wire load models
+  (EST-0027, since the extraction that it reads leaves no placement
+  estimate), so it chose clkbuf_1 for nets that routed to 170 to 220 fF;
+  one of them gives the -0.352 ns setup miss and 4.07 ns of slew. The stage
+  now keeps new buffers at buf_4 or larger and lets cells within 10 um of a
+  new one give way in legalization (one new buffer moved 203 um with every
+  other cell locked); neither change has run through sign-off.
+- Ten more nets over the slew limit at ss (up to 1.8 ns): six with 20 to 35
+  antenna diodes each (four read data nets of bank 2's hi macro, two
+  transmitter word nets routed 630 um behind buf_16 repeaters) and four
+  other long nets, which the two electrical rounds did not mend.
+- One net over the antenna ratio (core_status[233] on met1 at a scan
+  flop's SCD pin, 512.8 against 400): the ECO stage's last antenna round
+  is not checked again.
+- clk_core skew 0.634 ns at ss after the ECO (0.59 in the closing run): the
+  balance runs before the electrical rounds, which changed the layout after
+  it; the cause of the move was not traced.
 - clk_core insertion: three tree structures miss 3.5 ns (route-final's
-  trunk and tree builder 4.80 ns, the scripted inverter tree 4.42 ns on the
-  closing layout and 4.57 ns after the balance, the scripted tree with
+  trunk and tree builder 4.80 ns, the scripted inverter tree 4.42 ns before
+  the ECO and 4.61 ns after it in closing-2, the scripted tree with
   clkbuf_16 upper levels 4.25 ns at the tree stage). The four upper levels
   that carry the clock from the gate at the north edge across the core
   cost 1.9 to 2.3 ns and the gate 0.5 ns. It stands in signoff/pending as a
   row of the project's own check.
-- The 538 slow clock pins of route-final were mostly on the tree builder's
-  30-sink clkbuf_16 leaves (508 of 547 pins at tt, on 33 leaves without an
-  SRAM pin), not on the SRAM pins alone; the closing layout passes the
-  clock-pin slew check.
-- No `--release` run was made, and release 1.0 is not declared.
+- runs/signoff.csv keeps the closing run's figures; no `--record` run was
+  made on closing-2, so sign-off's `record` fails. No `--release` run was
+  made, and release 1.0 is not declared.
 - The stop/restart simulation with the final layout's delays (SDF) does not
   run: Icarus cannot compile the bench's SystemVerilog, and the kit's timed
   models did not finish annotating (234,677 SDF errors on escaped names in
@@ -135,7 +148,9 @@ b510727.
 - The IR figure holds every met5 strap at the supply along its length; the
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
-- The integration notes' figures are still route-final's.
+- The integration notes' figures are still route-final's; closing-2 added
+  clkbuf_16 repeaters to clk_aon (2.54 to 2.57 ns at ss) and buffers at the
+  scan ports.
 
 ## Cell count by unit
 
