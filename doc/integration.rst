@@ -3,9 +3,10 @@ lpm_rtb integration notes
 
 ``lpm_rtb`` is a flat sky130hd block of 3,120.585 x 2,087.16 um, with nine
 SRAM macros, six asynchronous clocks and two modes (func and shift). These
-notes are for the engineers who place it in the chip top. The figures are from
-run route-final, which is not signed off. Its open misses are listed in the
-*Runs of lpm_rtb* document (section route-final). The ports and registers are
+notes are for the engineers who place it in the chip top. The clock insertion
+figures are from run closing-2, which is not signed off; the other figures
+are from run route-final where they say so. The open misses are listed in
+the *Runs of lpm_rtb* document (sections route-final and closing-2). The ports and registers are
 specified in the *lpm_rtb interface* document, and the behaviour in the
 *lpm_rtb specification*.
 
@@ -126,7 +127,7 @@ the same database at tt_025C_1v80, since sign-off extracts no typical corner.
 Arrivals are counted from the clock edge at the port, which the block's SDC
 drives with a buf_4. The mean is taken over the register clock pins, each at
 the midpoint of its early and late arrival. The latest is the latest late
-arrival, with the 5% derate. The figures below are from run route-final.
+arrival, with the 5% derate. The figures below are from run closing-2.
 
 .. list-table::
    :header-rows: 1
@@ -141,75 +142,77 @@ arrival, with the 5% derate. The figures below are from run route-final.
      - ff latest (ns)
    * - clk_core
      - 7,219
-     - 4.057
-     - 4.974
-     - 2.256
-     - 2.770
-     - 1.484
-     - 1.802
+     - 3.977
+     - 4.608
+     - 2.259
+     - 2.576
+     - 1.508
+     - 1.702
    * - clk_core, SRAM clock pins
      - 18
-     - 4.052
-     - 4.626
-     - 2.259
-     - 2.558
-     - 1.485
-     - 1.676
+     - 3.991
+     - 4.340
+     - 2.260
+     - 2.442
+     - 1.501
+     - 1.629
    * - clk_ftx
      - 470
-     - 3.548
-     - 4.484
-     - 1.913
-     - 2.435
-     - 1.227
-     - 1.554
+     - 2.757
+     - 3.135
+     - 1.541
+     - 1.782
+     - 1.013
+     - 1.183
    * - clk_bcr0
      - 259
-     - 2.216
-     - 2.437
-     - 1.226
-     - 1.355
-     - 0.798
-     - 0.885
+     - 2.347
+     - 2.505
+     - 1.299
+     - 1.391
+     - 0.847
+     - 0.909
    * - clk_bcr1
      - 259
-     - 2.372
-     - 2.519
-     - 1.300
-     - 1.382
-     - 0.844
-     - 0.899
+     - 2.346
+     - 2.506
+     - 1.280
+     - 1.372
+     - 0.830
+     - 0.891
    * - hclk
      - 980
-     - 2.125
-     - 2.447
-     - 1.205
-     - 1.384
-     - 0.795
-     - 0.907
+     - 1.707
+     - 1.890
+     - 0.987
+     - 1.095
+     - 0.675
+     - 0.746
    * - clk_aon
      - 172
-     - 2.908
-     - 3.076
-     - 1.560
-     - 1.653
-     - 0.992
-     - 1.053
+     - 2.429
+     - 2.567
+     - 1.396
+     - 1.478
+     - 0.924
+     - 0.979
 
-The gated output of the clk_core gate is reached at 0.410 ns at ss, that of
-the ftx0 gate at 2.141 ns and that of the ftx1 gate at 1.392 ns, so the
-ftx0 half of clk_ftx holds its latest sinks. The specification's cap of
-3.5 ns on clk_core and clk_ftx is not met.
+The gated output of the clk_core gate is reached at 0.485 ns at ss, that of
+the ftx0 gate at 0.381 ns and that of the ftx1 gate at 0.506 ns. clk_aon
+includes three clkbuf_16 repeaters from its port, which the ECO stage adds
+because the tree's root sits 2 mm from the port. The specification's cap of
+3.5 ns is met on clk_ftx (3.135 ns) and not on clk_core (4.608 ns).
 
 The top must balance against the mean. The SDC views carry it as
 ``set_clock_latency`` for each clock and corner, and every port budget below
 counts from it. The top should therefore clock the registers that talk to
 the block at the block's mean arrival, which means feeding the block's clock
 pin earlier by that figure. Note that the mean includes the delay of the
-buf_4 that the block's SDC assumes at each clock pin. On the large clock pins
-this is a large share: the Liberty models give the tree from an undriven pin
-as ``min_clock_tree_path`` and ``max_clock_tree_path``, for example 1.07 to
-1.11 ns for clk_aon at ss against a mean of 2.908 ns. We have not measured
+buf_4 that the block's SDC assumes at each clock pin. The Liberty models give
+the tree from an undriven pin as ``min_clock_tree_path`` and
+``max_clock_tree_path``, for example 2.24 to 2.37 ns for clk_aon at ss in
+closing-2's views, against a mean of 2.429 ns with the buf_4 (in route-final,
+before the repeaters, 1.07 to 1.11 ns against 2.908 ns). We have not measured
 the mean without that driver, so the top's own driver must be timed in its
 place.
 
