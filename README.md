@@ -148,9 +148,9 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
 - The IR figure holds every met5 strap at the supply along its length; the
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
-- The integration notes' figures are still route-final's; closing-2 added
-  clkbuf_16 repeaters to clk_aon (2.54 to 2.57 ns at ss) and buffers at the
-  scan ports.
+- The integration notes' clock insertion figures are closing-2's (make
+  clock-latency on its layout); their port budget and IR figures are still
+  route-final's.
 
 ## Cell count by unit
 
