@@ -705,7 +705,13 @@ After this run the ECO stage was changed at its cause: its repairs may not
 use buf_1, buf_2, clkbuf_1 or clkbuf_2 for new buffers, and legalization
 leaves the cells within 10 um of a new or resized cell free to give way.
 A trial of that stage on the same routed database at 6 threads was started
-at 22:04; TRIAL_LINE
+at 22:04. By 23:25 it had routed its repair clean, and its two antenna
+rounds found 28 and 4 nets (95 and 7 diodes); with the neighbours free to
+move, legalization of the 408 new or resized cells moved none further than
+122 um (the one move of the pre-route placement that the closing-2 stage
+also made) and the antenna diodes not at all. Its electrical rounds had not
+run when this record was written, so whether the buffer sizes mend the
+setup and slew misses is not known.
 
 workload-seeds
 --------------
