@@ -50,6 +50,56 @@ proc eco_snapshot {} {
 set block [ord::get_db_block]
 eco_snapshot
 
+# Cells by 20 um tile, each in every tile that it spans, and the cells of
+# such a table within a margin (in database units) of any of a list of cells
+proc eco_buckets {insts tile} {
+    set buckets [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+            for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+                dict lappend buckets $tx,$ty $inst
+            }
+        }
+    }
+    return $buckets
+}
+proc eco_cells_near {buckets tile insts margin} {
+    set near [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+            for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+                if {![dict exists $buckets $tx,$ty]} continue
+                foreach other [dict get $buckets $tx,$ty] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                    dict set near $other 1
+                }
+            }
+        }
+    }
+    return $near
+}
+
+# Takes the wires off every signal net on the given cells; returns how many
+proc eco_unroute_cells {insts} {
+    set names [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set names [$net getName] 1
+            }
+        }
+    }
+    return [unroute_nets [dict keys $names]]
+}
+
 # PLACEMENT OF NEW AND RESIZED CELLS, AND THEIR WIRES
 # Returns the number of changed or new nets.
 proc eco_place_and_unroute {} {
@@ -64,42 +114,22 @@ proc eco_place_and_unroute {} {
     set room [expr {10 * $dbu}]
     set tile [expr {20 * $dbu}]
     set fresh {}
-    set buckets [dict create]
+    set kept {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
         if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
-            set box [$inst getBBox]
-            dict lappend buckets [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}] $inst
+            lappend kept $inst
         } else {
             lappend fresh $inst
         }
     }
-    set free [dict create]
-    foreach inst $fresh {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $room}]
-        set y0 [expr {[$box yMin] - $room}]
-        set x1 [expr {[$box xMax] + $room}]
-        set y1 [expr {[$box yMax] + $room}]
-        for {set tx [expr {$x0 / $tile - 1}]} {$tx <= $x1 / $tile} {incr tx} {
-            for {set ty [expr {$y0 / $tile - 1}]} {$ty <= $y1 / $tile} {incr ty} {
-                if {![dict exists $buckets $tx,$ty]} continue
-                foreach other [dict get $buckets $tx,$ty] {
-                    set other_box [$other getBBox]
-                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-                    dict set free $other 1
-                }
-            }
-        }
-    }
+    set free [eco_cells_near [eco_buckets $kept $tile] $tile $fresh $room]
     set locked {}
-    foreach cells [dict values $buckets] {
-        foreach inst $cells {
-            if {[dict exists $free $inst] || [$inst isFixed]} continue
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+    foreach inst $kept {
+        if {[dict exists $free $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
     utl::info FLW 974 "ECO: [llength $fresh] new or resized cells, [dict size $free] cells beside them free to move"
     detailed_placement
@@ -112,53 +142,17 @@ proc eco_place_and_unroute {} {
 # A new, resized or moved cell can sit under the wires of its neighbours'
 # nets, which the router would neither see as changed nor reroute. Every net
 # on such a cell or on a cell within 5 um of it loses its wires.
-    set tile [expr {20 * [$block getDbUnitsPerMicron]}]
-    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-    set buckets [dict create]
+    set margin [expr {5 * $dbu}]
     set touched {}
     foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
-            for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
-                dict lappend buckets $tx,$ty $inst
-            }
-        }
         set name [$inst getName]
         if {![dict exists $::eco_masters $name] || [dict get $::eco_masters $name] ne [[$inst getMaster] getName]
             || [dict get $::eco_places $name] ne [$inst getLocation]} {
             lappend touched $inst
         }
     }
-    set around [dict create]
-    foreach inst $touched {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $margin}]
-        set y0 [expr {[$box yMin] - $margin}]
-        set x1 [expr {[$box xMax] + $margin}]
-        set y1 [expr {[$box yMax] + $margin}]
-        for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
-            for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
-                if {![dict exists $buckets $tx,$ty]} continue
-                foreach other [dict get $buckets $tx,$ty] {
-                    set other_box [$other getBBox]
-                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-                    dict set around $other 1
-                }
-            }
-        }
-    }
-    set unrouted 0
-    foreach inst [dict keys $around] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr unrouted
-            }
-        }
-    }
+    set around [eco_cells_near [eco_buckets [$block getInsts] $tile] $tile $touched $margin]
+    set unrouted [eco_unroute_cells [dict keys $around]]
     utl::info FLW 989 "ECO: [llength $touched] cells new, resized or moved, [dict size $around] cells around them, $unrouted wires taken off"
 
 # WIRES OF CHANGED NETS
@@ -194,20 +188,13 @@ proc unroute_around {pin_name} {
     set y0 [expr {[$box yMin] - $margin}]
     set x1 [expr {[$box xMax] + $margin}]
     set y1 [expr {[$box yMax] + $margin}]
-    set count 0
+    set near {}
     foreach other [$block getInsts] {
         set other_box [$other getBBox]
         if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr count
-            }
-        }
+        lappend near $other
     }
+    set count [eco_unroute_cells $near]
     utl::info FLW 993 "ECO: $count wires taken off around $pin_name"
 }
 proc eco_detailed_route {} {
