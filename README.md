@@ -13,9 +13,9 @@ and an AHB-Lite slave holds the configuration, status and counters. The block
 is flat, in sky130hd at 83.3 MHz, with six asynchronous clocks and two modes
 (func, shift).
 
-![Cells, macros and clock drivers of the closing run](runs/lpm_rtb_layout.png)
+![Cells, macros and clock drivers of run closing-2](runs/lpm_rtb_layout.png)
 
-*Closing run, the ECO stage's layout (`make picture`): the two rows of
+*Run closing-2, the ECO stage's layout (`make picture`): the two rows of
 buffer macros with their read faces toward the centre band, the descriptor
 macro in the middle, cell density in blue, and the drivers of each clock
 tree. runs/ also holds each tree by level (lpm_rtb_clock.png,
@@ -31,9 +31,10 @@ LVS and parasitics are clean now (the closing run's 75 unrouted clock nets
 are gone), and fail only on their pending rows, which had nothing left to
 cover and are removed. The scan ports are buffered and the clk_aon port net
 meets its limit. Still failing: one setup endpoint at ss (-0.352 ns) and
-191 slew pins behind buffers that the ECO's electrical repair sized for
-nets without wire, 10 nets with antenna diodes or long routes over the slew
-limit, one net over the antenna ratio, and record (runs/signoff.csv keeps
+191 slew pins on 13 nets, of which 3 nets lie behind buffers that the ECO's
+electrical repair sized for nets without wire (the setup miss among them)
+and 10 carry antenna diodes or long routes, one net over the antenna ratio,
+and record (runs/signoff.csv keeps
 the closing run's figures). The ECO stage was changed at that cause after
 the run (new buffers at buf_4 or larger, neighbours free to give way in
 legalization) and has not run through sign-off. Every figure below names
@@ -42,8 +43,8 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | closing, sign-off `bench`; runs record workload-seeds |
-| idle-link latency | <= 226.66 ns | 149.62 ns | closing, sign-off `bench` |
+| ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | closing-2, sign-off `bench` (900); runs record workload-seeds |
+| idle-link latency | <= 226.66 ns | 149.62 ns | closing-2, sign-off `bench` |
 | setup and hold, both modes, every corner, with OCV | >= 0 | setup -0.352 ns at ss on 1 of 23,934 endpoints (behind an ECO clkbuf_1 at 4.05 ns of slew), 44 of 45 items met; worst hold +0.046 ns | closing-2, sign-off `slack` (closing: met, +0.389 and +0.018 ns) |
 | recovery and removal | >= 0 | met | closing-2, sign-off `slack` |
 | insertion, clk_core, ss with OCV | <= 3.5 ns | 4.61 ns (4.42 before the ECO); missed by three tree structures | closing-2, `make clock-tree-check` on sign-off's extraction |
@@ -58,10 +59,10 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
 | DRC | clean | clean (the kit's deck; the SRAMs are the kit's, not checked inside) | closing-2, sign-off `drc` |
 | antennas | clean | 1 net over the ratio on met1 (512.8 against 400) | closing-2, sign-off `antenna` |
 | equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | closing-2 |
-| utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | closing, `make check-floorplan` |
+| utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | closing-2, `make check-floorplan` |
 | outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | closing, sign-off `goals` |
 | mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 95% (19 of 20) | closing-2, sign-off `mutants` |
-| coverage | 90% lines and branches | 99.45% lines, 98.27% branches | closing, sign-off `coverage` |
+| coverage | 90% lines and branches | 99.45% lines, 98.27% branches | closing-2, sign-off `coverage` |
 | scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | closing-2, `make check-floorplan`, `make scan-shift` |
 | stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and on the ECO netlist | closing-2, `make stop-restart`, `make stop-restart-netlist` |
 | four-state simulation | no unknown control output | pass on the ECO netlist | closing-2, `make xstate-netlist` |
