@@ -60,7 +60,7 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
 | antennas | clean | 1 net over the ratio on met1 (512.8 against 400) | closing-2, sign-off `antenna` |
 | equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | closing-2 |
 | utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | closing-2, `make check-floorplan` |
-| outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | closing, sign-off `goals` |
+| outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | closing-2, sign-off `goals` |
 | mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 95% (19 of 20) | closing-2, sign-off `mutants` |
 | coverage | 90% lines and branches | 99.45% lines, 98.27% branches | closing-2, sign-off `coverage` |
 | scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | closing-2, `make check-floorplan`, `make scan-shift` |
