@@ -681,7 +681,12 @@ capacitance limit. Of the 191 slew pins at ss, 3 nets lie behind the
 electrical rounds' clkbuf_1 buffers (wire3683, wire3687, wire3688); 6 are
 nets with 20 to 35 antenna diodes each (four read data nets of bank 2's hi
 macro at about 1.8 ns, and the two transmitter word nets that route 630 um
-behind buf_16 repeaters), and 4 are other long nets. Every other check
+behind buf_16 repeaters), and 4 are other long nets. On those 10 nets
+the real sinks break the limit as well as the diodes (read from the same
+extraction in a separate OpenSTA session: 1.68 ns at word_q[24] of link 1's
+transmitter behind a buf_16, 1.73 ns at a mux input behind a bank 2 read
+data buf_8), so repair saw them; with no wire in its estimate of the nets
+that it would make, it found no buffer worth adding. Every other check
 passed: lock, design, size, structure, bench, equivalence, crossings,
 coverage, gate-level bench, grid, placement, mutants (29 of 30, 19 of 20),
 macros, power (154.19 mW), corners, exceptions, clocks, constrained, SDC,
