@@ -685,8 +685,8 @@ behind buf_16 repeaters), and 4 are other long nets. On those 10 nets
 the real sinks break the limit as well as the diodes (read from the same
 extraction in a separate OpenSTA session: 1.68 ns at word_q[24] of link 1's
 transmitter behind a buf_16, 1.73 ns at a mux input behind a bank 2 read
-data buf_8), so repair saw them; with no wire in its estimate of the nets
-that it would make, it found no buffer worth adding. Every other check
+data buf_8), so repair saw them. The likely reason that it left them, not
+confirmed, is that it estimates the nets that it would make with no wire. Every other check
 passed: lock, design, size, structure, bench, equivalence, crossings,
 coverage, gate-level bench, grid, placement, mutants (29 of 30, 19 of 20),
 macros, power (154.19 mW), corners, exceptions, clocks, constrained, SDC,

@@ -124,9 +124,9 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
   transmitter word nets routed 630 um behind buf_16 repeaters) and four
   other long nets, which the two electrical rounds did not mend. Their
   real sinks break the limit too (1.68 ns at a transmitter word register
-  behind a buf_16, 1.73 ns at a mux behind a bank 2 read data buf_8), and
-  repair, which sees no wire in the nets that it would make, finds no
-  buffer worth adding. A wire length bound for the stage's repair is the
+  behind a buf_16, 1.73 ns at a mux behind a bank 2 read data buf_8); the
+  likely reason that repair left them, not confirmed, is that it sees no
+  wire in the nets that it would make. A wire length bound for the stage's repair is the
   next step; it is not written.
 - One net over the antenna ratio (core_status[233] on met1 at a scan
   flop's SCD pin, 512.8 against 400): the ECO stage's last antenna round
