@@ -106,32 +106,26 @@ proc eco_place_and_unroute {} {
     set block [ord::get_db_block]
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that are neither new nor resized are locked, so that legalization
-# moves little, except those within 10 um of a new or resized cell, which
-# may give way to it: with every other cell locked, the closing layout's
-# first electrical round moved a new buffer 203 um, and its net then
-# carried three times the load that repair had sized it for.
+# moves only what repair added or resized. A trial that left the cells
+# within 10 um of each new cell free to give way did not shorten the longest
+# move (a new buffer still went 203 um, its cause not traced) and, in its first
+# electrical round, legalized 50,151 cells and stopped the incremental
+# global route on congestion (GRT-0232); it was taken back.
     set dbu [$block getDbUnitsPerMicron]
-    set room [expr {10 * $dbu}]
     set tile [expr {20 * $dbu}]
-    set fresh {}
-    set kept {}
+    set fresh 0
+    set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
         if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
-            lappend kept $inst
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         } else {
-            lappend fresh $inst
+            incr fresh
         }
     }
-    set free [eco_cells_near [eco_buckets $kept $tile] $tile $fresh $room]
-    set locked {}
-    foreach inst $kept {
-        if {[dict exists $free $inst]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    utl::info FLW 974 "ECO: [llength $fresh] new or resized cells, [dict size $free] cells beside them free to move"
+    utl::info FLW 974 "ECO: $fresh new or resized cells to legalize"
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED

@@ -706,17 +706,18 @@ repeaters); at ff at most 0.273 ns. The balance ran before the electrical
 rounds; how their repairs moved clk_core's early end was not traced. The whole make took 5
 hours 29 minutes (17:50 to 23:19).
 
-After this run the ECO stage was changed at its cause: its repairs may not
-use buf_1, buf_2, clkbuf_1 or clkbuf_2 for new buffers, and legalization
-leaves the cells within 10 um of a new or resized cell free to give way.
-A trial of that stage on the same routed database at 6 threads was started
-at 22:04. By 23:25 it had routed its repair clean, and its two antenna
-rounds found 28 and 4 nets (95 and 7 diodes); with the neighbours free to
-move, legalization of the 408 new or resized cells moved none further than
-122 um (the one move of the pre-route placement that the closing-2 stage
-also made) and the antenna diodes not at all. Its electrical rounds had not
-run when this record was written, so whether the buffer sizes mend the
-setup and slew misses is not known.
+After this run the ECO stage was changed: its repairs may not use buf_1,
+buf_2, clkbuf_1 or clkbuf_2 for new buffers, and legalization was to leave
+the cells within 10 um of a new or resized cell free to give way. A trial
+of that stage on the same routed database at 6 threads (22:04 to 00:10)
+routed its first repair and both antenna rounds clean (28 and 4 nets, 95
+and 7 diodes) and read setup +0.382 ns and hold +0.010 ns at its first
+extraction, with 151 electrical violators against closing-2's 185. The
+pre-route repair's new buffer still moved 203 um, so the free neighbours
+did not shorten that move, and in the first electrical round legalization
+handled 50,151 cells and the incremental global route then stopped on
+congestion (GRT-0232). The free neighbours were taken back; the buffer
+sizes stay and have not run past the first electrical round.
 
 workload-seeds
 --------------

@@ -36,8 +36,9 @@ electrical repair sized for nets without wire (the setup miss among them)
 and 10 carry antenna diodes or long routes, one net over the antenna ratio,
 and record (runs/signoff.csv keeps
 the closing run's figures). The ECO stage was changed at that cause after
-the run (new buffers at buf_4 or larger, neighbours free to give way in
-legalization) and has not run through sign-off. Every figure below names
+the run (new buffers at buf_4 or larger) and has not run through sign-off:
+a trial stopped in its first electrical round on a second change, free
+neighbours in legalization, which was taken back. Every figure below names
 its run; runs: route-final (flow 21bc102), closing (flow 5943077),
 closing-2 (ECO stage ea43d8f), bench at b510727.
 
@@ -116,9 +117,10 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
   (EST-0027, since the extraction that it reads leaves no placement
   estimate), so it chose clkbuf_1 for nets that routed to 170 to 220 fF;
   one of them gives the -0.352 ns setup miss and 4.07 ns of slew. The stage
-  now keeps new buffers at buf_4 or larger and lets cells within 10 um of a
-  new one give way in legalization (one new buffer moved 203 um with every
-  other cell locked); neither change has run through sign-off.
+  now keeps new buffers at buf_4 or larger, which has not run through
+  sign-off. One new buffer moves 203 um in legalization, cause not traced;
+  freeing the cells around new ones did not shorten it and made a trial's
+  global route stop on congestion, so it was taken back.
 - Ten more nets over the slew limit at ss (up to 1.8 ns): six with 20 to 35
   antenna diodes each (four read data nets of bank 2's hi macro, two
   transmitter word nets routed 630 um behind buf_16 repeaters) and four
