@@ -49,10 +49,12 @@ OWN_CHECKS_BESIDE = check-floorplan scan-shift stop-restart stop-restart-netlist
 	power-activity views check-views
 OWN_CHECKS_AFTER = clock-tree-check idle-power
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with this run's figures
+SIGNOFF_FLAGS ?=
 
 signoff: eco
 	@mkdir -p build/signoff; failed=""; \
-	signoff run $(CONFIG) --out build/signoff/lpm_rtb > build/signoff/lpm_rtb.log 2>&1 & run=$$!; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/lpm_rtb > build/signoff/lpm_rtb.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS_BESIDE); do \
 		$(MAKE) --no-print-directory $$check > build/signoff/own_$$check.log 2>&1 \
 		&& echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/own_$$check.log)"; failed="$$failed $$check"; }; \
