@@ -118,18 +118,42 @@ proc ::lpm_balance::chain {port} {
 # driver would load its parent and delay its siblings as well, so late
 # branches are left alone. Leaves go no smaller than clkinv_8, which keeps
 # their clock pins' slew, and upper levels no smaller than clkinv_4.
+#
+# A smaller driver keeps its nets and their extracted parasitics, so the
+# sizes are chosen reading the arrivals as they change, a step at a time. A
+# clkbuf_4 ahead of a driver changes its parent net, which then loses its
+# parasitics and reads early with all its branches; the delays are
+# therefore decided on the arrivals read after the sizes and before any
+# delay, and no delay goes below another in the same pass. On the closing-2
+# layout three passes that read arrivals between delays stacked four
+# clkbuf_4 on one branch (g_link[1]'s transmit FIFO leaf) and moved it from
+# 3.82 ns to 4.61 ns, past the latest sink. The ECO stage runs one pass on
+# each extraction of the routed layout.
 proc ::lpm_balance::branch_sinks {inst} {
     set sinks {}
     set pin [expr {[string match *clkinv* [[$inst getMaster] getName]] ? "Y" : "X"}]
     foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[string match clk_tree_* [[$iterm getInst] getName]]} {
+        if {[regexp {^clk_(tree|leaf_split)_} [[$iterm getInst] getName]]} {
             lappend sinks {*}[branch_sinks [$iterm getInst]]
         } else {
             lappend sinks [$iterm getName]
         }
     }
     return $sinks
+}
+
+# The tree's drivers in a branch, its own driver included
+proc ::lpm_balance::branch_drivers {inst} {
+    set drivers [list $inst]
+    set pin [expr {[string match *clkinv* [[$inst getMaster] getName]] ? "Y" : "X"}]
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^clk_(tree|leaf_split)_} [[$iterm getInst] getName]]} {
+            lappend drivers {*}[branch_drivers [$iterm getInst]]
+        }
+    }
+    return $drivers
 }
 
 proc ::lpm_balance::drivers {tag clock} {
@@ -147,38 +171,58 @@ proc ::lpm_balance::drivers {tag clock} {
     set smaller 0
     set delayed 0
     set count 0
+    set order {}
     foreach level [lsort -integer -decreasing [dict keys $levels]] {
         foreach inst [dict get $levels $level] {
             set sinks [branch_sinks $inst]
             if {![llength $sinks]} continue
             incr count
-            set time [tcl::mathfunc::max {*}[lmap sink $sinks { arrival $sink }]]
-            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-            set floor [expr {$level == 0 ? 2 : 1}]
-            if {$time >= $target} continue
-            if {$index > $floor} {
-                $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index-1]]
-                incr smaller
-            } elseif {$index >= 0} {
-                # At its smallest size the driver takes a clkbuf_4 ahead of it
-                variable delays
-                while {[$block findInst clk_tree_delay_[incr delays]] ne "NULL"} {}
-                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clk_tree_delay_$delays]
-                set delay_net [odb::dbNet_create $block clk_tree_delay_${delays}_net]
-                $delay_net setSigType CLOCK
-                set input [$inst findITerm A]
-                set parent [$input getNet]
-                $input disconnect
-                [$buffer findITerm A] connect $parent
-                [$buffer findITerm X] connect $delay_net
-                $input connect $delay_net
-                $buffer setLocation {*}[$inst getLocation]
-                $buffer setPlacementStatus PLACED
-                incr delayed
-            }
+            lappend order $level $inst $sinks
         }
     }
-    utl::info FLW 996 [format "%s: latest %.3f ns, of %d drivers ahead of %.3f ns %d made smaller and %d delayed by a clkbuf_4" \
+    # Sizes, a step at a time on live arrivals
+    foreach {level inst sinks} $order {
+        set floor [expr {$level == 0 ? 2 : 1}]
+        while {1} {
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index <= $floor} break
+            if {[tcl::mathfunc::max {*}[lmap sink $sinks { arrival $sink }]] >= $target} break
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index-1]]
+            incr smaller
+        }
+    }
+    # Delays, on the arrivals read before the first of them
+    set times [dict create]
+    foreach {level inst sinks} $order {
+        dict set times $inst [tcl::mathfunc::max {*}[lmap sink $sinks { arrival $sink }]]
+    }
+    set below_delay [dict create]
+    foreach {level inst sinks} $order {
+        if {[dict exists $below_delay $inst]} continue
+        if {[dict get $times $inst] >= $target} continue
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        set floor [expr {$level == 0 ? 2 : 1}]
+        if {$index < 0 || $index > $floor} continue
+        # At its smallest size the driver takes a clkbuf_4 ahead of it
+        variable delays
+        while {[$block findInst clk_tree_delay_[incr delays]] ne "NULL"} {}
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clk_tree_delay_$delays]
+        set delay_net [odb::dbNet_create $block clk_tree_delay_${delays}_net]
+        $delay_net setSigType CLOCK
+        set input [$inst findITerm A]
+        set parent [$input getNet]
+        $input disconnect
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $delay_net
+        $input connect $delay_net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr delayed
+        foreach driver [branch_drivers $inst] {
+            dict set below_delay $driver 1
+        }
+    }
+    utl::info FLW 996 [format "%s: latest %.3f ns, of %d drivers ahead of %.3f ns %d size steps down and %d delayed by a clkbuf_4" \
         $tag $latest $count $target $smaller $delayed]
 }
 

@@ -3,8 +3,9 @@
 # Repair reads the final extraction of each corner (maximum RC at slow,
 # minimum at fast), changes only what misses, and the nets that it touched
 # are routed again. The scan ports and far clock ports get their buffers,
-# the clock trees their balance, and after routing and antenna repair the
-# layout is extracted again and repaired for slew and capacitance.
+# the clock trees their balance, long detoured routes a buffer halfway, and
+# after routing and antenna repair the layout is extracted again, balanced
+# again and repaired for slew and capacitance.
 set ::clock_tree_built 1
 source $::env(LPM_SDC)
 set_propagated_clock [all_clocks]
@@ -298,17 +299,27 @@ source flow/port_buffers.tcl
 
 # CLOCK BALANCE
 # Ahead of data repair, so that hold and setup are repaired on the clock
-# arrivals that the layout will have
+# arrivals that the layout will have. One pass of the driver sizes on each
+# extraction (here, and again in each electrical round below), as a pass
+# reads its arrivals before it changes any net.
 source flow/clock_balance.tcl
-::lpm_balance::split_slow_leaves 0.22
-foreach pass {1 2 3} {
+proc eco_balance_drivers {} {
     foreach {tag clock} {core clk_core ftx0 clk_ftx ftx1 clk_ftx hclk hclk} {
         ::lpm_balance::drivers $tag $clock
     }
 }
+eco_balance_drivers
+::lpm_balance::split_slow_leaves 0.22
 foreach port {clk_core clk_ftx} {
     ::lpm_balance::chain $port
 }
+
+# LONG ROUTES
+# Nets over 1.2 ns of slew at ss (0.8 of the limit) whose detailed route to
+# the latest load runs 300 um or more get a buffer halfway along it
+# (flow/long_routes.tcl), ahead of the repair that sees only Steiner trees.
+source flow/long_routes.tcl
+::lpm_long::split_slow_nets 1.2 300
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -344,14 +355,17 @@ antenna_rounds 2
 # and the routes and antenna diodes that follow can add wire and load: on
 # the closing run's layout 429 pins at ss_100C_1v60 ended over the slew
 # limit, on nets that the router had carried 1.5 mm over met1 and met2 and
-# nets with up to 107 diodes. Each round extracts the routed layout, repairs
-# slew and capacitance on it with a wider margin, routes again what changed
-# and repairs the antennas that are left, for at most two rounds.
+# nets with up to 107 diodes. Each round extracts the routed layout, runs one
+# pass of the clock balance on it, splits the long routes, repairs slew and
+# capacitance with a wider margin, routes again what changed and repairs the
+# antennas that are left, for at most two rounds.
 for {set round 1} {$round <= 2} {incr round} {
     eco_extract
     eco_report electrical_$round
     eco_snapshot
     global_route -start_incremental
+    eco_balance_drivers
+    ::lpm_long::split_slow_nets 1.2 300
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.05
@@ -365,6 +379,9 @@ for {set round 1} {$round <= 2} {incr round} {
     if {!$changed && !$antennas} break
     antenna_rounds 1
 }
+
+# The last round's antenna repair is checked again
+antenna_rounds 2
 
 set remaining [llength [drc_nets $::drc_report]]
 if {$remaining} {
