@@ -556,6 +556,32 @@ module lpm_rtb_tb;
     end
   end
 
+  // CORE GATE AFTER POR_N
+  // The core gate stays closed after por_n until the sequencer opens it,
+  // which it can do only after the aon domain leaves reset two clk_aon edges
+  // later, so pkt_ready must stay low until then. Only a fall of por_n during
+  // the run arms the check, because a random start may leave the core
+  // unreset until its gate first opens.
+  bit      por_fell = 1'b0;
+  int      aon_edges_after_por = 2;
+  realtime por_rise_time = 0.0;
+
+  always @(negedge por_n) begin
+    if ($realtime > 1.0) por_fell = 1'b1;
+  end
+
+  always @(posedge por_n) begin
+    if (por_fell) begin
+      aon_edges_after_por = 0;
+      por_rise_time = $realtime;
+    end
+    por_fell = 1'b0;
+  end
+
+  always @(posedge clk_aon) begin
+    if (por_n === 1'b1 && aon_edges_after_por < 2) aon_edges_after_por++;
+  end
+
   // PACKET PORT MONITOR
   // Samples at the rising edge, so it sees the values that the design takes.
   int         committed_before;
@@ -578,6 +604,10 @@ module lpm_rtb_tb;
       if ($isunknown(pkt_ready) || $isunknown(pkt_space)) fail("packet port outputs unknown");
     end
     if (por_n !== 1'b1 && pkt_ready === 1'b1 && monitors_on) fail("pkt_ready high while por_n is low");
+    if (por_n === 1'b1 && test_mode === 1'b0 && aon_edges_after_por < 2 && pkt_ready === 1'b1) begin
+      fail($sformatf("pkt_ready high %0.1f ns after por_n rose, before the aon domain left reset", $realtime - por_rise_time));
+      aon_edges_after_por = 2;
+    end
     if (pkt_valid === 1'b1 && pkt_ready === 1'b1 && por_n === 1'b1) begin
       if (!model.in_packet) begin
         last_accept_first = $realtime;

@@ -229,7 +229,7 @@ Other targets:
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets on the placed database, and the check refusing a bad floorplan |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of the final netlist, and the check failing on two faulty netlists |
 | `make stop-restart`, `make stop-restart-netlist`, `make stop-restart-bad` | ten sleep/wake cycles under traffic on the RTL and the final netlist, and the check failing on a glitching gate, a lost packet and a core clock left running in sleep |
-| `make bench-bad` | the bench failing on a stuck lock-loss count bit and on a pick bit that breaks the round-robin wait bound |
+| `make bench-bad` | the bench failing on a stuck lock-loss count bit, on a pick bit that breaks the round-robin wait bound and on a core gate enable stuck at 1 |
 | `make xstate`, `make xstate-netlist`, `make xstate-bad` | the four-state Icarus run, and the check failing on an undriven output |
 | `make clock-tree-check`, `make clock-tree-check-bad` | insertion and skew by mode and corner from the final layout with sign-off's extraction of each corner, and the check failing on a delayed macro clock |
 | `make power-activity`, `make idle-power`, `make idle-power-bad` | the bench's activity on the final netlist, idle against full-load standard-cell power at ss_100C_1v60 (the target) and tt_025C_1v80, and the check failing on full-load activity given as idle |
