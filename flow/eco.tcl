@@ -316,10 +316,14 @@ foreach port {clk_core clk_ftx} {
 
 # LONG ROUTES
 # Nets over 1.2 ns of slew at ss (0.8 of the limit) whose detailed route to
-# the latest load runs 300 um or more get a buffer halfway along it
+# the latest load runs 1 mm or more get a buffer halfway along it
 # (flow/long_routes.tcl), ahead of the repair that sees only Steiner trees.
+# A trial that split routes from 300 um took 40 nets under 1 mm, 37 of them
+# with several loads and many in the dense core between the bank rows, and
+# its first route stopped at 18,230 violations, most of them shorts between
+# signal nets in that region. The detoured nets run 2 mm or more.
 source flow/long_routes.tcl
-::lpm_long::split_slow_nets 1.2 300
+::lpm_long::split_slow_nets 1.2 1000
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -365,7 +369,7 @@ for {set round 1} {$round <= 2} {incr round} {
     eco_snapshot
     global_route -start_incremental
     eco_balance_drivers
-    ::lpm_long::split_slow_nets 1.2 300
+    ::lpm_long::split_slow_nets 1.2 1000
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.05
