@@ -199,16 +199,24 @@ proc ::lpm_long::split {net min_length} {
     dict for {iterm node} $load_nodes {
         for {set walk $node} {$walk ne $source && $walk ne $beyond && [dict exists $before $walk]} {set walk [dict get $before $walk]} {}
         if {$walk eq $beyond} {
-            lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lappend moved $iterm
         }
     }
     if {![llength $moved]} {
         return 0
     }
+    # buffer
     while {[$block findInst long_route_[incr count]] ne "NULL"} {}
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] -load_pins $moved \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name long_route_$count -net_name long_route_${count}_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] long_route_$count]
+    set output [odb::dbNet_create $block long_route_${count}_net]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     utl::info FLW 968 [format "ECO: %s routed %.0f um to its latest load, buf_8 at (%.1f, %.1f) um takes %d of %d loads" \
         [$net getName] [expr {$far_length / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $moved] [llength $loads]]
     return 1
