@@ -127,7 +127,19 @@ proc eco_place_and_unroute {} {
         }
     }
     utl::info FLW 974 "ECO: $fresh new or resized cells to legalize"
+    # A site of padding on each side of the cells that legalization moves.
+    # In three trials a new cell abutted a scheduler flop and left its
+    # RESET_B pin with no access point (DRT-1231), and the route that was
+    # tried again after it started from the stopped attempt's wires.
+    set moving {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend moving [$inst getName]
+        }
+    }
+    set_placement_padding -instances $moving -left 1 -right 1
     detailed_placement
+    set_placement_padding -instances $moving -left 0 -right 0
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
