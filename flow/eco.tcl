@@ -134,12 +134,14 @@ proc eco_place_and_unroute {} {
     set moving {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend moving [$inst getName]
+            lappend moving $inst
+            dpl::set_padding_inst $inst 1 1
         }
     }
-    set_placement_padding -instances $moving -left 1 -right 1
     detailed_placement
-    set_placement_padding -instances $moving -left 0 -right 0
+    foreach inst $moving {
+        dpl::set_padding_inst $inst 0 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
