@@ -101,6 +101,31 @@ proc eco_unroute_cells {insts} {
     return [unroute_nets [dict keys $names]]
 }
 
+# RESET PINS BESIDE REROUTED PINS
+# The router's pin access in this session found no access point on a
+# scheduler flop's RESET_B, whose net kept its route, when it rerouted the
+# scan enable net of the same flop, and stopped (DRT-1231); routing again in
+# the same session then started from the stopped attempt's wires. A flop
+# with a pin on a net without wires therefore loses the wires of its reset
+# and set nets as well, ahead of each route.
+proc eco_free_resets {} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        foreach iterm [$net getITerms] {
+            foreach pin {RESET_B SET_B} {
+                set other [[$iterm getInst] findITerm $pin]
+                if {$other ne "NULL" && [$other getNet] ne "NULL"} {
+                    dict set names [[$other getNet] getName] 1
+                }
+            }
+        }
+    }
+    set count [unroute_nets [dict keys $names]]
+    utl::info FLW 966 "ECO: $count reset and set nets beside pins to be routed taken off"
+}
+
 # PLACEMENT OF NEW AND RESIZED CELLS, AND THEIR WIRES
 # Returns the number of changed or new nets.
 proc eco_place_and_unroute {} {
@@ -127,21 +152,7 @@ proc eco_place_and_unroute {} {
         }
     }
     utl::info FLW 974 "ECO: $fresh new or resized cells to legalize"
-    # A site of padding on each side of the cells that legalization moves.
-    # In three trials a new cell abutted a scheduler flop and left its
-    # RESET_B pin with no access point (DRT-1231), and the route that was
-    # tried again after it started from the stopped attempt's wires.
-    set moving {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend moving $inst
-            dpl::set_padding_inst $inst 1 1
-        }
-    }
     detailed_placement
-    foreach inst $moving {
-        dpl::set_padding_inst $inst 0 0
-    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -177,6 +188,7 @@ proc eco_place_and_unroute {} {
         incr changed
     }
     utl::info FLW 991 "ECO: $changed nets changed or new"
+    eco_free_resets
     return $changed
 }
 
@@ -205,6 +217,7 @@ proc unroute_around {pin_name} {
     }
     set count [eco_unroute_cells $near]
     utl::info FLW 993 "ECO: $count wires taken off around $pin_name"
+    eco_free_resets
 }
 proc eco_detailed_route {} {
     detailed_route {*}$::eco_route_args
@@ -262,6 +275,7 @@ proc route_clean {route_args drc_report} {
         set names [drc_nets $drc_report]
         if {![llength $names]} break
         utl::info FLW 997 "ECO: routing round $round, [unroute_nets $names] of [llength $names] nets in the router's report unrouted"
+        eco_free_resets
         eco_route $route_args
     }
 }
