@@ -789,14 +789,19 @@ be somewhat lower. The run records have the figure of the final layout.
 The ECO stage on the routed layout balances the trees with the final
 extraction at ss_100C_1v60. A leaf whose farthest clock pin has more than
 0.22 ns of slew there (about 0.14 ns at tt_025C_1v80) is split by a copy of
-its driver on the same parent net, which takes half of its sinks. Then, in
-three passes from the level below the root down to the leaves, each driver
-whose branch ends more than 0.45 ns ahead of the clock's latest sink takes
-the next smaller clkinv (leaves no smaller than clkinv_8, upper levels no
-smaller than clkinv_4), or a clkbuf_4 ahead of it once it is at its
-smallest. Late branches are left alone, since a larger driver loads its
-parent and delays its siblings too. Each ungated synchronizer chain then
-gives up or gains clkbuf_4 until its sinks lie nearest the clock's mean.
+its driver on the same parent net, which takes half of its sinks. From the
+level below the root down to the leaves, each driver whose branch ends
+more than 0.45 ns ahead of the clock's latest sink steps down to smaller
+clkinv sizes until it does not (leaves no smaller than clkinv_8, upper
+levels no smaller than clkinv_4). A driver that is then still early and at
+its smallest takes a clkbuf_4 ahead of it. The delays are all decided on
+the arrivals read before the first of them, with none below another in
+the same pass, because a net whose pins change loses its extracted
+parasitics and then reads early. Late branches are left alone, since a
+larger driver loads its parent and delays its siblings too. Each ungated
+synchronizer chain then gives up or gains clkbuf_4 until its sinks lie
+nearest the clock's mean. One such pass runs on each extraction: at the
+start of the stage and in each electrical round.
 
 The same stage buffers the ports that the flow's port buffering cannot
 reach: the scan ports, tied off or unread in the RTL and joined to their
@@ -804,9 +809,14 @@ chains by the scan stitch after the flow has buffered its ports, each get a
 buf_4 beside the port, and a clock port whose loads lie more than 1,800 um
 away (clk_aon, whose tree root sits at the centre of the sequencer 2 mm from
 its port) gets clkbuf_16 repeaters at most 900 um apart, so that the port's
-driving cell meets its capacitance limit. After routing it extracts the
-layout with the maximum and minimum rules, repairs slew and capacitance with
-a 20% margin and routes what changed, for at most two rounds.
+driving cell meets its capacitance limit. A net over 1.2 ns of slew at ss
+whose detailed route to its latest load runs 1 mm or more, as routes that
+go round a macro do, gets a buf_8 halfway along that route and outside the
+macros, driving the loads beyond it, since repair sees such a net only
+through its Steiner tree. After routing the stage extracts the layout with
+the maximum and minimum rules, balances the trees again, splits the long
+routes, repairs slew and capacitance with a 20% margin and routes what
+changed, for at most two rounds.
 
 clk_ftx gives five levels below each gate: a clkbuf_16 root, then clkinv
 levels of 1, 2 or 3, 6 and 23 drivers, with leaf outputs at 2.05 to 2.33 ns.

@@ -91,6 +91,16 @@ of the final layout in both modes.
      - kit deck: clean; no open; 1 net over the antenna ratio
      - 0.42 (synthesis), 0.60 routed
      - `closing-2`_
+   * - closing-3
+     - f60d35a (flow 5943077 to the route, RTL f3ad0a1)
+     - ECO stage with long-route buffers and a balance per extraction, running at this record's commit
+     - not yet read
+     - 
+     - not yet read
+     - 0
+     - ECO first route converging (27,517 violations at its first iteration)
+     - 0.42 (synthesis)
+     - `closing-3`_
 
 place-d16
 ---------
@@ -718,6 +728,80 @@ did not shorten that move, and in the first electrical round legalization
 handled 50,151 cells and the incremental global route then stopped on
 congestion (GRT-0232). The free neighbours were taken back; the buffer
 sizes stay and have not run past the first electrical round.
+
+closing-3
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty
+build folder, started at fbdecb6 at 00:47. The flow to the routed database
+is that of 5943077 again, and the clone took each ECO change below before
+the stage ran, with the bench's new start-up check (01f843c). The flow
+reached the ECO stage at 03:07.
+
+What closing-2 left, read on its layout in OpenSTA sessions with sign-off's
+extraction:
+
+- The 10 long nets over slew route far round the macros. net655 has 584 um
+  between its pins (a buf_8 at 1,910, 587 um driving a buf_8 at 1,798,
+  119 um, across bank 3's lo macro) and 417 fF (174 fF to ground, 243 fF
+  coupling) and 3.3 kohm extracted, about 2 mm of wire. With the placement
+  estimate in place of the extraction, 5 nets read over the limit: the 3
+  behind clkbuf_1 buffers and 2 that the extraction finds within it. Repair
+  buffers a net along its Steiner tree, so it saw no cause on the others.
+- The clk_core skew of 0.634 ns came from the balance itself. Its latest
+  sink, a transmit FIFO flop of link 1 at 3.821 ns before the ECO, ended at
+  4.608 ns behind four clkbuf_4 that three passes had stacked on its
+  branch (clk_tree_delay_1 at level 5, 122 at level 1, 31 and 137 at the
+  leaf). A pass read arrivals after inserting delays, when the changed
+  parent nets had lost their extracted parasitics and read early.
+
+The ECO stage changed at those causes (f6dd8a6 to f60d35a):
+
+- flow/long_routes.tcl reads each net's detailed route from the database
+  and, on every net over 1.2 ns of slew at ss whose route to its latest
+  load runs 1 mm or more, puts a buf_8 halfway along that route, outside
+  the macros, driving the loads beyond that point. It runs before the first
+  repair (33 nets here) and in each electrical round.
+- The balance steps driver sizes down on live arrivals, since a smaller
+  driver keeps its nets' parasitics, then decides every delay on one
+  reading, with no delay below another in the same pass. One pass runs on
+  each extraction, at the start (48 size steps and 34 delays on clk_core)
+  and in each electrical round.
+- New buffers are buf_4 or larger, and the antenna rounds are checked again
+  after the last electrical round.
+
+Three trials of the changed stage on closing-2's routed database (6 and 7
+threads, 01:21 to 03:45) and this run's first start of it (8 threads) each
+stopped in their first route on one pin::
+
+    [ERROR DRT-1231] Pin u_core.g_scheduler\[0\].u_scheduler.current_address_q\[4\]$_DFFE_PN0P_/RESET_B does not have access point
+    [INFO FLW-0993] ECO: 55 wires taken off around u_core.g_scheduler\[0\].u_scheduler.current_address_q\[4\]$_DFFE_PN0P_/RESET_B
+
+The stage then routes again in the same session, and that route started
+from the stopped attempt's wires: closing-2's first route went 29,468,
+9,563, 7,925, 1,214, 146, 7 and 0 violations, while the trials' went from
+about 44,000 to 25,000, and the first trial's stayed at 18,230 from its
+sixth iteration to its 64th. The trials differed in the long-route split
+(from 300 um or from 1 mm, with insert_buffer or in the database) and in
+the buffer sizes, and all stopped on the same pin. On the legalized layout
+no cell near that flop was new, resized or moved: the flop's scan enable
+net had lost its wires because a changed nor4 cell sat within 5 um of
+another cell on that net, and the flop's reset net had kept its route. A site of padding
+around moved cells (the second start, 03:48) did not change the stop, and
+the third start failed at once on the padding's instance names
+(STA-0127). From f60d35a a flop with a pin on a net to be routed also loses
+the wires of its reset and set nets. The fourth start (04:50) took 73 such
+nets off and its first route went on past that pin::
+
+    ECO: 301 new or resized cells to legalize
+    ECO: 301 cells new, resized or moved, 2939 cells around them, 4677 wires taken off
+    ECO: 682 nets changed or new
+    ECO: 73 reset and set nets beside pins to be routed taken off
+    Number of violations = 27517.
+
+The run was still in its ECO stage when this record was written. Its
+sign-off and own checks have not been read, so none of its figures stand
+in the README.
 
 workload-seeds
 --------------

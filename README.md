@@ -27,20 +27,21 @@ of the same layout.*
 Not signed off. The last whole run, closing-2 (`make signoff` in a fresh
 clone; flow to the routed database as at 5943077, ECO stage at ea43d8f,
 RTL frozen at f3ad0a1), ended SIGNOFF FAIL with 23 checks passed. Routing,
-LVS and parasitics are clean now (the closing run's 75 unrouted clock nets
-are gone), and fail only on their pending rows, which had nothing left to
-cover and are removed. The scan ports are buffered and the clk_aon port net
-meets its limit. Still failing: one setup endpoint at ss (-0.352 ns) and
-191 slew pins on 13 nets, of which 3 nets lie behind buffers that the ECO's
-electrical repair sized for nets without wire (the setup miss among them)
-and 10 carry antenna diodes or long routes, one net over the antenna ratio,
-and record (runs/signoff.csv keeps
-the closing run's figures). The ECO stage was changed at that cause after
-the run (new buffers at buf_4 or larger) and has not run through sign-off:
-a trial stopped in its first electrical round on a second change, free
-neighbours in legalization, which was taken back. Every figure below names
-its run; runs: route-final (flow 21bc102), closing (flow 5943077),
-closing-2 (ECO stage ea43d8f), bench at b510727.
+LVS and parasitics were clean. It failed on one setup endpoint at ss
+(-0.352 ns) and 191 slew pins on 13 nets, one net over the antenna ratio,
+and record, and the own clock-tree check failed on clk_core insertion and
+skew. The causes were read on its layout afterwards: 3 of the nets lie
+behind clkbuf_1 buffers of the ECO's repair (the setup miss among them),
+the other 10 route round the macros for about 2 mm where their pins are
+600 um apart, and the skew came from the ECO's own clock balance. The ECO
+stage now changes at each of those causes (long routes get a buffer
+halfway, the balance decides on one reading per extraction, new buffers
+are buf_4 or larger), but it has not run through sign-off. Run closing-3,
+which does that in a fresh clone, was still in its ECO stage at this
+commit, past the router stop (DRT-1231) that the first four starts of the
+new stage met. Every figure below names its run; runs: route-final (flow
+21bc102), closing (flow 5943077), closing-2 (ECO stage ea43d8f), bench at
+b510727, mutants at 01f843c.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -62,7 +63,7 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
 | equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | closing-2 |
 | utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | closing-2, `make check-floorplan` |
 | outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | closing-2, sign-off `goals` |
-| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 95% (19 of 20) | closing-2, sign-off `mutants` |
+| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 100% of the control draw (20 of 20, one more proved equivalent) | sign-off `mutants` at 01f843c (`--only bench,mutants,coverage`); closing-2: 29 of 30, 19 of 20 |
 | coverage | 90% lines and branches | 99.45% lines, 98.27% branches | closing-2, sign-off `coverage` |
 | scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | closing-2, `make check-floorplan`, `make scan-shift` |
 | stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and on the ECO netlist | closing-2, `make stop-restart`, `make stop-restart-netlist` |
@@ -90,8 +91,10 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
   exceptions); the scan_in bound now ends at each chain's clock, which took
   the excepted endpoints from 13,612 to 12,944.
 - Mutant survivors got tests: the lock-loss count past 512, the round-robin
-  wait bound (now stated in the specification), and gated clock pulses in
-  sleep in the stop/restart check.
+  wait bound (now stated in the specification), gated clock pulses in
+  sleep in the stop/restart check, and, in the bench, pkt_ready held low
+  after por_n until the aon domain has left reset, which catches a core
+  gate enable stuck at 1 (mutant 104).
 - Hand-off views (`make views`) and their checks, the integration notes,
   the clock latency table (`make clock-latency`) and the pictures
   (`make picture`).
@@ -112,30 +115,30 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
 
 ## Open
 
-- Setup and electrical after the ECO stage (closing-2): the stage's
-  electrical repair estimates the nets that it makes from wire load models
-  (EST-0027, since the extraction that it reads leaves no placement
-  estimate), so it chose clkbuf_1 for nets that routed to 170 to 220 fF;
-  one of them gives the -0.352 ns setup miss and 4.07 ns of slew. The stage
-  now keeps new buffers at buf_4 or larger, which has not run through
-  sign-off. One new buffer moves 203 um in legalization, cause not traced;
-  freeing the cells around new ones did not shorten it and made a trial's
-  global route stop on congestion, so it was taken back.
-- Ten more nets over the slew limit at ss (up to 1.8 ns): six with 20 to 35
-  antenna diodes each (four read data nets of bank 2's hi macro, two
-  transmitter word nets routed 630 um behind buf_16 repeaters) and four
-  other long nets, which the two electrical rounds did not mend. Their
-  real sinks break the limit too (1.68 ns at a transmitter word register
-  behind a buf_16, 1.73 ns at a mux behind a bank 2 read data buf_8); the
-  likely reason that repair left them, not confirmed, is that it sees no
-  wire in the nets that it would make. A wire length bound for the stage's repair is the
-  next step; it is not written.
+- Setup and electrical after the ECO stage (closing-2): 3 nets behind
+  clkbuf_1 buffers that the stage's electrical repair sized on wire load
+  models (EST-0027), one of them the -0.352 ns setup miss, and 10 nets whose
+  detailed routes run round the macros (net655: 584 um between its pins,
+  417 fF and 3.3 kohm extracted). Repair buffers along Steiner trees and
+  did not see the detours. The stage now keeps new buffers at buf_4 or
+  larger and puts a buf_8 halfway along each route of 1 mm or more that is
+  over 1.2 ns at ss (flow/long_routes.tcl); not yet through sign-off.
 - One net over the antenna ratio (core_status[233] on met1 at a scan
-  flop's SCD pin, 512.8 against 400): the ECO stage's last antenna round
-  is not checked again.
-- clk_core skew 0.634 ns at ss after the ECO (0.59 in the closing run): the
-  balance runs before the electrical rounds, which changed the layout after
-  it; the cause of the move was not traced.
+  flop's SCD pin, 512.8 against 400) after the last antenna round, which
+  is now checked again; not yet through sign-off.
+- clk_core skew 0.634 ns at ss after the ECO (closing-2). The balance had
+  stacked four clkbuf_4 on one branch over three passes, reading arrivals
+  on nets that had lost their parasitics, and moved it from 3.82 to
+  4.61 ns. A pass now decides its delays on one reading, once per
+  extraction; not yet through sign-off.
+- The ECO stage's first route stopped on a pin without access point
+  (DRT-1231) in three trials and in closing-3's first start, and the route
+  that it tried again in the same session started from the stopped
+  attempt's wires and did not converge. The flop's reset net had kept its
+  route while its scan enable net was routed again; the stage now takes
+  the reset and set nets of such flops off as well, and closing-3's route
+  went on past that pin. Routing again in the same session after a router
+  stop is still unsound, and is kept only as the last resort.
 - clk_core insertion: three tree structures miss 3.5 ns (route-final's
   trunk and tree builder 4.80 ns, the scripted inverter tree 4.42 ns before
   the ECO and 4.61 ns after it in closing-2, the scripted tree with
@@ -143,16 +146,21 @@ closing-2 (ECO stage ea43d8f), bench at b510727.
   that carry the clock from the gate at the north edge across the core
   cost 1.9 to 2.3 ns and the gate 0.5 ns. It stands in signoff/pending as a
   row of the project's own check.
-- runs/signoff.csv keeps the closing run's figures; no `--record` run was
-  made on closing-2, so sign-off's `record` fails. No `--release` run was
-  made, and release 1.0 is not declared.
+- runs/signoff.csv keeps the closing run's figures, so sign-off's `record`
+  fails on closing-2's layout. closing-3 runs with `--record`; no
+  `--release` run was made, and release 1.0 is not declared.
 - The stop/restart simulation with the final layout's delays (SDF) does not
   run: Icarus cannot compile the bench's SystemVerilog, and the kit's timed
   models did not finish annotating (234,677 SDF errors on escaped names in
   half an hour).
-- A synchronizer's lost reset (mutant 7) survives: the first two clk_bcr0
-  edges load the unreset flop with its neighbour's reset value, so it shows
-  at no port.
+- A synchronizer's lost reset (mutant 7) survives. The bcr0 reset leaves its
+  synchronizer only after two clk_bcr0 edges, which load the unreset flop
+  with its neighbour's reset value whatever its start state, so in func
+  mode it changes nothing at any port. Only with test_mode at 1, where the
+  reset bypasses the synchronizer, do the snapshots come one clk_bcr0 cycle
+  later, and the specification sets no snapshot timing.
+- The bench's start-up check on pkt_ready is armed only by a fall of por_n
+  during a run, so the first power-on of each test is not checked.
 - The IR figure holds every met5 strap at the supply along its length; the
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
