@@ -794,7 +794,7 @@ the wires of its reset and set nets. The fourth start (04:50) took 73 such
 nets off and its first route went on past that pin::
 
     ECO: 301 new or resized cells to legalize
-    ECO: 301 cells new, resized or moved, 2939 cells around them, 4677 wires taken off
+    ECO: 301 cells new, resized or moved, 2939 cells around them, 4705 wires taken off
     ECO: 682 nets changed or new
     ECO: 73 reset and set nets beside pins to be routed taken off
     Number of violations = 27517.
