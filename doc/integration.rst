@@ -4,8 +4,8 @@ lpm_rtb integration notes
 ``lpm_rtb`` is a flat sky130hd block of 3,120.585 x 2,087.16 um, with nine
 SRAM macros, six asynchronous clocks and two modes (func and shift). These
 notes are for the engineers who place it in the chip top. The clock insertion
-figures are from run closing-2, which is not signed off; the other figures
-are from run route-final where they say so. The open misses are listed in
+and IR figures are from run closing-2, which is not signed off, and the
+port budgets are those of the block's SDC. The open misses are listed in
 the *Runs of lpm_rtb* document (sections route-final and closing-2). The ports and registers are
 specified in the *lpm_rtb interface* document, and the behaviour in the
 *lpm_rtb specification*.
@@ -357,7 +357,7 @@ synchronizer to ``por_n`` and holds the sequencer's reset and gate requests
 inactive. ``scan_en`` selects shift. Both are on the east edge, as are the 24
 chain ends ``scan_in[23:0]`` and ``scan_out[23:0]``. ``scan_out`` is 0 while
 ``scan_en`` is 0. Each chain holds the flops of one domain only, at most 452
-in run route-final:
+in run closing-2:
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +403,8 @@ where the block's IR analysis placed its sources, and must keep its own met5
 off the straps. Between the straps the LEF leaves met5 free for the top.
 
 Sign-off's static IR analysis gave 0.040% on each rail (0.718 mV on VPWR,
-0.716 mV on VGND, at 1.8 V, with 155.8 mW from the bench workload), in run
-route-final. It held every met5 pin shape of the rail at the ideal supply, and
+0.716 mV on VGND, at 1.8 V, with the bench workload's 154.19 mW), in run
+closing-2, as in route-final. It held every met5 pin shape of the rail at the ideal supply, and
 each strap is a pin along its whole length, so the figure leaves out the drop
 along the straps from their ends. The block therefore claims 0.040% of the
 3% static budget for its met4 grid, rails and vias, and the top must count

@@ -164,9 +164,8 @@ b510727, mutants at 01f843c.
 - The IR figure holds every met5 strap at the supply along its length; the
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
-- The integration notes' clock insertion figures are closing-2's (make
-  clock-latency on its layout); their port budget and IR figures are still
-  route-final's.
+- The integration notes' clock insertion, chain and IR figures are
+  closing-2's, a run that is not signed off.
 
 ## Cell count by unit
 
