@@ -94,11 +94,11 @@ of the final layout in both modes.
    * - closing-3
      - f60d35a (flow 5943077 to the route, RTL f3ad0a1)
      - ECO stage with long-route buffers and a balance per extraction, running at this record's commit
-     - not yet read
+     - +0.376 (ECO's own extraction, first electrical round)
      - 
-     - not yet read
+     - +0.046 (same)
      - 0
-     - ECO first route converging (27,517 violations at its first iteration)
+     - ECO first route and antenna rounds routed clean; electrical rounds running
      - 0.42 (synthesis)
      - `closing-3`_
 
@@ -799,9 +799,24 @@ nets off and its first route went on past that pin::
     ECO: 73 reset and set nets beside pins to be routed taken off
     Number of violations = 27517.
 
-The run was still in its ECO stage when this record was written. Its
-sign-off and own checks have not been read, so none of its figures stand
-in the README.
+That route reached 0 violations, and the antenna rounds took 51 nets
+(124 diodes) and then 3 (5 diodes), each routed clean. The first electrical
+round read the routed layout on the ECO's own extraction::
+
+    ECO before: setup 0.265 ns, hold -0.010 ns
+    ECO electrical_1: setup 0.376 ns, hold 0.046 ns
+    131 pins over a slew or capacitance limit at ss (worst 1.80 ns on 12 antenna diodes of one net)
+    core: latest 4.394 ns, of 600 drivers ahead of 3.944 ns 0 size steps down and 0 delayed by a clkbuf_4
+    ftx1: latest 3.167 ns, of 38 drivers ahead of 2.717 ns 4 size steps down and 11 delayed by a clkbuf_4
+    ECO: 199 nets over 1.2 ns of slew at the slow corner, 7 split on their routes
+    Found 203 slew violations. Inserted 44 buffers in 60 nets.
+    ECO: electrical round 1, 725 nets changed
+
+The first balance pass left no clk_core branch more than 0.45 ns ahead of
+its latest sink, so the second did nothing there. The run was still in its
+first electrical round's route when this record was written. Its sign-off
+and own checks have not been read, so none of its figures stand in the
+README.
 
 workload-seeds
 --------------
