@@ -805,7 +805,7 @@ round read the routed layout on the ECO's own extraction::
 
     ECO before: setup 0.265 ns, hold -0.010 ns
     ECO electrical_1: setup 0.376 ns, hold 0.046 ns
-    131 pins over a slew or capacitance limit at ss (worst 1.80 ns on 12 antenna diodes of one net)
+    131 pins over a slew or capacitance limit (worst 1.80 ns against 1.5, at antenna diodes)
     core: latest 4.394 ns, of 600 drivers ahead of 3.944 ns 0 size steps down and 0 delayed by a clkbuf_4
     ftx1: latest 3.167 ns, of 38 drivers ahead of 2.717 ns 4 size steps down and 11 delayed by a clkbuf_4
     ECO: 199 nets over 1.2 ns of slew at the slow corner, 7 split on their routes
