@@ -94,11 +94,11 @@ of the final layout in both modes.
    * - closing-3
      - f60d35a (flow 5943077 to the route, RTL f3ad0a1)
      - ECO stage with long-route buffers and a balance per extraction, running at this record's commit
-     - +0.376 (ECO's own extraction, first electrical round)
+     - +0.423 (ECO's own extraction, second electrical round)
      - 
-     - +0.046 (same)
+     - +0.050 (same)
      - 0
-     - ECO first route and antenna rounds routed clean; electrical rounds running
+     - ECO first route, antenna rounds and first electrical round routed clean; stopped in the second electrical round
      - 0.42 (synthesis)
      - `closing-3`_
 
@@ -813,9 +813,21 @@ round read the routed layout on the ECO's own extraction::
     ECO: electrical round 1, 725 nets changed
 
 The first balance pass left no clk_core branch more than 0.45 ns ahead of
-its latest sink, so the second did nothing there. The run was still in its
-first electrical round's route when this record was written. Its sign-off
-and own checks have not been read, so none of its figures stand in the
+its latest sink, so the second did nothing there. The round routed clean,
+and its antenna round took 20 nets (41 diodes). The second electrical
+round read::
+
+    ECO electrical_2: setup 0.423 ns, hold 0.050 ns
+    107 pins over a slew or capacitance limit, 100 of them antenna diodes (worst 1.81 ns)
+    ECO: 30 nets over 1.2 ns of slew at the slow corner, 3 split on their routes
+    Found 28 slew violations. Inserted 6 buffers in 21 nets.
+    ECO: electrical round 2, 48 nets changed
+
+So the diode-laden nets over slew are still there after a round, at about
+1.8 ns; their routes to the latest load are under the 1 mm at which the
+stage splits them, and repair does not mend them. The run was routing its
+second electrical round at 06:35, when this record was written, and the
+session ended before its sign-off step. None of its figures stand in the
 README.
 
 workload-seeds

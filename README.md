@@ -37,9 +37,11 @@ the other 10 route round the macros for about 2 mm where their pins are
 stage now changes at each of those causes (long routes get a buffer
 halfway, the balance decides on one reading per extraction, new buffers
 are buf_4 or larger), but it has not run through sign-off. Run closing-3,
-which does that in a fresh clone, was still in its ECO stage at this
-commit, past the router stop (DRT-1231) that the first four starts of the
-new stage met. Every figure below names its run; runs: route-final (flow
+in a fresh clone, got past the router stop (DRT-1231) that the first
+starts of the new stage met and read setup +0.423 ns and hold +0.050 ns on
+the stage's own extraction in its second electrical round, with 107 pins
+still over slew, 100 of them diodes of nets at about 1.8 ns; it was still
+in its ECO stage at this commit and reached no sign-off. Every figure below names its run; runs: route-final (flow
 21bc102), closing (flow 5943077), closing-2 (ECO stage ea43d8f), bench at
 b510727, mutants at 01f843c.
 
@@ -122,7 +124,10 @@ b510727, mutants at 01f843c.
   417 fF and 3.3 kohm extracted). Repair buffers along Steiner trees and
   did not see the detours. The stage now keeps new buffers at buf_4 or
   larger and puts a buf_8 halfway along each route of 1 mm or more that is
-  over 1.2 ns at ss (flow/long_routes.tcl); not yet through sign-off.
+  over 1.2 ns at ss (flow/long_routes.tcl); not yet through sign-off. In
+  closing-3's second electrical round 100 antenna diode pins on nets with
+  shorter routes still read about 1.8 ns, which neither the split nor
+  repair mends.
 - One net over the antenna ratio (core_status[233] on met1 at a scan
   flop's SCD pin, 512.8 against 400) after the last antenna round, which
   is now checked again; not yet through sign-off.
