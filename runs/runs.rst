@@ -824,8 +824,7 @@ round read::
     ECO: electrical round 2, 48 nets changed
 
 So the diode-laden nets over slew are still there after a round, at about
-1.8 ns; their routes to the latest load are under the 1 mm at which the
-stage splits them, and repair does not mend them. The run was routing its
+1.8 ns; why neither the split nor repair mended them was not read. The run was routing its
 second electrical round at 06:35, when this record was written, and the
 session ended before its sign-off step. None of its figures stand in the
 README.

@@ -125,9 +125,9 @@ b510727, mutants at 01f843c.
   did not see the detours. The stage now keeps new buffers at buf_4 or
   larger and puts a buf_8 halfway along each route of 1 mm or more that is
   over 1.2 ns at ss (flow/long_routes.tcl); not yet through sign-off. In
-  closing-3's second electrical round 100 antenna diode pins on nets with
-  shorter routes still read about 1.8 ns, which neither the split nor
-  repair mends.
+  closing-3's second electrical round 100 antenna diode pins still read
+  about 1.8 ns after the first round's repair; why neither the split nor
+  repair mended them was not read.
 - One net over the antenna ratio (core_status[233] on met1 at a scan
   flop's SCD pin, 512.8 against 400) after the last antenna round, which
   is now checked again; not yet through sign-off.
