@@ -813,10 +813,13 @@ driving cell meets its capacitance limit. A net over 1.2 ns of slew at ss
 whose detailed route to its latest load runs 1 mm or more, as routes that
 go round a macro do, gets a buf_8 halfway along that route and outside the
 macros, driving the loads beyond it, since repair sees such a net only
-through its Steiner tree. After routing the stage extracts the layout with
-the maximum and minimum rules, balances the trees again, splits the long
-routes, repairs slew and capacitance with a 20% margin and routes what
-changed, for at most two rounds.
+through its Steiner tree. The route is read as the router left it: wires
+that meet only through a pin's own shapes (a row of antenna diodes, say)
+count as joined, and loads on dont_touch cells stay on the driver's net.
+After routing the stage extracts the layout with the maximum and minimum
+rules, balances the trees again, splits the long routes, repairs slew and
+capacitance with a 20% margin and routes what changed, for at most three
+rounds; a round that changes nothing and finds no antenna fault ends them.
 
 clk_ftx gives five levels below each gate: a clkbuf_16 root, then clkinv
 levels of 1, 2 or 3, 6 and 23 drivers, with leaf outputs at 2.05 to 2.33 ns.

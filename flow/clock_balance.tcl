@@ -238,11 +238,12 @@ proc ::lpm_balance::split_slow_leaves {slew_limit} {
     foreach pin [all_registers -clock_pins] {
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         if {$slew <= $slew_limit} continue
-        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        # taken from the timer's object: the database's name escapes brackets
+        set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set nets [$db_net getName] $db_net
     }
     set split 0
-    foreach name [dict keys $nets] {
-        set net [$block findNet $name]
+    dict for {name net} $nets {
         if {$net eq "NULL"} continue
         set driver ""
         set sinks {}

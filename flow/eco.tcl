@@ -390,8 +390,10 @@ antenna_rounds 2
 # nets with up to 107 diodes. Each round extracts the routed layout, runs one
 # pass of the clock balance on it, splits the long routes, repairs slew and
 # capacitance with a wider margin, routes again what changed and repairs the
-# antennas that are left, for at most two rounds.
-for {set round 1} {$round <= 2} {incr round} {
+# antennas that are left, for at most three rounds. A round that changes
+# nothing and finds no antenna fault ends them; the last round's changes are
+# judged by sign-off alone.
+for {set round 1} {$round <= 3} {incr round} {
     eco_extract
     eco_report electrical_$round
     eco_snapshot

@@ -42,6 +42,24 @@ proc ::lpm_long::route_graph {net} {
         }
     }
     set adjacency [dict create]
+    # The router joins wires through a pin's own shapes too (an antenna
+    # diode's pin in a row of them, say): nodes on one pin are joined.
+    foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+        set on {}
+        dict for {key point} $points {
+            lassign $point x y
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend on $key
+            }
+        }
+        for {set i 1} {$i < [llength $on]} {incr i} {
+            lassign [dict get $points [lindex $on 0]] xa ya
+            lassign [dict get $points [lindex $on $i]] xb yb
+            set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+            dict lappend adjacency [lindex $on 0] [lindex $on $i] $length
+            dict lappend adjacency [lindex $on $i] [lindex $on 0] $length
+        }
+    }
     foreach segment $segments {
         lassign $segment x0 y0 x1 y1
         # every node on the segment, in order along it
@@ -194,9 +212,11 @@ proc ::lpm_long::split {net min_length} {
         return 0
     }
     lassign $chosen off x y beyond
-    # the loads whose route from the driver passes the chosen point
+    # the loads whose route from the driver passes the chosen point; a load
+    # on a dont_touch cell (the test_mode gate drivers) stays where it is
     set moved {}
     dict for {iterm node} $load_nodes {
+        if {[[$iterm getInst] isDoNotTouch]} continue
         for {set walk $node} {$walk ne $source && $walk ne $beyond && [dict exists $before $walk]} {set walk [dict get $before $walk]} {}
         if {$walk eq $beyond} {
             lappend moved $iterm
@@ -247,13 +267,15 @@ proc ::lpm_long::split_slow_nets {bound min_length} {
             if {$pin eq ""} continue
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq ""} continue
-            dict set names [get_full_name $net] 1
+            # the database's name escapes the brackets that the timer's
+            # does not, so the net is taken from the timer's object
+            set db_net [sta::sta_to_db_net $net]
+            dict set names [$db_net getName] $db_net
         }
     }
     close $stream
     set split 0
-    foreach name [dict keys $names] {
-        set net [$block findNet $name]
+    dict for {name net} $names {
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
         incr split [split $net $min_length]
     }
