@@ -41,13 +41,14 @@ ci:
 # on the ECO stage's layout, the project's own checks on it, and the hand-off
 # views with their checks. The own checks that read no sign-off result run
 # beside the sign-off command, each with its log in build/signoff/; the
-# clock-tree and idle-power checks read sign-off's extraction and follow it.
+# clock-tree, idle-power and timed stop/restart checks read sign-off's
+# extraction and follow it.
 # Every step runs, and the target fails at the end if any of them failed, or
 # if the verdict is not SIGNOFF PASS. The block is flat, so there is no
 # hierarchy to time flat.
 OWN_CHECKS_BESIDE = check-floorplan scan-shift stop-restart stop-restart-netlist xstate-netlist \
 	power-activity views check-views
-OWN_CHECKS_AFTER = clock-tree-check idle-power
+OWN_CHECKS_AFTER = clock-tree-check idle-power stop-restart-sdf
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with this run's figures
 SIGNOFF_FLAGS ?=
@@ -62,7 +63,7 @@ signoff: eco
 	wait $$run; cat build/signoff/lpm_rtb.log; \
 	tail -n 1 build/signoff/lpm_rtb.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS_AFTER); do \
-		$(MAKE) --no-print-directory $$check > build/signoff/own_$$check.log 2>&1 \
+		$(MAKE) --no-print-directory -j2 $$check > build/signoff/own_$$check.log 2>&1 \
 		&& echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/own_$$check.log)"; failed="$$failed $$check"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \

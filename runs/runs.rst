@@ -824,10 +824,23 @@ round read::
     ECO: electrical round 2, 48 nets changed
 
 So the diode-laden nets over slew are still there after a round, at about
-1.8 ns; why neither the split nor repair mended them was not read. The run was routing its
-second electrical round at 06:35, when this record was written, and the
+1.8 ns. The run was routing its second electrical round at 06:35, and the
 session ended before its sign-off step. None of its figures stand in the
 README.
+
+The cause was read afterwards on closing-3's routed database. The 100
+diode pins lie on four read data nets of bank 2 (read_data_hi[5] has 33
+diodes and one mux input, 2.5 mm of route where its pins are 630 um
+apart, and 463 fF and 3.8 kohm extracted). The split looked each net up by
+the timer's name, in which the brackets are not escaped as they are in the
+database, so every net with a bracketed name was skipped. The route graph
+also lost loads where the router joins two wires only through a pin's
+shapes, as it does along a row of diodes (read_data_hi[12] and net660
+reached no load). From f99c611 the split takes the database net from the
+timer's object, joins the nodes on each pin, leaves loads on dont_touch
+cells on the driver's net, and the stage runs up to three electrical
+rounds. On closing-3's routed database the first split then takes 75 nets,
+against 33.
 
 workload-seeds
 --------------
