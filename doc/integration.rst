@@ -4,11 +4,11 @@ lpm_rtb integration notes
 ``lpm_rtb`` is a flat sky130hd block of 3,120.585 x 2,087.16 um, with nine
 SRAM macros, six asynchronous clocks and two modes (func and shift). These
 notes are for the engineers who place it in the chip top. The clock insertion
-and IR figures are from run closing-2, which is not signed off, and the
-port budgets are those of the block's SDC. The open misses are listed in
-the *Runs of lpm_rtb* document (sections route-final and closing-2). The ports and registers are
-specified in the *lpm_rtb interface* document, and the behaviour in the
-*lpm_rtb specification*.
+and IR figures are from run closing-4, the layout that was signed off, and
+the port budgets are those of the block's SDC. The one open miss, clk_core
+insertion, is described in the *Runs of lpm_rtb* document (section
+closing-4). The ports and registers are specified in the *lpm_rtb
+interface* document, and the behaviour in the *lpm_rtb specification*.
 
 Views
 -----
@@ -127,7 +127,7 @@ the same database at tt_025C_1v80, since sign-off extracts no typical corner.
 Arrivals are counted from the clock edge at the port, which the block's SDC
 drives with a buf_4. The mean is taken over the register clock pins, each at
 the midpoint of its early and late arrival. The latest is the latest late
-arrival, with the 5% derate. The figures below are from run closing-2.
+arrival, with the 5% derate. The figures below are from run closing-4.
 
 .. list-table::
    :header-rows: 1
@@ -142,66 +142,66 @@ arrival, with the 5% derate. The figures below are from run closing-2.
      - ff latest (ns)
    * - clk_core
      - 7,219
-     - 3.977
-     - 4.608
-     - 2.259
-     - 2.576
-     - 1.508
-     - 1.702
+     - 3.919
+     - 4.400
+     - 2.234
+     - 2.525
+     - 1.493
+     - 1.692
    * - clk_core, SRAM clock pins
      - 18
-     - 3.991
-     - 4.340
-     - 2.260
-     - 2.442
-     - 1.501
-     - 1.629
+     - 3.934
+     - 4.290
+     - 2.232
+     - 2.446
+     - 1.483
+     - 1.633
    * - clk_ftx
      - 470
-     - 2.757
-     - 3.135
-     - 1.541
-     - 1.782
-     - 1.013
-     - 1.183
+     - 2.788
+     - 3.193
+     - 1.550
+     - 1.899
+     - 1.024
+     - 1.250
    * - clk_bcr0
      - 259
-     - 2.347
-     - 2.505
-     - 1.299
-     - 1.391
-     - 0.847
-     - 0.909
+     - 2.344
+     - 2.501
+     - 1.297
+     - 1.388
+     - 0.845
+     - 0.908
    * - clk_bcr1
      - 259
-     - 2.346
-     - 2.506
-     - 1.280
-     - 1.372
-     - 0.830
-     - 0.891
+     - 2.414
+     - 2.575
+     - 1.319
+     - 1.411
+     - 0.855
+     - 0.917
    * - hclk
      - 980
-     - 1.707
-     - 1.890
+     - 1.708
+     - 1.893
      - 0.987
-     - 1.095
+     - 1.096
      - 0.675
      - 0.746
    * - clk_aon
      - 172
-     - 2.429
-     - 2.567
-     - 1.396
-     - 1.478
-     - 0.924
-     - 0.979
+     - 2.396
+     - 2.533
+     - 1.371
+     - 1.453
+     - 0.912
+     - 0.967
 
 The gated output of the clk_core gate is reached at 0.485 ns at ss, that of
 the ftx0 gate at 0.381 ns and that of the ftx1 gate at 0.506 ns. clk_aon
 includes three clkbuf_16 repeaters from its port, which the ECO stage adds
 because the tree's root sits 2 mm from the port. The specification's cap of
-3.5 ns is met on clk_ftx (3.135 ns) and not on clk_core (4.608 ns).
+3.5 ns is met on clk_ftx (3.193 ns) and not on clk_core (4.400 ns).
 
 The top must balance against the mean. The SDC views carry it as
 ``set_clock_latency`` for each clock and corner, and every port budget below
@@ -210,8 +210,8 @@ the block at the block's mean arrival, which means feeding the block's clock
 pin earlier by that figure. Note that the mean includes the delay of the
 buf_4 that the block's SDC assumes at each clock pin. The Liberty models give
 the tree from an undriven pin as ``min_clock_tree_path`` and
-``max_clock_tree_path``, for example 2.24 to 2.37 ns for clk_aon at ss in
-closing-2's views, against a mean of 2.429 ns with the buf_4 (in route-final,
+``max_clock_tree_path``, for example 2.14 to 2.34 ns for clk_aon at ss in
+closing-4's views, against a mean of 2.396 ns with the buf_4 (in route-final,
 before the repeaters, 1.07 to 1.11 ns against 2.908 ns). We have not measured
 the mean without that driver, so the top's own driver must be timed in its
 place.
@@ -357,7 +357,7 @@ synchronizer to ``por_n`` and holds the sequencer's reset and gate requests
 inactive. ``scan_en`` selects shift. Both are on the east edge, as are the 24
 chain ends ``scan_in[23:0]`` and ``scan_out[23:0]``. ``scan_out`` is 0 while
 ``scan_en`` is 0. Each chain holds the flops of one domain only, at most 452
-in run closing-2:
+in run closing-4:
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +403,8 @@ where the block's IR analysis placed its sources, and must keep its own met5
 off the straps. Between the straps the LEF leaves met5 free for the top.
 
 Sign-off's static IR analysis gave 0.040% on each rail (0.718 mV on VPWR,
-0.716 mV on VGND, at 1.8 V, with the bench workload's 154.19 mW), in run
-closing-2, as in route-final. It held every met5 pin shape of the rail at the ideal supply, and
+0.716 mV on VGND, at 1.8 V, with the bench workload's 153.89 mW), in run
+closing-4, as in closing-2 and route-final. It held every met5 pin shape of the rail at the ideal supply, and
 each strap is a pin along its whole length, so the figure leaves out the drop
 along the straps from their ends. The block therefore claims 0.040% of the
 3% static budget for its met4 grid, rails and vias, and the top must count
@@ -433,8 +433,11 @@ What was not checked
   no model.
 - ``check-views-liberty`` compares setup and clock-to-output on sample ports
   only, and no hold arc.
-- No gate-level simulation with SDF timing has worked. The gate-level runs of
-  the project are zero or unit delay.
+- The timed stop/restart simulation (SDF from the layout at ss and ff) covers
+  the root gates and ten clock pins behind them through ten sleep and wake
+  cycles, with no packet traffic. Icarus skips the SDF's timing checks, so
+  setup and hold at the cells were not simulated, and the SRAMs keep their
+  behavioural delays. The other gate-level runs are zero or unit delay.
 - The views have not been loaded in a chip top, and no top-level timing or
   physical check has been run with them.
 - The insertion delays without the buf_4 at the clock pins were not

@@ -13,9 +13,9 @@ and an AHB-Lite slave holds the configuration, status and counters. The block
 is flat, in sky130hd at 83.3 MHz, with six asynchronous clocks and two modes
 (func, shift).
 
-![Cells, macros and clock drivers of run closing-2](runs/lpm_rtb_layout.png)
+<img src="runs/lpm_rtb_layout.png" width="600" alt="Cells, macros and clock drivers of run closing-4">
 
-*Run closing-2, the ECO stage's layout (`make picture`): the two rows of
+*Run closing-4, the ECO stage's layout (`make picture`): the two rows of
 buffer macros with their read faces toward the centre band, the descriptor
 macro in the middle, cell density in blue, and the drivers of each clock
 tree. runs/ also holds each tree by level (lpm_rtb_clock.png,
@@ -24,140 +24,120 @@ of the same layout.*
 
 ## Status
 
-Not signed off. The last whole run, closing-2 (`make signoff` in a fresh
-clone; flow to the routed database as at 5943077, ECO stage at ea43d8f,
-RTL frozen at f3ad0a1), ended SIGNOFF FAIL with 23 checks passed. Routing,
-LVS and parasitics were clean. It failed on one setup endpoint at ss
-(-0.352 ns) and 191 slew pins on 13 nets, one net over the antenna ratio,
-and record, and the own clock-tree check failed on clk_core insertion and
-skew. The causes were read on its layout afterwards: 3 of the nets lie
-behind clkbuf_1 buffers of the ECO's repair (the setup miss among them),
-the other 10 route round the macros for about 2 mm where their pins are
-600 um apart, and the skew came from the ECO's own clock balance. The ECO
-stage now changes at each of those causes (long routes get a buffer
-halfway, the balance decides on one reading per extraction, new buffers
-are buf_4 or larger), but it has not run through sign-off. Run closing-3,
-in a fresh clone, got past the router stop (DRT-1231) that the first
-starts of the new stage met and read setup +0.423 ns and hold +0.050 ns on
-the stage's own extraction in its second electrical round, with 107 pins
-still over slew, 100 of them diodes of nets at about 1.8 ns; it was still
-in its ECO stage at this commit and reached no sign-off. Every figure below names its run; runs: route-final (flow
-21bc102), closing (flow 5943077), closing-2 (ECO stage ea43d8f), bench at
-b510727, mutants at 01f843c.
+Release 1.0. Signed off at every target of the sign-off command: a whole
+`signoff run` on the layout of run closing-4 gave SIGNOFF PASS at 8b14fa8,
+and so did `signoff run --release` on the same build. One target
+that the project checks itself is missed: clk_core insertion is 4.40 ns at
+ss_100C_1v60 against 3.5 ns, missed by three tree structures, and stands in
+signoff/pending. Run closing-4 is `make signoff SIGNOFF_FLAGS=--record` at
+f99c611 in the clone of closing-3, whose flow results from an empty build
+(flow inputs as at 5943077, RTL frozen at f3ad0a1) stood, so the ECO stage
+and every step after it ran again. `make signoff` has not been repeated
+from an empty build at the release commit; no commit since f99c611 changes
+an input of the flow or the ECO stage. Its first sign-off run failed only on the
+three pending rows under which nothing failed any more (antenna, slack,
+electrical), which 8b14fa8 removes, and its own checks all passed but the
+clock-tree check, which failed on that insertion alone. Every figure below
+is closing-4's unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | closing-2, sign-off `bench` (900); runs record workload-seeds |
-| idle-link latency | <= 226.66 ns | 149.62 ns | closing-2, sign-off `bench` |
-| setup and hold, both modes, every corner, with OCV | >= 0 | setup -0.352 ns at ss on 1 of 23,934 endpoints (behind an ECO clkbuf_1 at 4.05 ns of slew), 44 of 45 items met; worst hold +0.046 ns | closing-2, sign-off `slack` (closing: met, +0.389 and +0.018 ns) |
-| recovery and removal | >= 0 | met | closing-2, sign-off `slack` |
-| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.61 ns (4.42 before the ECO); missed by three tree structures | closing-2, `make clock-tree-check` on sign-off's extraction |
-| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.14 ns | closing-2, same |
-| skew within a domain | <= 0.6 ns | ss: clk_core 0.634 (missed), clk_ftx 0.586, hclk 0.226, bcr0 0.089, bcr1 0.085, aon 0.029; ff: at most 0.273; both modes; every net annotated | closing-2, same (closing: clk_core 0.59) |
-| port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items | closing-2 |
-| slew and capacitance, port buffers | Liberty's | 191 pins over slew at ss on 13 nets (worst 4.07 ns), 11 at tt, 8 at ff; 3 over capacitance at ss (ECO clkbuf_1 buffers); every port buffered | closing-2, sign-off `electrical` (closing: 429 pins, clk_aon port net 463 fF, 27 scan ports unbuffered) |
-| static IR drop | <= 3% per rail | met (sign-off `ir`), with every met5 strap held at the supply | closing-2 |
-| power on the bench workload | | 154.19 mW | closing-2, sign-off `power` |
-| idle standard-cell power | <= 15% of full load | 6.82% at ss (4.234 mW against 62.105 mW), 6.21% at tt; pass | closing-2, `make idle-power` |
-| routing, LVS, parasitics | clean | clean; the checks fail only on their stale pending rows, now removed | closing-2, sign-off `routing`, `lvs`, `parasitics` |
-| DRC | clean | clean (the kit's deck; the SRAMs are the kit's, not checked inside) | closing-2, sign-off `drc` |
-| antennas | clean | 1 net over the ratio on met1 (512.8 against 400) | closing-2, sign-off `antenna` |
-| equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | closing-2 |
-| utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | closing-2, `make check-floorplan` |
-| outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | closing-2, sign-off `goals` |
-| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 100% of the control draw (20 of 20, one more proved equivalent) | sign-off `mutants` at 01f843c (`--only bench,mutants,coverage`); closing-2: 29 of 30, 19 of 20 |
-| coverage | 90% lines and branches | 99.45% lines, 98.27% branches | closing-2, sign-off `coverage` |
-| scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | closing-2, `make check-floorplan`, `make scan-shift` |
-| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and on the ECO netlist | closing-2, `make stop-restart`, `make stop-restart-netlist` |
-| four-state simulation | no unknown control output | pass on the ECO netlist | closing-2, `make xstate-netlist` |
-| hand-off views | built and checked | pass: `make views`, `make check-views` | closing-2 |
+| ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | sign-off `bench` (900); runs record workload-seeds |
+| idle-link latency | <= 226.66 ns | 149.62 ns | sign-off `bench` |
+| setup and hold, both modes, every corner, with OCV | >= 0 | setup +0.394 ns at ss (func); hold +0.019 ns at ff, on the pkt_data inputs (+0.110 ns at tt, +0.371 ns at ss); 46 of 46 items | sign-off `slack` |
+| recovery and removal | >= 0 | recovery +3.92 ns at ss, removal +0.055 ns at ff | sign-off `slack` |
+| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.40 ns (mean 3.92 ns); missed by three tree structures | `make clock-tree-check` on sign-off's extraction |
+| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.19 ns | same |
+| skew within a domain | <= 0.6 ns | ss: clk_core 0.443, clk_ftx 0.418, hclk 0.230, bcr0 0.087, bcr1 0.082, aon 0.030; ff: at most 0.273; both modes; every net annotated | same |
+| port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items | sign-off `clocks` |
+| slew, capacitance and fanout, port buffers | Liberty's | no pin over at any corner in either mode; every port buffered | sign-off `electrical` |
+| static IR drop | <= 3% per rail | 0.040% (0.718 mV on VPWR, 0.716 mV on VGND), with every met5 strap held at the supply | sign-off `ir` |
+| power on the bench workload | | 153.89 mW at tt_025C_1v80 | sign-off `power` |
+| idle standard-cell power | <= 15% of full load | 6.84% at ss (4.229 mW against 61.806 mW), 6.23% at tt | `make idle-power` |
+| routing, LVS, parasitics | clean | clean | sign-off `routing`, `lvs`, `parasitics` |
+| DRC | clean | clean (the kit's deck; the SRAMs are the kit's, not checked inside; density not checked) | sign-off `drc` |
+| antennas | clean | 0 nets over the ratio | sign-off `antenna` |
+| equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | sign-off |
+| utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | `make check-floorplan` |
+| outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | sign-off `goals` |
+| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 100% of the control draw (20 of 20, one more proved equivalent) | sign-off `mutants` |
+| coverage | 90% lines and branches | 99.45% lines, 98.27% branches | sign-off `coverage` |
+| scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | `make check-floorplan`, `make scan-shift` |
+| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and the ECO netlist; with the layout's delays at ss and ff, pass (root gates and ten clock pins, no traffic) | `make stop-restart`, `make stop-restart-netlist`; `make stop-restart-sdf` at d9ced97 on this layout |
+| four-state simulation | no unknown control output | pass on the ECO netlist | `make xstate-netlist` |
+| hand-off views | built and checked | pass | `make views`, `make check-views` |
 
 ## Closed
 
 - Setup at the slow corner: the flow reads the kit's maximum-RC wire values
   at slow and minimum at fast from placement on (flow/rc_corners.tcl,
-  fitted by scripts/rc_fit.tcl), and its final report extracts each corner
-  with its rules. On route-final's layout that report read -0.63 ns, as
-  sign-off did; on the closing layout it reads +0.27 ns before the ECO and
-  sign-off's `slack` passes after it.
-- Clocks: sign-off's `clocks` check passes (port registers within their
-  window, clock-pin slew at typical), and skew is under 0.6 ns in every
-  domain after the ECO stage's balance. The trees are designed level by
-  level in the specification (Clock trees), built by script as inverter
-  trees with every SRAM clock pin as a planned leaf, reviewed once (design
-  review, Clock tree review) and balanced on the routed layout.
-- Electrical causes of route-final: a buf_8 drives every loaded SRAM read
-  data pin from within 13.1 um, and test_mode reaches the root gates
-  through a pin driver, a centre driver and a buf_4 at each gate.
+  fitted by scripts/rc_fit.tcl), and the ECO stage extracts each corner with
+  its rules. In closing-4 the stage's last reading, +0.395 ns, was within
+  1 ps of sign-off's.
+- Electrical: a buf_8 drives every loaded SRAM read data pin from within
+  13.1 um, test_mode reaches the root gates through a pin driver, a centre
+  driver and a buf_4 at each gate, and the ECO stage puts a buf_8 halfway
+  along every route of 1 mm or more that is over 1.2 ns at ss
+  (flow/long_routes.tcl; 75 nets in closing-4, where many routes run round
+  the macros for 2 to 3 mm). Repair's new buffers are buf_4 or larger, and
+  the stage repairs on its own extraction for up to three rounds. No pin
+  is over a limit at any corner.
+- Antennas: the stage's antenna rounds take one repair iteration each and
+  are checked again after the last electrical round; no net is over the
+  ratio.
+- Clocks: sign-off's `clocks` check passes, and skew is under 0.6 ns in
+  every domain at every corner. The trees are designed level by level in
+  the specification (Clock trees), built by script as inverter trees with
+  every SRAM clock pin as a planned leaf, reviewed once (design review,
+  Clock tree review) and balanced on the routed layout, one reading per
+  extraction.
 - Exceptions: each listed with the endpoints it covers (runs record
-  exceptions); the scan_in bound now ends at each chain's clock, which took
-  the excepted endpoints from 13,612 to 12,944.
+  exceptions); the scan_in bound ends at each chain's clock, which took the
+  excepted endpoints from 13,612 to 12,944.
 - Mutant survivors got tests: the lock-loss count past 512, the round-robin
   wait bound (now stated in the specification), gated clock pulses in
   sleep in the stop/restart check, and, in the bench, pkt_ready held low
   after por_n until the aon domain has left reset, which catches a core
   gate enable stuck at 1 (mutant 104).
+- The stop/restart check with the layout's delays (`make stop-restart-sdf`):
+  the SDF of each corner is written from a copy of the database with plain
+  names, the interconnect delays are moved into the netlist, and Icarus
+  annotates the cell delays without an error. Its bad case fails on an AND
+  gate in place of the core gate and on a core gate enable tied high.
 - Hand-off views (`make views`) and their checks, the integration notes,
   the clock latency table (`make clock-latency`) and the pictures
   (`make picture`).
-- CI runs the flow through placement beside the source checks: 21.4
-  minutes on a fresh clone at 9152358, on a machine that was also running
-  the closing run's ECO stage.
-- Routing, LVS and parasitics of the ECO layout (closing-2): the ECO
-  stage's incremental global route now starts ahead of the clock balance,
-  so every net that it makes is routed; its antenna rounds take one repair
-  iteration each and unroute around the new diodes, and route clean (141
-  diodes in all, against over 750 in the closing run).
+- Routing, LVS and parasitics of the ECO layout: every net that the stage
+  makes is routed, and a flop with a pin on a net to be routed also loses
+  its reset and set wires, which ended the router's stop on a pin without
+  access point (DRT-1231).
 - Port buffers: the 27 scan ports get a buf_4 beside the port and clk_aon
-  gets three clkbuf_16 repeaters from its port (flow/port_buffers.tcl, in
-  the ECO stage); sign-off's port buffer item passes and the clk_aon port
-  net meets its capacitance limit.
+  gets three clkbuf_16 repeaters from its port (flow/port_buffers.tcl).
 - `make signoff` runs the own checks that read no sign-off result beside
-  the sign-off command (closing-2's whole run took 5 hours 29 minutes).
+  the sign-off command, and those that read its extraction after it.
 
 ## Open
 
-- Setup and electrical after the ECO stage (closing-2): 3 nets behind
-  clkbuf_1 buffers that the stage's electrical repair sized on wire load
-  models (EST-0027), one of them the -0.352 ns setup miss, and 10 nets whose
-  detailed routes run round the macros (net655: 584 um between its pins,
-  417 fF and 3.3 kohm extracted). Repair buffers along Steiner trees and
-  did not see the detours. The stage now keeps new buffers at buf_4 or
-  larger and puts a buf_8 halfway along each route of 1 mm or more that is
-  over 1.2 ns at ss (flow/long_routes.tcl); not yet through sign-off. In
-  closing-3's second electrical round 100 antenna diode pins still read
-  about 1.8 ns after the first round's repair; why neither the split nor
-  repair mended them was not read.
-- One net over the antenna ratio (core_status[233] on met1 at a scan
-  flop's SCD pin, 512.8 against 400) after the last antenna round, which
-  is now checked again; not yet through sign-off.
-- clk_core skew 0.634 ns at ss after the ECO (closing-2). The balance had
-  stacked four clkbuf_4 on one branch over three passes, reading arrivals
-  on nets that had lost their parasitics, and moved it from 3.82 to
-  4.61 ns. A pass now decides its delays on one reading, once per
-  extraction; not yet through sign-off.
-- The ECO stage's first route stopped on a pin without access point
-  (DRT-1231) in three trials and in closing-3's first start, and the route
-  that it tried again in the same session started from the stopped
-  attempt's wires and did not converge. The flop's reset net had kept its
-  route while its scan enable net was routed again; the stage now takes
-  the reset and set nets of such flops off as well, and closing-3's route
-  went on past that pin. Routing again in the same session after a router
-  stop is still unsound, and is kept only as the last resort.
 - clk_core insertion: three tree structures miss 3.5 ns (route-final's
   trunk and tree builder 4.80 ns, the scripted inverter tree 4.42 ns before
-  the ECO and 4.61 ns after it in closing-2, the scripted tree with
-  clkbuf_16 upper levels 4.25 ns at the tree stage). The four upper levels
-  that carry the clock from the gate at the north edge across the core
-  cost 1.9 to 2.3 ns and the gate 0.5 ns. It stands in signoff/pending as a
-  row of the project's own check.
-- runs/signoff.csv keeps the closing run's figures, so sign-off's `record`
-  fails on closing-2's layout. closing-3 runs with `--record`; no
-  `--release` run was made, and release 1.0 is not declared.
-- The stop/restart simulation with the final layout's delays (SDF) does not
-  run: Icarus cannot compile the bench's SystemVerilog, and the kit's timed
-  models did not finish annotating (234,677 SDF errors on escaped names in
-  half an hour).
+  the ECO stage in closing-2 and 4.40 ns after it in closing-4, the
+  scripted tree with clkbuf_16 upper levels 4.25 ns at the tree stage). The
+  four upper levels that carry the clock from the gate at the north edge
+  across the core cost 1.9 to 2.3 ns and the gate 0.5 ns. It stands in
+  signoff/pending as a row of the project's own check. The limit is likely
+  to misstate the requirements for this floorplan and the kit's clock cells
+  at ss, which the specification's Clock trees section derives.
+- The worst hold is +0.019 ns at ff, on the pkt_data inputs against their
+  port budget. The ECO stage repairs hold to a 0.05 ns margin on the flow's
+  constraints and read +0.051 ns at its end, so sign-off's func constraints
+  read 32 ps less there; the cause was not read.
+- Antenna repair leaves many diodes on the long SRAM read data nets: 33 on
+  read_data_hi[5] of bank 2 after the flow, and 76 on read_data_lo[18] of
+  bank 0 in closing-4's first electrical round. The ECO stage's split takes
+  such nets apart, but the diodes stay.
+- Routing again in the same session after a router stop starts from the
+  stopped attempt's wires and did not converge in trials; the ECO stage
+  keeps it only as the last resort, and closing-4 did not need it.
 - A synchronizer's lost reset (mutant 7) survives. The bcr0 reset leaves its
   synchronizer only after two clk_bcr0 edges, which load the unreset flop
   with its neighbour's reset value whatever its start state, so in func
@@ -166,11 +146,27 @@ b510727, mutants at 01f843c.
   later, and the specification sets no snapshot timing.
 - The bench's start-up check on pkt_ready is armed only by a fall of por_n
   during a run, so the first power-on of each test is not checked.
+- The timed stop/restart check carries no packet traffic, Icarus skips the
+  SDF's timing checks, and the SRAMs keep their behavioural delays. In
+  closing-4 it was run by hand on the layout, since the clone's commit
+  (f99c611) did not yet hold it; `make signoff` runs it from d9ced97 on.
 - The IR figure holds every met5 strap at the supply along its length; the
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
-- The integration notes' clock insertion, chain and IR figures are
-  closing-2's, a run that is not signed off.
+- CI takes about 24 minutes against the 20 aimed at (1,449 s in the last
+  run on record).
+
+## Release 1.0
+
+Release 1.0 is the design, flow and checks of 8b14fa8, with the layout of
+run closing-4. It is declared at the commit that adds this note, which
+changes only documents, and that commit is tagged `release-1.0`. On
+closing-4's build, `signoff run signoff/lpm_rtb.toml --release` gave
+SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and faults not
+applicable), with the figures of runs/signoff.csv. The hand-off views of
+that layout come from `make views` (`build/views`), whose checks passed in
+the same run. The release keeps the open items above, clk_core insertion
+first.
 
 ## Cell count by unit
 
@@ -214,18 +210,19 @@ The test command, which CI runs:
 It runs `signoff lock`, then `signoff run signoff/lpm_rtb.toml --only
 lock,design,bench,mutants,coverage` beside the flow through placement,
 then `signoff run --early` on the placed database, and the floorplan and
-scan check with its bad case. It took 25 minutes on a fresh clone at
-a64e27d, when the flow and the source checks ran one after the other,
+scan check with its bad case. The last CI run on record took 1,449 s,
 against the 20 minutes that CI aims at.
 
 `make signoff` builds the flow to GDS, the ECO stage on the routed
 database (`make eco`, in `build/lpm_rtb/eco`), runs the whole `signoff run`
 on the ECO stage's layout, the project's own checks on it and the hand-off
 views with their checks, and fails unless every step passes and the verdict
-is SIGNOFF PASS. In the closing run the flow took about 2 hours 40 minutes
-on 8 threads (detailed routing 1 hour 38 minutes) and the ECO stage more
-than 1 hour 30 minutes, most of it in routing after antenna repair. The block is flat, so there is no hierarchy to time
-flat.
+is SIGNOFF PASS. The flow takes about 2 hours 40 minutes on 8 threads
+(detailed routing 1 hour 38 minutes). In closing-4 the ECO stage took 2
+hours 37 minutes, most of it in its seven detailed routes, the sign-off run
+47 minutes (45 of them in DRC) and the own checks after it 6 minutes; the
+timed stop/restart check adds about 24 minutes. The block is flat, so there
+is no hierarchy to time flat.
 
 Other targets:
 
@@ -241,6 +238,7 @@ Other targets:
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets on the placed database, and the check refusing a bad floorplan |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of the final netlist, and the check failing on two faulty netlists |
 | `make stop-restart`, `make stop-restart-netlist`, `make stop-restart-bad` | ten sleep/wake cycles under traffic on the RTL and the final netlist, and the check failing on a glitching gate, a lost packet and a core clock left running in sleep |
+| `make -j2 stop-restart-sdf`, `make -j2 stop-restart-sdf-bad` | ten sleep/wake cycles on the final netlist with the layout's delays at ss and ff (Icarus, SDF from sign-off's extraction), and the check failing on an AND gate for the core gate and on its enable tied high |
 | `make bench-bad` | the bench failing on a stuck lock-loss count bit, on a pick bit that breaks the round-robin wait bound and on a core gate enable stuck at 1 |
 | `make xstate`, `make xstate-netlist`, `make xstate-bad` | the four-state Icarus run, and the check failing on an undriven output |
 | `make clock-tree-check`, `make clock-tree-check-bad` | insertion and skew by mode and corner from the final layout with sign-off's extraction of each corner, and the check failing on a delayed macro clock |
@@ -267,9 +265,8 @@ The documents are in `doc/` and `runs/`:
 - *Runs of lpm_rtb*: the table of runs and a record of each.
 - *lpm_rtb integration notes*: what the chip top takes from the block and
   what it must balance.
-- `runs/signoff.csv`: the main figures of the closing run's whole sign-off
-  run on the ECO layout, as `signoff run --record` wrote them in a second
-  whole run on the same layout (SIGNOFF FAIL on the same checks but
-  record). Sign-off's `record` check compares the next run with it.
+- `runs/signoff.csv`: the main figures of closing-4's sign-off run, as
+  `signoff run --record` wrote them. Sign-off's `record` check compares the
+  next run with it.
 - `signoff/pending`: every check that fails now, with its figure and cause.
 
