@@ -154,7 +154,11 @@ is closing-4's unless the row names another run.
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
 - CI takes about 24 minutes against the 20 aimed at (1,449 s in the last
-  run on record).
+  run on record). The flow from synthesis to the placed database, which the
+  early sign-off and the floorplan check read, took 18 minutes 41 seconds on
+  8 threads in closing-3 (00:47:14 to 01:05:55), and the source checks run
+  beside it; the rest is the early sign-off run and the floorplan checks
+  after placement, which were not timed apart.
 
 ## Release 1.0
 
