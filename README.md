@@ -163,8 +163,8 @@ is closing-4's unless the row names another run.
 ## Release 1.0
 
 Release 1.0 is the design, flow and checks of 8b14fa8, with the layout of
-run closing-4. It is declared at the commit that adds this note, which
-changes only documents, and that commit is tagged `release-1.0`. On
+run closing-4. The commit tagged `release-1.0` declares it, and the
+commits from 8b14fa8 to it change only documents and pictures. On
 closing-4's build, `signoff run signoff/lpm_rtb.toml --release` gave
 SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and faults not
 applicable), with the figures of runs/signoff.csv. The hand-off views of
