@@ -154,8 +154,7 @@ is closing-4's unless the row names another run.
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
 - CI takes 24 to 26 minutes against the 20 aimed at (1,449 s in the last
-  landing's CI, 1,534 s for `.ci/run` in a fresh clone at the release
-  commit). The flow from synthesis to the placed database, which the
+  landing's CI, 1,534 s for `.ci/run` in a fresh clone at ed7ba22). The flow from synthesis to the placed database, which the
   early sign-off and the floorplan check read, took 18 minutes 41 seconds on
   8 threads in closing-3 (00:47:14 to 01:05:55), and the source checks run
   beside it; the rest is the early sign-off run and the floorplan checks
@@ -215,9 +214,10 @@ The test command, which CI runs:
 It runs `signoff lock`, then `signoff run signoff/lpm_rtb.toml --only
 lock,design,bench,mutants,coverage` beside the flow through placement,
 then `signoff run --early` on the placed database, and the floorplan and
-scan check with its bad case. `.ci/run` in a fresh clone at the release
-commit, with an empty HOME on an otherwise idle machine, passed in 25
-minutes 34 seconds, against the 20 minutes that CI aims at.
+scan check with its bad case. `.ci/run` in a fresh clone at ed7ba22,
+which differs from the release only in documents, passed in 25 minutes 34
+seconds with an empty HOME on an otherwise idle machine, against the 20
+minutes that CI aims at.
 
 `make signoff` builds the flow to GDS, the ECO stage on the routed
 database (`make eco`, in `build/lpm_rtb/eco`), runs the whole `signoff run`
