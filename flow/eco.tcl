@@ -7,10 +7,24 @@
 # after routing and antenna repair the layout is extracted again, balanced
 # again and repaired for slew and capacitance.
 set ::clock_tree_built 1
-source $::env(LPM_SDC)
-set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(RESULTS_DIR)/6_final_max.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_final_min.spef
+
+# EXTRACTION AND CONSTRAINTS
+# The SDC picks the reference pin of each port budget from the clock arrivals
+# that it sees, so it is read again after each extraction, as sign-off reads
+# it on its own extraction. Read once on the tree before balance, the port
+# budgets would rest on a register that is no longer at the mean, and hold
+# repair at the ports would stop short of sign-off's margin. The extraction
+# is read again after the SDC because a port load set after it is timed
+# wrongly until then.
+proc eco_read_timing {max_spef min_spef} {
+    read_spef -corner slow $max_spef
+    read_spef -corner fast $min_spef
+    uplevel #0 [list source $::env(LPM_SDC)]
+    set_propagated_clock [all_clocks]
+    read_spef -corner slow $max_spef
+    read_spef -corner fast $min_spef
+}
+eco_read_timing $::env(RESULTS_DIR)/6_final_max.spef $::env(RESULTS_DIR)/6_final_min.spef
 
 proc eco_report {stage} {
     set file $::env(REPORTS_DIR)/eco_$stage.rpt
@@ -300,8 +314,7 @@ proc eco_extract {} {
     foreach {cut ohms} $kept {
         $cut setResistance $ohms
     }
-    read_spef -corner slow $::env(RESULTS_DIR)/eco_max.spef
-    read_spef -corner fast $::env(RESULTS_DIR)/eco_min.spef
+    eco_read_timing $::env(RESULTS_DIR)/eco_max.spef $::env(RESULTS_DIR)/eco_min.spef
 }
 
 # REPAIR
