@@ -16,6 +16,7 @@ include scripts/Makefile.inc
 include views/Makefile.inc
 include scripts/latency.mk
 include scripts/pictures.mk
+include scripts/tree_trial.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow through placement (scan is stitched

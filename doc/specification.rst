@@ -826,6 +826,179 @@ levels of 1, 2 or 3, 6 and 23 drivers, with leaf outputs at 2.05 to 2.33 ns.
 hclk has the same depth from the port (73 leaves) and its leaf outputs lie
 at 1.66 to 1.96 ns.
 
+Four-way and branch-point structures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every level of the released clk_core tree is cut by bisection, so the levels
+above the leaves have a fan-out of two or three and a register sits nine
+stages behind the gate. Two other structures were built on the placed
+database of run closing-4 and judged with the tree stage's estimate, before
+any route (``make tree-trial``, scripts/tree_trial.tcl). A structure is
+routed only if its estimate is at most 3.2 ns with a skew within about
+0.45 ns, since in run closing the estimate read 0.24 ns below the final
+extraction. The trial builds the clk_core tree alone, so the port still
+drives the two enable synchronizers ahead of their delay chain (0.10 ns to
+the gate against 0.04 ns in sign-off) and no timing repair follows. The
+released structure reads 4.07 ns there, against 4.18 ns at the flow's tree
+stage.
+
+Four-way. The leaves are planned as in the released tree. Each level above
+is cut into groups of four neighbours, each cut along the longer side of
+its box at the count that gives either side its share of groups, and a
+group over its load limit (0.30 pF at level 1, 0.60 pF above) is bisected
+further. No driver above the leaves is sized down. This gives 479 register
+leaves and 18 SRAM leaves, then 125, 32, 8, 2 and 1 drivers below a
+clkbuf_16 root, seven stages after the gate instead of nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drivers
+     - fan-out
+     - load (pF)
+     - output arrival (ns)
+     - output slew (ns)
+   * - root gate sdlclkp_4
+     - 1
+     - 1
+     - 0.009
+     - 0.45
+     - 0.09
+   * - root clkbuf_16
+     - 1
+     - 1
+     - 0.29
+     - 0.90
+     - 0.38
+   * - 5
+     - 1
+     - 2
+     - 0.34
+     - 1.67
+     - 0.37
+   * - 4
+     - 2
+     - 4
+     - 0.55 to 0.56
+     - 2.24
+     - 0.49
+   * - 3
+     - 8
+     - 4
+     - 0.31 to 0.58
+     - 2.91
+     - 0.50
+   * - 2
+     - 32
+     - 3 to 4
+     - 0.19 to 0.49
+     - 3.59
+     - 0.40
+   * - 1
+     - 125
+     - 1 to 4
+     - up to 0.27
+     - 4.04
+     - 0.24
+   * - 0 (leaves)
+     - 497
+     - 1 to 29
+     - up to 0.12
+     - 4.28
+     - 0.16
+
+Arrivals are those of the latest sink's path at ss_100C_1v60 with the 5%
+late derate. The latest sink is at 4.31 ns and the mean arrivals of the
+register sinks spread over 0.73 ns. A group of four neighbours at levels
+2 to 4 spans 0.5 to 1.5 mm, so each star loads its clkinv_16 with 0.45 to
+0.58 pF and the slew reaches 0.5 ns. The two stages saved do not pay for
+the slower ones, so this structure is worse than the released one.
+
+Branch-point. The levels are grouped as in the released tree, no driver
+above the leaves is sized down, and each driver from level 2 up stands at
+the centre of its parent's group. It drives one wire to the centre of its
+own group, where its children stand together, instead of a star from its
+own centre to children spread apart. The same wire is driven, but each
+driver carries one branch of it. A driver then sees 0.2 to 0.26 pF and a
+stage costs 0.22 to 0.46 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drivers
+     - fan-out
+     - load (pF)
+     - output arrival (ns)
+     - output slew (ns)
+   * - root gate sdlclkp_4
+     - 1
+     - 1
+     - 0.043
+     - 0.58
+     - 0.22
+   * - root clkinv_16 (trunk)
+     - 1
+     - 1
+     - 0.28
+     - 0.86
+     - 0.24
+   * - 6 (die centre)
+     - 1
+     - 2
+     - 0.08
+     - 1.38
+     - 0.16
+   * - 5
+     - 2
+     - 2
+     - 0.22
+     - 1.61
+     - 0.23
+   * - 4
+     - 4
+     - 3
+     - 0.21
+     - 2.01
+     - 0.25
+   * - 3
+     - 11
+     - 4
+     - 0.26
+     - 2.41
+     - 0.28
+   * - 2
+     - 28
+     - 3
+     - 0.19
+     - 2.86
+     - 0.25
+   * - 1
+     - 86
+     - 8
+     - 0.26
+     - 3.24
+     - 0.28
+   * - 0 (leaves)
+     - 497
+     - 15
+     - 0.08
+     - 3.51
+     - 0.17
+
+The latest sink is at 3.51 ns and the mean arrivals spread over 0.56 ns.
+The estimate charges every clock wire at the routed average of
+1.14 ohm/um across and 1.30 ohm/um up (maximum RC), where met3 and met4 are
+0.23 ohm/um, so each long branch costs 0.1 to 0.3 ns more in the estimate
+than on those layers (the trunk from the gate, in level 6's arrival, about
+0.25 ns). Neither structure reaches 3.2 ns, and the branch-point spread is
+over 0.45 ns, so neither was routed. The released tree stays, with its
+insertion of 4.40 ns on sign-off's extraction. The next step is to keep the
+branch-point drivers' wires on met3 and met4 with a wider rule and to judge
+the tree on an estimate that charges those layers, which the tree stage
+does not yet have.
+
 RTL freeze
 ----------
 
