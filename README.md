@@ -44,7 +44,7 @@ is closing-4's unless the row names another run.
 |---|---|---|---|
 | ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | sign-off `bench` (900); runs record workload-seeds |
 | idle-link latency | <= 226.66 ns | 149.62 ns | sign-off `bench` |
-| setup and hold, both modes, every corner, with OCV | >= 0 | setup +0.394 ns at ss (func); hold +0.019 ns at ff, on the pkt_data inputs (+0.110 ns at tt, +0.371 ns at ss); 46 of 46 items | sign-off `slack` |
+| setup and hold, both modes, every corner, with OCV | >= 0 | setup +0.394 ns at ss (func); hold +0.019 ns at ff, on the pkt_data inputs (+0.110 ns at tt, +0.371 ns at ss); 46 of 46 items. Paths through the SRAMs are timed on their typical-only Liberty view at every corner, so their ss and ff figures are estimates; the worst setup and hold paths above do not pass through a macro | sign-off `slack` |
 | recovery and removal | >= 0 | recovery +3.92 ns at ss, removal +0.055 ns at ff | sign-off `slack` |
 | insertion, clk_core, ss with OCV | <= 3.5 ns | 4.40 ns (mean 3.92 ns); missed by three tree structures | `make clock-tree-check` on sign-off's extraction |
 | insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.19 ns | same |
@@ -163,8 +163,8 @@ is closing-4's unless the row names another run.
 ## Release 1.0
 
 Release 1.0 is the design, flow and checks of 8b14fa8, with the layout of
-run closing-4. The commit tagged `release-1.0` declares it, and the
-commits from 8b14fa8 to it change only documents and pictures. On
+run closing-4. Commit 117e64d declares it, and the commits from 8b14fa8
+to it change only documents and pictures. On
 closing-4's build, `signoff run signoff/lpm_rtb.toml --release` gave
 SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and faults not
 applicable), with the figures of runs/signoff.csv. The hand-off views of
