@@ -27,6 +27,7 @@ module lpm_far_end #(
   // - wrong_length(n, length): the next n ACK or NAK frames are sent with length symbols (6 or 8)
   // - reset_expectations(): expected sequence numbers to 0 and pending messages cleared, after por_n
   // - announce_link_reset(): forward-link errors and cut frames are allowed until the next training ends
+  // - keep_frame_over_stop(): the next clk_bcr stop keeps the frame in progress, whose remaining symbols follow the restart
   // Variables:
   // - full_rate_capable [1], reply_at_full_rate [1], reply_at_half_rate [1]
   // - ack_hold [0]: holds the protocol's ACKs and NAKs, which coalesce meanwhile
@@ -75,6 +76,7 @@ module lpm_far_end #(
   int unsigned wrong_length_remaining = 0;
   int unsigned wrong_length_symbols = 8;
   bit          reset_announced = 1'b0;
+  bit          keep_frame = 1'b0;
   message_t    injected[$];
 
   // PROTOCOL STATE
@@ -135,6 +137,10 @@ module lpm_far_end #(
   task automatic wrong_length(input int unsigned count, input int unsigned length);
     wrong_length_remaining = count;
     wrong_length_symbols = length;
+  endtask
+
+  task automatic keep_frame_over_stop();
+    keep_frame = 1'b1;
   endtask
 
   task automatic announce_link_reset();
@@ -504,12 +510,17 @@ module lpm_far_end #(
     logic [7:0] value;
 
     // A stopped clock means the receiver was reset or lost the line, so
-    // any frame in progress is abandoned and idles lead the next frame.
+    // any frame in progress is abandoned and idles lead the next frame,
+    // unless the frame was kept to test the receiver's reset.
     // The running disparity carries on, since the symbol set before the
     // stop is the first one sampled after it.
     if ($realtime - last_back_edge > 200.0) begin
-      frame_index = frame_length;
-      gap_remaining = reply_gap;
+      if (keep_frame) begin
+        keep_frame = 1'b0;
+      end else begin
+        frame_index = frame_length;
+        gap_remaining = reply_gap;
+      end
     end
     last_back_edge = $realtime;
 

@@ -14,6 +14,7 @@ module lpm_phy (
   // - unplug(link), plug(link): cable out or in, seq_lock falls and clk_bcr stops while out
   // - lose_lock(link, duration_ns): seq_lock low at once for duration_ns, then high again if the lane is on
   // - set_lock_delay(ns): time from lane on and plugged to seq_lock high [1000]
+  // - hold_bcr(link), release_bcr(link): clk_bcr stopped after its current cycle, and started again
   // Variables:
   // - rate_settle [300.0]: ns that clk_ftx is held low when seq_half_rate changes
   // - stop_bcr_without_lock [0]: 1 also stops clk_bcr while seq_lock is low
@@ -26,6 +27,7 @@ module lpm_phy (
 
   bit   [1:0]  plugged = 2'b11;
   bit   [1:0]  holding = 2'b00;
+  bit   [1:0]  bcr_held = 2'b00;
   logic [1:0]  lane_ready;
   logic [1:0]  bcr_runs;
   logic [1:0]  clk_bcr;
@@ -33,8 +35,8 @@ module lpm_phy (
 
   assign lane_ready[0] = seq_lane_en[0] === 1'b1 && plugged[0] && !holding[0];
   assign lane_ready[1] = seq_lane_en[1] === 1'b1 && plugged[1] && !holding[1];
-  assign bcr_runs[0] = seq_lane_en[0] === 1'b1 && plugged[0] && (!stop_bcr_without_lock || seq_lock[0]);
-  assign bcr_runs[1] = seq_lane_en[1] === 1'b1 && plugged[1] && (!stop_bcr_without_lock || seq_lock[1]);
+  assign bcr_runs[0] = seq_lane_en[0] === 1'b1 && plugged[0] && !bcr_held[0] && (!stop_bcr_without_lock || seq_lock[0]);
+  assign bcr_runs[1] = seq_lane_en[1] === 1'b1 && plugged[1] && !bcr_held[1] && (!stop_bcr_without_lock || seq_lock[1]);
   assign clk_bcr0 = clk_bcr[0];
   assign clk_bcr1 = clk_bcr[1];
 
@@ -44,6 +46,14 @@ module lpm_phy (
 
   task automatic plug(input int link);
     plugged[link] = 1'b1;
+  endtask
+
+  task automatic hold_bcr(input int link);
+    bcr_held[link] = 1'b1;
+  endtask
+
+  task automatic release_bcr(input int link);
+    bcr_held[link] = 1'b0;
   endtask
 
   task automatic set_lock_delay(input realtime delay_ns);

@@ -47,7 +47,7 @@ module lpm_rtb_tb;
   logic        hresp;
   logic [31:0] hrdata;
   logic        irq;
-  logic        por_n = 1'b0;
+  logic        por_n = 1'b1;
   logic        seq_wake = 1'b0;
   logic [1:0]  seq_lock;
   logic [1:0]  seq_lane_en;
@@ -60,6 +60,12 @@ module lpm_rtb_tb;
 
   // Single slave on the bus, so the bus ready is the slave's own.
   assign hready = hreadyout;
+
+  // POWER-ON
+  // por_n falls at time zero instead of starting low. A signal that starts
+  // low has no falling edge, so the asynchronous resets would never assert
+  // and every flop would keep its random start.
+  initial por_n = 1'b0;
 
   initial begin
     real offset;
@@ -559,15 +565,14 @@ module lpm_rtb_tb;
   // CORE GATE AFTER POR_N
   // The core gate stays closed after por_n until the sequencer opens it,
   // which it can do only after the aon domain leaves reset two clk_aon edges
-  // later, so pkt_ready must stay low until then. Only a fall of por_n during
-  // the run arms the check, because a random start may leave the core
-  // unreset until its gate first opens.
-  bit      por_fell = 1'b0;
+  // later, so pkt_ready must stay low until then. Every fall of por_n arms
+  // the check, the one at time zero included.
+  bit      por_fell = 1'b1;
   int      aon_edges_after_por = 2;
   realtime por_rise_time = 0.0;
 
   always @(negedge por_n) begin
-    if ($realtime > 1.0) por_fell = 1'b1;
+    por_fell = 1'b1;
   end
 
   always @(posedge por_n) begin
@@ -2006,11 +2011,92 @@ module lpm_rtb_tb;
     set_replay(60_000, 8);
   endtask
 
+  // ACK FRAME CUT BY A CLOCK STOP
+  // Link 0 loses lock and clk_bcr0 stops in the middle of an ACK frame. A
+  // reset of link 0 (a retrain, or por_n) asserts and is released while the
+  // clock is stopped. The clock starts again with the frame's two CRC bytes
+  // and end code, which the receiver must not take, because a reset leaves
+  // it out of lock. Taken, ACK(O+1) would move O, or count a dropped message
+  // after por_n, where the window is empty.
+  localparam int CUT_STREAM = 1;
+  localparam int CUT_AT_SYMBOL = 4;              // first symbol sampled after the stop
+
+  task automatic cut_ack_frame(bit by_por);
+    stream_window_t start_window;
+    stream_window_t end_window;
+    int dropped_before;
+    int naks_before;
+    int dropped_after;
+    int naks_after;
+    logic [7:0] acked;
+    logic [7:0] oldest;
+    realtime start;
+    string reset_name;
+    reset_name = by_por ? "por_n" : "a retrain";
+
+    far_ack_hold(0, 1'b1);
+    send_packets(CUT_STREAM, 3, 2, 16);
+    wait_delivered(50_000.0);
+    wait_ns(1_000.0);
+    read_stream(CUT_STREAM, start_window);
+    read_counter(REG_DROPPED_MESSAGES, 0, dropped_before);
+    read_counter(REG_NAKS, 0, naks_before);
+    oldest = start_window.oldest;
+    acked = start_window.oldest + 8'd1;
+    // ACK(FF) after por_n would be ACK(O-1), which is neither taken nor counted
+    if (by_por && acked == 8'hFF) acked = 8'h00;
+
+    u_far0.keep_frame_over_stop();
+    far_send(0, MESSAGE_ACK, CUT_STREAM, acked);
+    start = $realtime;
+    while (!(u_far0.frame_index == CUT_AT_SYMBOL + 1 && u_far0.frame_bytes[1] == 8'(MESSAGE_ACK)
+             && u_far0.frame_bytes[3] == acked)) begin
+      if ($realtime - start > 10_000.0) begin
+        fail($sformatf("ACK(%02x) frame never reached symbol %0d", acked, CUT_AT_SYMBOL));
+        break;
+      end
+      wait_ns(5.0);
+    end
+
+    // The poll ends within 5 ns of the falling edge, so the held clock
+    // gives no rising edge to the symbol just set.
+    mark_training();
+    u_phy.hold_bcr(0);
+    u_phy.lose_lock(0, 1_000.0);
+    if (by_por) begin
+      wait_ns(100.0);
+      power_on(1000.0);
+      driver_on = 1'b1;
+      oldest = 8'h00;
+      dropped_before = 0;
+      naks_before = 0;
+    end else begin
+      far_announce(0);
+    end
+    wait_retrained(2'b01, 50_000.0);
+    u_phy.release_bcr(0);
+    wait_links_up(2'b11, 150_000.0);
+    wait_ns(2_000.0);
+
+    read_stream(CUT_STREAM, end_window);
+    read_counter(REG_DROPPED_MESSAGES, 0, dropped_after);
+    read_counter(REG_NAKS, 0, naks_after);
+    if (end_window.oldest != oldest) begin
+      fail($sformatf("cut ACK(%02x) taken after %s: O %02x, expected %02x", acked, reset_name, end_window.oldest, oldest));
+    end
+    if (dropped_after != dropped_before || naks_after != naks_before) begin
+      fail($sformatf("cut ACK(%02x) taken after %s: DROPPED_MESSAGES %0d, NAKS %0d, expected %0d and %0d",
+                     acked, reset_name, dropped_after, naks_after, dropped_before, naks_before));
+    end
+    far_ack_hold(0, 1'b0);
+  endtask
+
   // TEST: RESET_POR
   // The first power-on starts from a random state when the run adds
   // +verilator+rand+reset+2. Later rounds assert por_n alone in mid-traffic
   // at its minimum length, once together with both link resets, and offer a
-  // first word and an AHB transfer from the first cycle after reset.
+  // first word and an AHB transfer from the first cycle after reset. The
+  // last power-on comes while clk_bcr0 is stopped inside an ACK frame.
   task automatic test_reset_por();
     offer_t offer;
     real bring_up [$];
@@ -2108,6 +2194,9 @@ module lpm_rtb_tb;
         fail($sformatf("power-on %0d reached training %0.1f ns after the lanes, a wake %0.1f ns", i, bring_up[i], wake_bring_up));
       end
     end
+
+    cut_ack_frame(1'b1);
+    expect_settled(20_000.0);
   endtask
 
   // The ahb domain leaves reset two hclk edges after por_n rises, so the
@@ -2130,7 +2219,8 @@ module lpm_rtb_tb;
 
   // TEST: RESET_LINK
   // Review cases: a link reset in each cycle of an ACK transfer, and the
-  // scoreboard takes no message from a link in reset.
+  // scoreboard takes no message from a link in reset. A retrain while
+  // clk_bcr0 is stopped inside an ACK frame comes first.
   task automatic test_reset_link();
     int link;
     int other;
@@ -2143,6 +2233,7 @@ module lpm_rtb_tb;
     stream_window_t window;
     start_block();
     set_replay(8_000, 8);
+    cut_ack_frame(1'b0);
     auto_streams = 8'hFF;
     auto_idle_percent = 10;
     auto_traffic = 1'b1;
