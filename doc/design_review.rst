@@ -303,3 +303,109 @@ extraction rules. Results are from the closing run (runs record closing).
        number of inversions.
      - Sign-off ``equiv`` and ``gatesim`` on the final netlist.
      - Sign-off slack passed (45 of 45 items), equivalence and gate-level bench passed on the ECO netlist.
+
+Four-way tree review
+--------------------
+
+The four-way and branch-point structures (specification, Clock trees) were
+reviewed by a reviewer who had only the requirements and that section. The
+reviewer rebuilt each latest path in OpenSTA with the kit's ss_100C_1v60
+Liberty and hand-written RC ladders at 0.22 fF/um and 1.14 ohm/um. The
+results are from the tree-stage trials on closing-4's placement
+(``make tree-trial``). Neither structure was routed, so no finding has a
+result from a routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 27 24 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - The branch-point table, recomputed stage by stage.
+     - note
+     - None needed.
+     - The reviewer's model against ``make tree-trial``.
+     - Agrees within 0.04 ns a stage (3.37 against 3.51 ns before the
+       trunk repeater).
+   * - The four-way table is optimistic at levels 4 to 1 (0.05 to 0.12 ns a
+       stage at the largest loads).
+     - note
+     - The table gives the loads on the latest path, which are below the
+       level's largest. The structure is rejected either way.
+     - ``make tree-trial TRIAL_STRUCTURE=four-way``.
+     - 4.31 ns on the trial's path; 4.63 ns in the model at the largest loads.
+   * - The released table's root row (0.14 ns for a clkinv_16 on a 1 mm
+       trunk) and its load-limit column do not describe the latest path.
+     - should fix
+     - The specification now gives the latest path's arrivals on sign-off's
+       extraction of closing-4 beside the placement estimate.
+     - Sign-off extraction of closing-4, read with OpenSTA.
+     - 0.49 ns at the gate, 0.73 ns at the root, 4.40 ns at the pin.
+   * - The released miss is nine stages of about 0.45 ns, not only the four
+       trunk levels; the text's sum did not add up.
+     - should fix
+     - The text was corrected.
+     - Same path.
+     - Corrected.
+   * - The text expected the routed layout to read lower than the estimate,
+       while every run read later.
+     - should fix
+     - The text was corrected: the routed layout reads later (4.42 against
+       4.18 ns in run closing), and layer choice alone takes the released
+       tree only from 4.25 to 3.99 ns in the reviewer's model.
+     - Runs closing and closing-4.
+     - Corrected.
+   * - With its nets above level 1 at met3 and met4 resistance, the
+       branch-point structure reads 0.33 ns less (3.04 ns in the model),
+       about 3.4 to 3.5 ns at sign-off with no margin.
+     - should fix
+     - Not done: the flow has no rule that keeps those nets on met3 and met4,
+       and the tree stage's estimate has one resistance for all clock wire.
+     - A layer rule, an estimate at those layers and one routed trial.
+     - Open.
+   * - clk_core insertion stays over the 3.5 ns cap, and no structure is
+       shown to meet it.
+     - blocking
+     - The miss stays in signoff/pending with its best figure.
+     - ``make clock-tree-check`` in the release run.
+     - Open.
+   * - The skew bar is applied to a spread of mean arrivals before any
+       balance, where the released tree's leaf outputs spread as much.
+     - should fix
+     - Neither structure is rejected on skew now; both miss on insertion.
+       A routed trial would read max minus min after the ECO balance.
+     - ``make clock-tree-check``.
+     - Open with the routed trial.
+   * - The plan holds clock pins to 150 ps at tt only, while the
+       requirements ask for every tree pin at every corner where the SDC
+       limits clock-path slew.
+     - blocking (as raised)
+     - The SDC sets no clock-path slew limit, so that clause does not apply.
+       The clock-pin slew at tt is sign-off's ``clocks`` check.
+     - Sign-off ``clocks``.
+     - Passed in closing-4 (40 of 40 items).
+   * - The ECO balance steps drivers down with no slew guard (a clkinv_4 on
+       a branch-point wire would give 0.64 to 0.88 ns at ss), and a leaf
+       stepped to clkinv_8 can exceed the split trigger.
+     - should fix
+     - Not done for the branch-point structure, which was not routed. On the
+       released tree sign-off's ``electrical`` check reads every pin.
+     - Sign-off ``electrical``.
+     - Released tree: no pin over a limit in closing-4.
+   * - Branch-point centres moved out of a macro lengthen the children's
+       wires unevenly; a detour on met1 or met2 gives the layer saving back;
+       a balance at ss leaves about 0.09 ns of skew a step at ff.
+     - should fix
+     - Not done; these need the routed trial.
+     - ``make clock-tree-check`` at ss and ff on a routed trial.
+     - Open.
+   * - The ungated synchronizer chain shares only the port with the tree,
+       so it has no CRPR credit; a direct flop-to-flop path to it would
+       need hold buffers.
+     - note
+     - Hold is sign-off's at ff on the final layout.
+     - Sign-off ``slack`` (hold at ff).
+     - Passed in closing-4; read again in the release run.

@@ -778,13 +778,21 @@ placement of route-final (run record cts-inverter).
 The trunk from the gate at the north edge to level 6 in the die centre is
 about 1 mm, and each of levels 6 to 3 spans 0.4 to 0.8 mm of wire with a fan-out
 of two or three. Those four levels cost 0.38 to 0.77 ns each, 1.9 to 2.3 ns
-together, and the gate adds 0.5 ns, so the sum is about 4.1 ns against the
-3.5 ns cap. Wider fan-outs at these levels would load a clkinv_16 past
+together, the gate 0.5 ns, and the root and levels 2 to 0 another 1.3 to
+1.5 ns, so the sum is about 4.1 ns against the 3.5 ns cap: nine stages of
+about 0.45 ns each. On sign-off's extraction of run closing-4 the latest
+clk_core sink's path reads 0.49 ns at the gate output, 0.73 at the root,
+1.56, 2.04, 2.53, 3.27, 3.77, 4.15 and 4.38 ns at levels 6 to 0 and 4.40 ns
+at the pin, the root net taking 0.27 ns of wire delay on 650 um of met1 and
+met2 among its 1.4 mm. Wider fan-outs at these levels would load a clkinv_16 past
 0.5 pF, where its own delay and the next stage's slew rise faster than a level is
 saved. The estimate charges all clock wire at the routed average of met1 to
-met4 (1.1 to 1.3 ohm/um at ss), where the trunk levels route on met3 and met4
-(0.23 ohm/um), so the extracted figure of the routed layout is expected to
-be somewhat lower. The run records have the figure of the final layout.
+met4 (1.1 to 1.3 ohm/um at ss), where the trunk levels route mostly on met3
+and met4 (0.23 ohm/um). The routed layout still reads later than the
+estimate (4.42 against 4.18 ns in run closing), since the leaves' met1 and
+met2 wiring is longer than their Steiner estimate and the upper nets do not
+keep to met3 and met4 everywhere. The run records have the figure of each
+final layout.
 
 The ECO stage on the routed layout balances the trees with the final
 extraction at ss_100C_1v60. A leaf whose farthest clock pin has more than
@@ -840,7 +848,8 @@ extraction. The trial builds the clk_core tree alone, so the port still
 drives the two enable synchronizers ahead of their delay chain (0.10 ns to
 the gate against 0.04 ns in sign-off) and no timing repair follows. The
 released structure reads 4.07 ns there, against 4.18 ns at the flow's tree
-stage.
+stage, and gets 479 register leaves where the flow planned 474 (cause not
+traced).
 
 Four-way. The leaves are planned as in the released tree. Each level above
 is cut into groups of four neighbours, each cut along the longer side of
@@ -915,13 +924,13 @@ register sinks spread over 0.73 ns. A group of four neighbours at levels
 0.58 pF and the slew reaches 0.5 ns. The two stages saved do not pay for
 the slower ones, so this structure is worse than the released one.
 
-Branch-point. The levels are grouped as in the released tree, no driver
-above the leaves is sized down, and each driver from level 2 up stands at
-the centre of its parent's group. It drives one wire to the centre of its
-own group, where its children stand together, instead of a star from its
-own centre to children spread apart. The same wire is driven, but each
-driver carries one branch of it. A driver then sees 0.2 to 0.26 pF and a
-stage costs 0.22 to 0.46 ns.
+Branch-point. The levels are grouped as in the released tree and no driver
+above the leaves is sized down. Each driver from level 1 up stands at the
+centre of its parent's group and drives one wire to the centre of its own
+group, where its children stand together, instead of a star from its own
+centre to children spread apart. The same wire is driven, but each driver
+carries one branch of it, 0.15 to 0.26 pF. The top driver stands halfway
+along the trunk from the gate, as a repeater.
 
 .. list-table::
    :header-rows: 1
@@ -929,7 +938,7 @@ stage costs 0.22 to 0.46 ns.
    * - level
      - drivers
      - fan-out
-     - load (pF)
+     - load on the path (pF)
      - output arrival (ns)
      - output slew (ns)
    * - root gate sdlclkp_4
@@ -938,66 +947,71 @@ stage costs 0.22 to 0.46 ns.
      - 0.043
      - 0.58
      - 0.22
-   * - root clkinv_16 (trunk)
+   * - root clkinv_16, first half of the trunk
      - 1
      - 1
-     - 0.28
-     - 0.86
-     - 0.24
-   * - 6 (die centre)
+     - 0.15
+     - 0.81
+     - 0.17
+   * - 6, second half of the trunk
      - 1
      - 2
-     - 0.08
-     - 1.38
-     - 0.16
+     - 0.21
+     - 1.11
+     - 0.20
    * - 5
      - 2
      - 2
      - 0.22
-     - 1.61
-     - 0.23
+     - 1.51
+     - 0.25
    * - 4
      - 4
      - 3
      - 0.21
-     - 2.01
+     - 1.93
      - 0.25
    * - 3
      - 11
      - 4
      - 0.26
-     - 2.41
+     - 2.32
      - 0.28
    * - 2
      - 28
      - 3
-     - 0.19
-     - 2.86
-     - 0.25
+     - 0.17
+     - 2.76
+     - 0.22
    * - 1
      - 86
      - 8
      - 0.26
-     - 3.24
+     - 3.14
      - 0.28
    * - 0 (leaves)
      - 497
      - 15
      - 0.08
-     - 3.51
+     - 3.41
      - 0.17
 
-The latest sink is at 3.51 ns and the mean arrivals spread over 0.56 ns.
-The estimate charges every clock wire at the routed average of
-1.14 ohm/um across and 1.30 ohm/um up (maximum RC), where met3 and met4 are
-0.23 ohm/um, so each long branch costs 0.1 to 0.3 ns more in the estimate
-than on those layers (the trunk from the gate, in level 6's arrival, about
-0.25 ns). Neither structure reaches 3.2 ns, and the branch-point spread is
-over 0.45 ns, so neither was routed. The released tree stays, with its
-insertion of 4.40 ns on sign-off's extraction. The next step is to keep the
-branch-point drivers' wires on met3 and met4 with a wider rule and to judge
-the tree on an estimate that charges those layers, which the tree stage
-does not yet have.
+Each arrival includes the wire into the driver. The latest sink is at
+3.41 ns and the mean arrivals of the register sinks spread over 0.58 ns
+before any balance. The estimate charges every clock wire at the routed
+average of 1.14 ohm/um across and 1.30 ohm/um up (maximum RC), where met3
+and met4 are 0.23 ohm/um, and here the wires into levels 6 to 2 take 0.07
+to 0.14 ns each. An independent model of this structure with the nets
+above level 1 at 0.23 ohm/um reads 0.33 ns less (*lpm_rtb design review*,
+Four-way tree review), which would put the estimate near 3.1 ns, but only if the
+router keeps those nets on met3 and met4, which the flow does not yet hold
+it to.
+
+Neither structure reaches 3.2 ns at the tree stage, so neither was routed,
+and the released tree stays with its insertion of 4.40 ns on sign-off's
+extraction. The next step is a layer rule that keeps the branch-point
+drivers' wires on met3 and met4, a tree-stage estimate that charges them at
+those layers' resistance, and one routed trial to read the extraction.
 
 RTL freeze
 ----------

@@ -94,8 +94,9 @@ proc ::lpm_tree::trial_plan {sinks grouping limits sized} {
 # BRANCH POINTS
 # Each driver from the given level up moves to the centre of its parent's
 # group, so that it drives one wire to its own group's centre, where its
-# children stand together, in place of a star to children spread apart.
-proc ::lpm_tree::at_branch_points {levels first} {
+# children stand together, in place of a star to children spread apart. The
+# top driver moves halfway to the root, as a repeater on the trunk.
+proc ::lpm_tree::at_branch_points {levels first root_xy} {
     set placed $levels
     for {set level $first} {$level < [llength $levels] - 1} {incr level} {
         foreach parent [lindex $levels [expr {$level + 1}]] {
@@ -106,6 +107,10 @@ proc ::lpm_tree::at_branch_points {levels first} {
             }
         }
     }
+    lassign $root_xy root_x root_y
+    lassign [lindex $levels end 0] x y
+    lset placed end 0 0 [expr {($x + $root_x) / 2.0}]
+    lset placed end 0 1 [expr {($y + $root_y) / 2.0}]
     return $placed
 }
 
@@ -113,7 +118,7 @@ proc ::lpm_tree::at_branch_points {levels first} {
 # released: the flow's plan (flow/clock_repair.tcl)
 # four-way: groups of four neighbours above the leaves, no sizing down
 # branch-point: the released grouping, no sizing down above the leaves, and
-# drivers from level 2 up at their parent's branch point
+# drivers from level 1 up at their parent's branch point
 set gate u_clocks.u_core_gate.u_cell
 set gate_net [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
 set sinks [::lpm_tree::input_sinks $gate_net]
@@ -125,7 +130,8 @@ switch $structure {
         set levels [::lpm_tree::trial_plan $sinks four {0.12 0.30 0.60} 0]
     }
     branch-point {
-        set levels [::lpm_tree::at_branch_points [::lpm_tree::trial_plan $sinks bisect {0.12 0.30 0.35 0.40 0.45 0.50} 0] 2]
+        set levels [::lpm_tree::at_branch_points [::lpm_tree::trial_plan $sinks bisect {0.12 0.30 0.35 0.40 0.45 0.50} 0] 1 \
+            [::lpm_tree::inst_xy $gate 8.0 0.0]]
     }
     default {
         utl::error FLW 970 "unknown tree structure $structure"
