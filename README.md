@@ -98,7 +98,10 @@ is closing-4's unless the row names another run.
   wait bound (now stated in the specification), gated clock pulses in
   sleep in the stop/restart check, and, in the bench, pkt_ready held low
   after por_n until the aon domain has left reset, which catches a core
-  gate enable stuck at 1 (mutant 104).
+  gate enable stuck at 1 (mutant 104). That check is armed from time zero,
+  so the first power-on of every test is checked, and the bench cuts an ACK
+  frame with a clk_bcr0 stop across a retrain and across por_n, which a
+  receiver without reset fails.
 - The stop/restart check with the layout's delays (`make stop-restart-sdf`):
   the SDF of each corner is written from a copy of the database with plain
   names, the interconnect delays are moved into the netlist, and Icarus
@@ -118,15 +121,18 @@ is closing-4's unless the row names another run.
 
 ## Open
 
-- clk_core insertion: three tree structures miss 3.5 ns (route-final's
+- clk_core insertion: three routed tree structures miss 3.5 ns (route-final's
   trunk and tree builder 4.80 ns, the scripted inverter tree 4.42 ns before
   the ECO stage in closing-2 and 4.40 ns after it in closing-4, the
-  scripted tree with clkbuf_16 upper levels 4.25 ns at the tree stage). The
-  four upper levels that carry the clock from the gate at the north edge
-  across the core cost 1.9 to 2.3 ns and the gate 0.5 ns. It stands in
-  signoff/pending as a row of the project's own check. The limit is likely
-  to misstate the requirements for this floorplan and the kit's clock cells
-  at ss, which the specification's Clock trees section derives.
+  scripted tree with clkbuf_16 upper levels 4.25 ns at the tree stage), and
+  two more read over the 3.2 ns bar at the tree stage and were not routed:
+  a four-way tree, 4.31 ns, and a branch-point tree, whose drivers stand at
+  their parent's group centre and drive one wire each, 3.41 ns (runs record
+  tree-trials). The released tree's nine stages cost about 0.45 ns each.
+  An independent review puts the branch-point tree near 3.1 ns at the tree
+  stage if its upper nets keep to met3 and met4, which needs a layer rule
+  the flow does not have yet. The miss stands in signoff/pending as a row
+  of the project's own check.
 - The worst hold is +0.019 ns at ff, on the pkt_data inputs against their
   port budget. The ECO stage repairs hold to a 0.05 ns margin on the flow's
   constraints and read +0.051 ns at its end, so sign-off's func constraints
@@ -138,14 +144,12 @@ is closing-4's unless the row names another run.
 - Routing again in the same session after a router stop starts from the
   stopped attempt's wires and did not converge in trials; the ECO stage
   keeps it only as the last resort, and closing-4 did not need it.
-- A synchronizer's lost reset (mutant 7) survives. The bcr0 reset leaves its
-  synchronizer only after two clk_bcr0 edges, which load the unreset flop
-  with its neighbour's reset value whatever its start state, so in func
-  mode it changes nothing at any port. Only with test_mode at 1, where the
-  reset bypasses the synchronizer, do the snapshots come one clk_bcr0 cycle
-  later, and the specification sets no snapshot timing.
-- The bench's start-up check on pkt_ready is armed only by a fall of por_n
-  during a run, so the first power-on of each test is not checked.
+- A synchronizer's lost reset (mutant 7) survives the bench's new case of
+  an ACK frame cut by a clk_bcr0 stop across a link reset: the bcr0 reset
+  spans two clk_bcr0 edges, which load the unreset flop before the domain
+  leaves reset, so in func mode it changes nothing at any port. Only with
+  test_mode at 1 can a snapshot come one clk_bcr0 cycle later, and the
+  specification sets no snapshot timing (runs record mutants).
 - The timed stop/restart check carries no packet traffic, Icarus skips the
   SDF's timing checks, and the SRAMs keep their behavioural delays. In
   closing-4 it was run by hand on the layout, since the clone's commit
