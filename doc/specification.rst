@@ -1007,6 +1007,12 @@ Four-way tree review), which would put the estimate near 3.1 ns, but only if the
 router keeps those nets on met3 and met4, which the flow does not yet hold
 it to.
 
+Read on a global route with the flow's layer settings, whose layer
+assignment the estimate then charges layer by layer, the branch-point
+structure gives 3.21 ns and the released one 3.96 ns. The released tree
+reads 0.44 ns more on sign-off's extraction of closing-4, so the
+branch-point structure would read about 3.65 ns there.
+
 Neither structure reaches 3.2 ns at the tree stage, so neither was routed,
 and the released tree stays with its insertion of 4.40 ns on sign-off's
 extraction. The next step is a layer rule that keeps the branch-point

@@ -147,6 +147,16 @@ set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+
+# With TRIAL_ESTIMATE global_route the tree is read again on a global route
+# with the flow's layer settings, whose layer assignment the estimate then
+# charges layer by layer.
+if {[info exists ::env(TRIAL_ESTIMATE)] && $::env(TRIAL_ESTIMATE) eq "global_route"} {
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    source flow/global_route.tcl
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+}
 report_clock_latency -clock clk_core
 
 # The spread of the sinks on the leaves, from the arrivals that the SDC's
@@ -179,6 +189,7 @@ if {$latest eq "" || ![llength $times]} {
 }
 report_checks -path_delay max -corner slow -through [get_pins [lindex $latest 1]] -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3
-puts [format "TRIAL %s: latest %.2f ns at %s, mean arrivals %.2f to %.2f ns (spread %.2f ns) over %d sinks on the leaves" $structure \
+puts [format "TRIAL %s%s: latest %.2f ns at %s, mean arrivals %.2f to %.2f ns (spread %.2f ns) over %d sinks on the leaves" $structure \
+    [expr {[info exists ::env(TRIAL_ESTIMATE)] ? " ($::env(TRIAL_ESTIMATE))" : ""}] \
     [lindex $latest 0] [lindex $latest 1] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
