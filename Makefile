@@ -23,19 +23,30 @@ include scripts/tree_trial.mk
 # before the resizer, so the chains exist only from 3_place on), the early
 # constraint check on the placed database and the floorplan and scan check.
 # The flow through placement runs beside the source checks, which need no
-# layout, so that CI takes the longer of the two and not their sum.
+# layout, so that CI takes the longer of the two and not their sum. The
+# source checks are niced because they end long before placement and should
+# not take a core from synthesis. The early check, the floorplan check and
+# its bad case then run side by side.
 ci:
 	signoff lock
 	@mkdir -p build
 	@$(MAKE) --no-print-directory place > build/ci_place.log 2>&1 & place=$$!; \
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci; checks=$$?; \
+	nice -n 10 signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci; checks=$$?; \
 	wait $$place; placed=$$?; \
 	tail -n 5 build/ci_place.log; \
 	if [ $$placed != 0 ]; then tail -n 40 build/ci_place.log; echo "make place failed"; fi; \
 	test $$checks = 0 && test $$placed = 0
-	signoff run $(CONFIG) --early $(LPM_RESULTS)/3_place.odb --out build/signoff/early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
+	@$(MAKE) --no-print-directory check-floorplan > build/ci_floorplan.log 2>&1 & floorplan=$$!; \
+	$(MAKE) --no-print-directory check-floorplan-bad > build/ci_floorplan_bad.log 2>&1 & bad=$$!; \
+	signoff run $(CONFIG) --early $(LPM_RESULTS)/3_place.odb --out build/signoff/early; early=$$?; \
+	wait $$floorplan; floorplanned=$$?; \
+	wait $$bad; refused=$$?; \
+	echo "make check-floorplan"; cat build/ci_floorplan.log; \
+	echo "make check-floorplan-bad"; cat build/ci_floorplan_bad.log; \
+	test $$early = 0 || echo "signoff run --early failed"; \
+	test $$floorplanned = 0 || echo "make check-floorplan failed"; \
+	test $$refused = 0 || echo "make check-floorplan-bad failed"; \
+	test $$early = 0 && test $$floorplanned = 0 && test $$refused = 0
 
 # SIGN-OFF
 # The whole flow to GDS and its ECO stage, the sign-off command in both modes
