@@ -157,12 +157,14 @@ is closing-4's unless the row names another run.
 - The IR figure holds every met5 strap at the supply along its length; the
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
-- CI takes 24 to 26 minutes against the 20 aimed at (1,449 s in the last
-  landing's CI, 1,534 s for `.ci/run` in a fresh clone at ed7ba22). The flow from synthesis to the placed database, which the
-  early sign-off and the floorplan check read, took 18 minutes 41 seconds on
-  8 threads in closing-3 (00:47:14 to 01:05:55), and the source checks run
-  beside it; the rest is the early sign-off run and the floorplan checks
-  after placement, which were not timed apart.
+- CI takes 19.5 to 25.5 minutes against the 20 aimed at: two fresh-clone
+  runs of 117e64d with the CI change of d20138c, with an empty HOME, took 19 min 32 s and 25 min 32 s, the
+  second beside an 8-thread detailed route (23 min 31 s before the change on
+  the same machine). Global placement and its resizing take 14 to 19.5
+  minutes with the machine's load and set the floor. Two make-file changes
+  that would take about 40 s of make parsing off the flow (VERILOG_FILES
+  set once, and synthesis run as one step) change flow inputs and are left
+  for a later flow change.
 
 ## Release 1.0
 
@@ -217,11 +219,11 @@ The test command, which CI runs:
 
 It runs `signoff lock`, then `signoff run signoff/lpm_rtb.toml --only
 lock,design,bench,mutants,coverage` beside the flow through placement,
-then `signoff run --early` on the placed database, and the floorplan and
-scan check with its bad case. `.ci/run` in a fresh clone at ed7ba22,
-which differs from the release only in documents, passed in 25 minutes 34
-seconds with an empty HOME on an otherwise idle machine, against the 20
-minutes that CI aims at.
+then `signoff run --early` on the placed database, the floorplan and scan
+check and its bad case side by side. `.ci/run` in a fresh clone of 117e64d
+with the CI change of d20138c
+passed in 19 minutes 32 seconds with an empty HOME, and in 25 minutes 32
+seconds beside a detailed route, against the 20 minutes that CI aims at.
 
 `make signoff` builds the flow to GDS, the ECO stage on the routed
 database (`make eco`, in `build/lpm_rtb/eco`), runs the whole `signoff run`
