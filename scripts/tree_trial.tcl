@@ -193,3 +193,8 @@ puts [format "TRIAL %s%s: latest %.2f ns at %s, mean arrivals %.2f to %.2f ns (s
     [expr {[info exists ::env(TRIAL_ESTIMATE)] ? " ($::env(TRIAL_ESTIMATE))" : ""}] \
     [lindex $latest 0] [lindex $latest 1] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
+
+# For the tree picture (make picture-clock PICTURE_DB=...)
+if {[info exists ::env(TRIAL_SAVE_DB)] && $::env(TRIAL_SAVE_DB) ne ""} {
+    write_db $::env(TRIAL_SAVE_DB)
+}
