@@ -24,36 +24,30 @@ of the same layout.*
 
 ## Status
 
-Release 1.0. Signed off at every target of the sign-off command: a whole
-`signoff run` on the layout of run closing-4 gave SIGNOFF PASS at 8b14fa8,
-and so did `signoff run --release` on the same build. One target
-that the project checks itself is missed: clk_core insertion is 4.40 ns at
-ss_100C_1v60 against 3.5 ns, missed by three tree structures, and stands in
-signoff/pending. Run closing-4 is `make signoff SIGNOFF_FLAGS=--record` at
-f99c611 in the clone of closing-3, whose flow results from an empty build
-(flow inputs as at 5943077, RTL frozen at f3ad0a1) stood, so the ECO stage
-and every step after it ran again. `make signoff` has not been repeated
-from an empty build at the release commit; no commit since f99c611 changes
-an input of the flow or the ECO stage. Its first sign-off run failed only on the
-three pending rows under which nothing failed any more (antenna, slack,
-electrical), which 8b14fa8 removes, and its own checks all passed but the
-clock-tree check, which failed on that insertion alone. Every figure below
-is closing-4's unless the row names another run.
+Release 1.1. `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of
+aec32f5 with build/ empty (run release-1.1) built the flow, the ECO stage and
+the whole sign-off run, which gave SIGNOFF PASS with 29 checks passed (record written, not compared), and `signoff run --release`
+on the same build gave SIGNOFF PASS with 30 passed and the report marked a release. Of the project's own checks, those beside sign-off passed in the make, and those that read its extraction were run by hand on the same build while sign-off finished: all passed but the clock-tree check, which failed on clk_core insertion alone. The make's own run of those last checks was still going at the end of this session, so its final line was not read. One target that
+the project checks itself is missed: clk_core insertion is 4.41 ns at
+ss_100C_1v60 against 3.5 ns, and stands in signoff/pending. Release 1.0 is
+commit 117e64d (run closing-4), and a fresh clone of it with build/ empty
+reproduced closing-4's figures. Every figure below is release-1.1's unless
+the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | sign-off `bench` (900); runs record workload-seeds |
 | idle-link latency | <= 226.66 ns | 149.62 ns | sign-off `bench` |
-| setup and hold, both modes, every corner, with OCV | >= 0 | setup +0.394 ns at ss (func); hold +0.019 ns at ff, on the pkt_data inputs (+0.110 ns at tt, +0.371 ns at ss); 46 of 46 items. Paths through the SRAMs are timed on their typical-only Liberty view at every corner, so their ss and ff figures are estimates; the worst setup and hold paths above do not pass through a macro | sign-off `slack` |
-| recovery and removal | >= 0 | recovery +3.92 ns at ss, removal +0.055 ns at ff | sign-off `slack` |
-| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.40 ns (mean 3.92 ns); missed by three tree structures | `make clock-tree-check` on sign-off's extraction |
-| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.19 ns | same |
-| skew within a domain | <= 0.6 ns | ss: clk_core 0.443, clk_ftx 0.418, hclk 0.230, bcr0 0.087, bcr1 0.082, aon 0.030; ff: at most 0.273; both modes; every net annotated | same |
+| setup and hold, both modes, every corner, with OCV | >= 0 | setup +0.393 ns at ss (func); hold +0.052 ns at ff, a removal check from a reset synchronizer, and +0.075 ns on the pkt_data inputs in both modes (closing-4 +0.019 ns there); 45 of 45 items. Paths through the SRAMs are timed on their typical-only Liberty view at every corner, so their ss and ff figures are estimates; the worst setup and hold paths above do not pass through a macro | sign-off `slack` |
+| recovery and removal | >= 0 | recovery +3.95 ns at ss, removal +0.052 ns at ff | sign-off `slack` |
+| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.41 ns (earliest 3.97 ns); missed by three routed tree structures, and two more over the bar at the tree stage | `make clock-tree-check` on sign-off's extraction |
+| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.18 ns | same |
+| skew within a domain | <= 0.6 ns | ss: clk_core 0.445, clk_ftx 0.450, hclk 0.228, bcr0 0.086, bcr1 0.082, aon 0.030; ff: at most 0.268; both modes; every net annotated | same |
 | port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items | sign-off `clocks` |
 | slew, capacitance and fanout, port buffers | Liberty's | no pin over at any corner in either mode; every port buffered | sign-off `electrical` |
 | static IR drop | <= 3% per rail | 0.040% (0.718 mV on VPWR, 0.716 mV on VGND), with every met5 strap held at the supply | sign-off `ir` |
-| power on the bench workload | | 153.89 mW at tt_025C_1v80 | sign-off `power` |
-| idle standard-cell power | <= 15% of full load | 6.84% at ss (4.229 mW against 61.806 mW), 6.23% at tt | `make idle-power` |
+| power on the bench workload | | 153.93 mW at tt_025C_1v80 | sign-off `power` |
+| idle standard-cell power | <= 15% of full load | 6.88% at ss (4.252 mW against 61.835 mW), 6.27% at tt | `make idle-power` |
 | routing, LVS, parasitics | clean | clean | sign-off `routing`, `lvs`, `parasitics` |
 | DRC | clean | clean (the kit's deck; the SRAMs are the kit's, not checked inside; density not checked) | sign-off `drc` |
 | antennas | clean | 0 nets over the ratio | sign-off `antenna` |
@@ -61,7 +55,7 @@ is closing-4's unless the row names another run.
 | utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | `make check-floorplan` |
 | outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | sign-off `goals` |
 | mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 100% of the control draw (20 of 20, one more proved equivalent) | sign-off `mutants` |
-| coverage | 90% lines and branches | 99.45% lines, 98.27% branches | sign-off `coverage` |
+| coverage | 90% lines and branches | 99.59% lines, 98.43% branches | sign-off `coverage` |
 | scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | `make check-floorplan`, `make scan-shift` |
 | stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and the ECO netlist; with the layout's delays at ss and ff, pass (root gates and ten clock pins, no traffic) | `make stop-restart`, `make stop-restart-netlist`; `make stop-restart-sdf` at d9ced97 on this layout |
 | four-state simulation | no unknown control output | pass on the ECO netlist | `make xstate-netlist` |
@@ -114,6 +108,13 @@ is closing-4's unless the row names another run.
   makes is routed, and a flop with a pin on a net to be routed also loses
   its reset and set wires, which ended the router's stop on a pin without
   access point (DRT-1231).
+- Hold at the pkt_data inputs: the ECO stage reads the SDC again after each
+  extraction, so its port budgets rest on the register that sign-off picks
+  as the mean. Before, it picked that register once, on the tree before its
+  balance, and stopped its hold repair at +0.051 ns where sign-off read
+  +0.019 ns. In release-1.1 the stage's last reading was +0.052 ns, the
+  same as sign-off's worst removal at ff, and sign-off's worst hold is
+  +0.075 ns, on the pkt_data inputs.
 - Port buffers: the 27 scan ports get a buf_4 beside the port and clk_aon
   gets three clkbuf_16 repeaters from its port (flow/port_buffers.tcl).
 - `make signoff` runs the own checks that read no sign-off result beside
@@ -123,8 +124,9 @@ is closing-4's unless the row names another run.
 
 - clk_core insertion: three routed tree structures miss 3.5 ns (route-final's
   trunk and tree builder 4.80 ns, the scripted inverter tree 4.42 ns before
-  the ECO stage in closing-2 and 4.40 ns after it in closing-4, the
-  scripted tree with clkbuf_16 upper levels 4.25 ns at the tree stage), and
+  the ECO stage in closing-2, 4.40 ns after it in closing-4 and 4.41 ns in
+  release-1.1, the scripted tree with clkbuf_16 upper levels 4.25 ns at
+  the tree stage), and
   two more read over the 3.2 ns bar at the tree stage and were not routed:
   a four-way tree, 4.31 ns, and a branch-point tree, whose drivers stand at
   their parent's group centre and drive one wire each, 3.41 ns (runs record
@@ -133,10 +135,6 @@ is closing-4's unless the row names another run.
   stage if its upper nets keep to met3 and met4, which needs a layer rule
   the flow does not have yet. The miss stands in signoff/pending as a row
   of the project's own check.
-- The worst hold is +0.019 ns at ff, on the pkt_data inputs against their
-  port budget. The ECO stage repairs hold to a 0.05 ns margin on the flow's
-  constraints and read +0.051 ns at its end, so sign-off's func constraints
-  read 32 ps less there; the cause was not read.
 - Antenna repair leaves many diodes on the long SRAM read data nets: 33 on
   read_data_hi[5] of bank 2 after the flow, and 76 on read_data_lo[18] of
   bank 0 in closing-4's first electrical round. The ECO stage's split takes
@@ -165,6 +163,20 @@ is closing-4's unless the row names another run.
   that would take about 40 s of make parsing off the flow (VERILOG_FILES
   set once, and synthesis run as one step) change flow inputs and are left
   for a later flow change.
+
+## Release 1.1
+
+Release 1.1 is the design, flow and checks of aec32f5, with the layout of
+run release-1.1, which `make signoff` built from an empty build folder. It
+differs from release 1.0 in the ECO stage, which reads the SDC again after
+each extraction so that its port budgets rest on sign-off's reference
+registers, and in the bench, whose start-up check is armed at time zero and
+which cuts an ACK frame with a clk_bcr0 stop across a link reset. The RTL
+is unchanged (frozen at f3ad0a1). The commits after aec32f5 change
+documents, pictures, CI, the tree trial script and runs/signoff.csv, and
+none of them is an input of the flow, the ECO stage or the benches.
+On that build `signoff run signoff/lpm_rtb.toml --release` gave SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and faults not applicable), and runs/signoff.csv holds the figures of the make's `--record` run. The release keeps the open items above, clk_core insertion
+first.
 
 ## Release 1.0
 
