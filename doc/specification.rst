@@ -1019,6 +1019,33 @@ extraction. The next step is a layer rule that keeps the branch-point
 drivers' wires on met3 and met4, a tree-stage estimate that charges them at
 those layers' resistance, and one routed trial to read the extraction.
 
+Branch-point tree in the flow, prediction before its route. The flow's
+tree stage now builds clk_core as the branch-point structure, with the nets
+from the root down to level 2 (the outputs of levels 2 to 6 and of the
+root, 45 nets) on a non-default rule of 0.6 um width and 0.6 um spacing on
+met3 and met4. With the rule on level 1 as well (129 nets) global routing
+ended with 30 overflows next to the south bank row and failed, so level 1
+keeps the default rule. On the placement of run release-1.1 the stage reads
+clk_core's latest sink at 2.97 ns with every clock wire charged as a rule
+wire (232 ohm/mm, 192 fF/mm on met3 and 201 fF/mm on met4 at maximum RC,
+from OpenRCX on a test wire with a neighbour at 0.6 um on each side). On
+the flow's global route the latest leaf sink reads 3.04 ns (3.09 ns with
+the rule taken off the same routes). The two ungated synchronizer sinks
+read 3.36 ns there, as their 14 stacked clkbuf_4 were counted at the
+placement estimate; the ECO stage sets that chain to the clock's mean on
+each extraction. The released tree read 4.34 ns on the flow's own global
+route and 4.42 ns on the flow's extraction of the same route, 4.41 ns on
+sign-off's, so the offset between the flow's global route and sign-off was
+0.07 ns for that tree. The 0.44 ns quoted above compares the trial
+script's global route, not the flow's. Of the 0.08 ns, the root net took
+0.17 ns more on the detailed route, which carried 650 um of its 1.4 mm on
+met1 and met2. We therefore predict sign-off's clk_core insertion for the
+branch-point tree at 3.04 + 0.08 = 3.12 ns, and at most 3.3 ns should the
+router put two of its upper nets on met1 and met2 as it did the released
+root net, with the sink spread of 0.53 ns at the global route balanced to
+within 0.45 ns by the ECO stage. That is under the 3.4 ns bar, so the tree
+is routed.
+
 RTL freeze
 ----------
 

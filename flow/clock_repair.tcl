@@ -13,9 +13,15 @@ proc gate_net {gate} {
     return [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
 }
 
+# clk_core spans the whole core, so its drivers above the leaves stand at
+# their parents' branch points and keep clkinv_16, and its upper nets take
+# the wide rule
 set core_gate u_clocks.u_core_gate.u_cell
-set levels [::lpm_tree::plan [::lpm_tree::input_sinks [gate_net $core_gate]] $tree_limits $tree_masters $macro_leaf]
-::lpm_tree::build core [gate_net $core_gate] $levels [::lpm_tree::inst_xy $core_gate 8.0 0.0]
+set core_root_xy [::lpm_tree::inst_xy $core_gate 8.0 0.0]
+set levels [::lpm_tree::plan_grouped [::lpm_tree::input_sinks [gate_net $core_gate]] bisect $tree_limits 0]
+set levels [::lpm_tree::at_branch_points $levels 1 $core_root_xy]
+::lpm_tree::build core [gate_net $core_gate] $levels $core_root_xy
+::lpm_tree::upper_rule core 2
 
 # The two clk_ftx trees are one domain, so the shallower one is padded with
 # inverter pairs to the depth of the other
@@ -45,6 +51,15 @@ global_connect
 set ::clock_tree_built 1
 source $::env(LPM_SDC)
 set_propagated_clock [all_clocks]
+
+# CLK_CORE ON ITS RULE
+# clk_core's insertion is read once with every clock wire charged as a rule
+# wire on met3 and met4, and repair then goes back to the routed averages.
+::lpm_tree::rule_wire_rc
+estimate_parasitics -placement
+lassign [::lpm_tree::latest_latency clk_core] latest latest_pin
+utl::info FLW 985 [format "clk_core insertion %.3f ns at %s with rule wires" $latest $latest_pin]
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # UNGATED SINKS

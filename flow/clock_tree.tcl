@@ -365,3 +365,149 @@ proc ::lpm_tree::inst_xy {name dx dy} {
     lassign [[[ord::get_db_block] findInst $name] getLocation] x y
     return [list [expr {[microns $x] + $dx}] [expr {[microns $y] + $dy}]]
 }
+# GROUPS OF FOUR NEIGHBOURS
+# Each cut runs along the longer side of the points' box, at the count that
+# gives either side its share of the groups.
+proc ::lpm_tree::partition {points count} {
+    if {$count <= 1 || [llength $points] <= 1} {
+        return [list $points]
+    }
+    lassign [bbox $points] x0 y0 x1 y1
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set first [expr {$count / 2}]
+    set cut [expr {max(1, min([llength $sorted] - 1, round(double([llength $sorted]) * $first / $count)))}]
+    return [concat [partition [lrange $sorted 0 $cut-1] $first] \
+        [partition [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# GROUPED PLAN
+# Leaves as in the plan above. Each level above them is either bisected to
+# its load limit (grouping bisect) or cut into groups of four neighbours and
+# bisected further where a group is over its limit (grouping four). Drivers
+# above the leaves keep clkinv_16 unless sized is 1.
+proc ::lpm_tree::plan_grouped {sinks grouping limits sized} {
+    variable flop_cap
+    variable macro_cap
+    set db [ord::get_db]
+    set points {}
+    set macro_points {}
+    foreach iterm $sinks {
+        set box [$iterm getBBox]
+        set point [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_points [list {*}$point $macro_cap $iterm]
+        } else {
+            lappend points [list {*}$point $flop_cap $iterm]
+        }
+    }
+    set master sky130_fd_sc_hd__clkinv_16
+    set levels {}
+    for {set level 0} {$level <= 14} {incr level} {
+        set limit [lindex $limits [expr {min($level, [llength $limits] - 1)}]]
+        if {$level == 0 || $grouping eq "bisect"} {
+            set groups [merge [bisect $points $limit] $limit]
+        } else {
+            set groups {}
+            foreach group [partition $points [expr {int(ceil([llength $points] / 4.0))}]] {
+                lappend groups {*}[bisect $group $limit]
+            }
+        }
+        set planned {}
+        foreach group $groups {
+            lappend planned [list {*}[outside_macros {*}[centroid $group]] $master [lmap point $group { lindex $point 3 }] [load $group]]
+        }
+        if {$level == 0} {
+            foreach point $macro_points {
+                lappend planned [list {*}[outside_macros {*}[lrange $point 0 1]] sky130_fd_sc_hd__clkinv_8 \
+                    [list [lindex $point 3]] [load [list $point]]]
+            }
+        }
+        if {$level == 0 || $sized} {
+            set planned [balance $planned]
+        }
+        set points {}
+        foreach group $planned {
+            lappend points [list [lindex $group 0] [lindex $group 1] [pin_cap [$db findMaster [lindex $group 2]]] [llength $points]]
+        }
+        lappend levels $planned
+        if {[llength $planned] == 1} {
+            break
+        }
+    }
+    return $levels
+}
+
+# BRANCH POINTS
+# Each driver from the given level up moves to the centre of its parent's
+# group, so that it drives one wire to its own group's centre, where its
+# children stand together, in place of a star to children spread apart. The
+# top driver moves halfway to the root, as a repeater on the trunk.
+proc ::lpm_tree::at_branch_points {levels first root_xy} {
+    set placed $levels
+    for {set level $first} {$level < [llength $levels] - 1} {incr level} {
+        foreach parent [lindex $levels [expr {$level + 1}]] {
+            lassign $parent x y
+            foreach child [lindex $parent 3] {
+                lset placed $level $child 0 $x
+                lset placed $level $child 1 $y
+            }
+        }
+    }
+    lassign $root_xy root_x root_y
+    lassign [lindex $levels end 0] x y
+    lset placed end 0 0 [expr {($x + $root_x) / 2.0}]
+    lset placed end 0 1 [expr {($y + $root_y) / 2.0}]
+    return $placed
+}
+
+# UPPER NETS ON A WIDE RULE
+# The nets from the root down to the given level get double width and
+# double spacing on met3 and met4, which halves their resistance and cuts
+# their coupling to neighbouring signal wires.
+proc ::lpm_tree::upper_rule {tag first_level} {
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule clock_upper] eq "NULL"} {
+        create_ndr -name clock_upper -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+    }
+    set rule [$block findNonDefaultRule clock_upper]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {$name eq "clk_tree_${tag}_root" ||
+            ([regexp "^clk_tree_${tag}_l(\\d+)_\\d+\$" $name -> level] && $level >= $first_level)} {
+            set net [[$inst findITerm [output_pin [$inst getMaster]]] getNet]
+            $net setNonDefaultRule $rule
+            lappend nets $net
+        }
+    }
+    utl::info FLW 983 "$tag tree: [llength $nets] nets from the root down to level $first_level on rule clock_upper"
+    return $nets
+}
+
+# RULE WIRE RC
+# Per micron of met3 (across) and met4 (up) with a neighbour on each side at
+# the rule's 0.6 um spacing, as OpenRCX extracts it with the kit's maximum
+# rules (slow) and minimum rules (fast). The rules hold one width a layer, so
+# the extraction gives a 0.6 um wire the resistance of a 0.3 um one (232.4
+# against 232.3 ohm/mm at maximum), and this estimate does the same.
+proc ::lpm_tree::rule_wire_rc {} {
+    set_wire_rc -clock -corner slow -h_resistance 2.324e-04 -h_capacitance 1.923e-04 \
+        -v_resistance 2.324e-04 -v_capacitance 2.007e-04
+    set_wire_rc -clock -corner fast -h_resistance 1.271e-04 -h_capacitance 1.647e-04 \
+        -v_resistance 1.271e-04 -v_capacitance 1.703e-04
+}
+
+proc ::lpm_tree::latest_latency {clock} {
+    set latest ""
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival [get_full_name $pin]]
+        }
+    }
+    if {$latest eq ""} {
+        utl::error FLW 984 "no $clock arrival read"
+    }
+    return $latest
+}

@@ -27,7 +27,7 @@ of the same layout.*
 Release 1.1. `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of
 aec32f5 with build/ empty (run release-1.1) built the flow, the ECO stage and
 the whole sign-off run, which gave SIGNOFF PASS with 29 checks passed (record written, not compared), and `signoff run --release`
-on the same build gave SIGNOFF PASS with 30 passed and the report marked a release. Of the project's own checks, those beside sign-off passed in the make, and those that read its extraction were run by hand on the same build while sign-off finished: all passed but the clock-tree check, which failed on clk_core insertion alone. The make's own run of those last checks was still going at the end of this session, so its final line was not read. One target that
+on the same build gave SIGNOFF PASS with 30 passed and the report marked a release. Of the project's own checks, those beside sign-off passed in the make. The make had not run its last three checks, which read sign-off's extraction, when the run was stopped, so its final line and exit status were never read. Those three checks were run by hand on the same build: all passed but the clock-tree check, which failed on clk_core insertion alone. One target that
 the project checks itself is missed: clk_core insertion is 4.41 ns at
 ss_100C_1v60 against 3.5 ns, and stands in signoff/pending. Release 1.0 is
 commit 117e64d (run closing-4), and a fresh clone of it with build/ empty
