@@ -17,6 +17,7 @@ include views/Makefile.inc
 include scripts/latency.mk
 include scripts/pictures.mk
 include scripts/tree_trial.mk
+include scripts/clock_offset.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow through placement (scan is stitched
