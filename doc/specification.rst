@@ -677,122 +677,134 @@ longer side of its bounding box, at the point that halves the load, until
 each driver's estimated load (pin capacitance plus 0.22 fF/um of Steiner
 wire) is within the level's limit. Stray groups join their nearest
 neighbour while that keeps within the limit. So every sink sits behind the
-same number of stages. Each driver stands at the load-weighted centre of its
-group, moved out of any macro. The limits are 0.12 pF for leaves, which holds
-the clock pins to 150 ps at tt_025C_1v80, and 0.30, 0.35, 0.40, 0.45 and
-0.50 pF for the levels above. The drivers of one level are then sized alike:
-each takes the smallest clkinv (2, 4, 8 or 16) whose delay at its load, from
-the kit's ss_100C_1v60 tables at 0.3 ns input slew, is within 20 ps of the
-level's slowest clkinv_16. The root beside the gate is a clkinv_16 or a
-clkbuf_16, whichever keeps the number of inversions even. Each SRAM clock
-pin has a leaf of its own beside the pin, sized like the register leaves,
-so the macros are planned sinks of the tree and not hung on a leaf after it.
-The tree nets are clock nets, which global routing keeps on met3 and met4
-above the leaves, at the default width and spacing.
+same number of stages. Each group's centre is its load-weighted centroid,
+moved out of any macro. The limits are 0.12 pF for leaves, which holds the
+clock pins to 150 ps at tt_025C_1v80, and 0.30, 0.35, 0.40, 0.45 and
+0.50 pF for the levels above. The leaves of one tree are sized alike: each
+takes the smallest clkinv (2, 4, 8 or 16) whose delay at its load, from the
+kit's ss_100C_1v60 tables at 0.3 ns input slew, is within 20 ps of the
+slowest clkinv_16 leaf. Each SRAM clock pin has a clkinv_8 leaf of its own
+beside the pin, so the macros are planned sinks of the tree and not hung on
+a leaf after it. The root beside the gate is a clkinv_16 or a clkbuf_16,
+whichever keeps the number of inversions even. The tree nets are clock
+nets, which global routing keeps on met3 and met4 above the pins.
+
+clk_core spans the whole 3.1 x 2.1 mm core, so its tree differs above the
+leaves. Every driver from level 1 up is a clkinv_16 and stands at the
+centre of its parent's group, that is at the branch point where its
+parent's wire ends, and drives one wire from there to its own group's
+centre, where its children stand together. A star from each driver's own
+centre to children spread apart would carry the same wire at the end of a
+longer path. The top driver stands halfway along the trunk from the gate, as
+a repeater. The clk_ftx and hclk trees keep each driver at its own group's
+centre, with the drivers of each level above the leaves sized alike as the
+leaves are.
+
+Wide rule. The nets of clk_core from the root down to level 2 (the outputs
+of the root and of levels 6 to 2, 45 nets) are on a non-default rule of
+0.6 um width and 0.6 um spacing on met3 and met4. Held from the root down
+to level 1 (129 nets) the rule left global routing with 30 overflows next
+to the south bank row, and the route failed. The kit's extraction rules
+hold one width a layer, so sign-off's OpenRCX extraction gives a 0.6 um wire
+the resistance of a 0.3 um one: a 1 mm test wire on met3 reads 232.4 ohm
+wide and 232.3 ohm at minimum width. Only the spacing counts there, and it
+takes the wire's capacitance with a neighbour on each side from 242 to
+192 fF/mm on met3 and from 247 to 201 fF/mm on met4, at maximum RC. The
+tree stage reads clk_core's insertion once with every clock wire charged
+at those values, 232 ohm/mm and 192 or 201 fF/mm, and goes back to the
+routed averages of flow/rc_corners.tcl for its timing repair. The global
+route stage reads it again on the global route (message FLW 986).
 
 Ungated sinks. The enable synchronizers of the root gates run on the
 port's net ahead of the gate. A chain of clkbuf_4 starting at the pin brings
 them to the mean arrival of their clock at ss_100C_1v60, with the count that
 lands nearest it. The chain is sized at one corner, so the clock-tree check
-reads their skew at ff_n40C_1v95 as well.
+reads their skew at ff_n40C_1v95 as well. The chain's buffers stand
+together beside the sinks, and a global route takes each of their nets up
+to met3, so the chain reads later there than at placement (3.36 against
+2.91 ns for the 14 buffers of clk_core in run branch-point-1). The ECO stage
+sets the chain to the mean again on each extraction.
 
-Stage budget. The tables give these levels for clk_core, with arrivals from
-the clk_core pin at ss_100C_1v60 with the 5% late derate, from the
-placement estimate with the slow corner's maximum-RC wire values, on the
-placement of route-final (run record cts-inverter).
+Stage budget. The latest clk_core leaf sink's path on the flow's own
+extraction of run branch-point-1 (maximum RC, before the ECO stage), with
+arrivals from the clk_core pin at ss_100C_1v60 with the 5% late derate:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - drivers
-     - cells
-     - fan-out
-     - load limit (pF)
+   * - stage
+     - cell
+     - load (pF)
+     - wire (um), met3 and met4 share
+     - input slew (ns)
      - output arrival (ns)
-     - output slew (ns)
-   * - root gate sdlclkp_4
-     - 1
-     -
-     - 1
-     -
-     - 0.50
-     - 0.22
-   * - root
-     - 1
-     - clkinv_16
-     - 1
-     -
-     - 0.64
-     - 0.25
-   * - 6 (die centre)
-     - 1
-     - clkinv_16
-     - 2
-     - 0.50
-     - 1.41
-     - 0.37
-   * - 5
-     - 2
-     - clkinv_16, clkinv_8
-     - 2
-     - 0.50
-     - 1.85 to 2.01
-     - 0.37
-   * - 4
+   * - root gate
+     - sdlclkp_4
+     - 0.041
      - 4
-     - clkinv_16, 8, 2
-     - 1 to 3
-     - 0.45
-     - 2.24 to 2.49
-     - 0.34
+     - 0.06
+     - 0.49
+   * - root, first half of the trunk
+     - clkinv_16
+     - 0.172
+     - 662, 99%
+     - 0.22
+     - 0.76
+   * - 6, second half of the trunk
+     - clkinv_16
+     - 0.182
+     - 606, 99%
+     - 0.20
+     - 1.03
+   * - 5
+     - clkinv_16
+     - 0.315
+     - 1,271, 100%
+     - 0.20
+     - 1.43
+   * - 4
+     - clkinv_16
+     - 0.180
+     - 322, 97%
+     - 0.35
+     - 1.76
    * - 3
-     - 9
-     - clkinv_16, 8
-     - 2 to 3
-     - 0.40
-     - 2.62 to 2.90
-     - 0.35
+     - clkinv_16
+     - 0.215
+     - 517, 97%
+     - 0.22
+     - 2.06
    * - 2
-     - 22
-     - clkinv_16, 8
-     - 2 to 6
-     - 0.35
-     - 2.99 to 3.42
-     - 0.37
+     - clkinv_16
+     - 0.179
+     - 287, 98%
+     - 0.23
+     - 2.34
    * - 1
-     - 82
-     - clkinv_16, 8, 4
-     - 3 to 9
-     - 0.30
-     - 3.31 to 3.82
-     - 0.33
-   * - 0 (leaves)
-     - 468
-     - clkinv_16, 8, 4, 2
-     - 1 to 29
-     - 0.12
-     - 3.52 to 4.08
-     - 0.17
+     - clkinv_16
+     - 0.303
+     - 509, 99%
+     - 0.19
+     - 2.70
+   * - 0 (leaf)
+     - clkinv_16
+     - 0.092
+     - 226, 6%
+     - 0.31
+     - 2.94
 
-The trunk from the gate at the north edge to level 6 in the die centre is
-about 1 mm, and each of levels 6 to 3 spans 0.4 to 0.8 mm of wire with a fan-out
-of two or three. Those four levels cost 0.38 to 0.77 ns each, 1.9 to 2.3 ns
-together, the gate 0.5 ns, and the root and levels 2 to 0 another 1.3 to
-1.5 ns, so the sum is about 4.1 ns against the 3.5 ns cap: nine stages of
-about 0.45 ns each. On sign-off's extraction of run closing-4 the latest
-clk_core sink's path reads 0.49 ns at the gate output, 0.73 at the root,
-1.56, 2.04, 2.53, 3.27, 3.77, 4.15 and 4.38 ns at levels 6 to 0 and 4.40 ns
-at the pin, the root net taking 0.27 ns of wire delay on 650 um of met1 and
-met2 among its 1.4 mm. Wider fan-outs at these levels would load a clkinv_16 past
-0.5 pF, where its own delay and the next stage's slew rise faster than a level is
-saved. The estimate charges all clock wire at the routed average of met1 to
-met4 (1.1 to 1.3 ohm/um at ss), where the trunk levels route mostly on met3
-and met4 (0.23 ohm/um). The routed layout still reads later than the
-estimate (4.42 against 4.18 ns in run closing), since the leaves' met1 and
-met2 wiring is longer than their Steiner estimate and the upper nets do not
-keep to met3 and met4 everywhere. The run records have the figure of each
-final layout.
+The gate costs 0.45 ns, each level above the leaves 0.26 to 0.40 ns, the
+leaf 0.24 ns. The planned levels hold 474 leaves, 85, 26, 10, 4, 2 and 1
+drivers from level 0 up, with loads of 0.08 to 0.30 pF at level 1 and 0.04
+to 0.41 pF above it. The earliest register sink is at 2.20 ns and the two
+ungated synchronizer sinks at 3.19 ns before the ECO stage's balance.
+
+The released tree of release 1.1 had the same nine stages with each driver
+at its own group's centre and the upper levels sized down alike. Its latest
+sink read 4.41 ns on sign-off's extraction, with stages of 0.38 to 0.77 ns
+above level 3, the root net taking 0.27 ns of wire delay on 650 um of met1
+and met2 among its 1.4 mm, which its own global route had already put
+there (runs record tree-trials, the offset table).
 
 The ECO stage on the routed layout balances the trees with the final
 extraction at ss_100C_1v60. A leaf whose farthest clock pin has more than
