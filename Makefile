@@ -55,7 +55,7 @@ ci:
 # views with their checks. The own checks that read no sign-off result run
 # beside the sign-off command, each with its log in build/signoff/; the
 # clock-tree, idle-power and timed stop/restart checks read sign-off's
-# extraction and follow it.
+# extraction and start as soon as it is written.
 # Every step runs, and the target fails at the end if any of them failed, or
 # if the verdict is not SIGNOFF PASS. The block is flat, so there is no
 # hierarchy to time flat.
@@ -65,6 +65,11 @@ OWN_CHECKS_AFTER = clock-tree-check idle-power stop-restart-sdf
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with this run's figures
 SIGNOFF_FLAGS ?=
+# The checks after sign-off start once its extraction of every corner is
+# written, while its DRC and the rest still run. A partial SPEF would leave
+# nets unannotated, which those checks fail on.
+SIGNOFF_PARASITICS = build/signoff/lpm_rtb/parasitics
+SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 signoff: eco
 	@mkdir -p build/signoff; failed=""; \
@@ -73,12 +78,16 @@ signoff: eco
 		$(MAKE) --no-print-directory $$check > build/signoff/own_$$check.log 2>&1 \
 		&& echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/own_$$check.log)"; failed="$$failed $$check"; }; \
 	done; \
-	wait $$run; cat build/signoff/lpm_rtb.log; \
-	tail -n 1 build/signoff/lpm_rtb.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	while kill -0 $$run 2>/dev/null && ! ( for corner in $(SIGNOFF_CORNERS); do \
+		grep -qx 'SCRIPT FINISHED' $(SIGNOFF_PARASITICS)/$$corner.log 2>/dev/null || exit 1; \
+		test -s $(SIGNOFF_PARASITICS)/$$corner.spef && test ! -e $(SIGNOFF_PARASITICS)/$$corner.raw || exit 1; \
+	done ); do sleep 30; done; \
 	for check in $(OWN_CHECKS_AFTER); do \
 		$(MAKE) --no-print-directory -j2 $$check > build/signoff/own_$$check.log 2>&1 \
 		&& echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/own_$$check.log)"; failed="$$failed $$check"; }; \
 	done; \
+	wait $$run; cat build/signoff/lpm_rtb.log; \
+	tail -n 1 build/signoff/lpm_rtb.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

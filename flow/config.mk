@@ -83,6 +83,13 @@ export LPM_SDC = $(LPM_FLOW_SDC)
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/antenna_repair.tcl
 
+# DETAILED ROUTE
+# Two antenna rounds after the route, not five. The ECO stage checks and
+# repairs antennas again after its own routes, so the later rounds, which
+# took about 9 minutes each for 3, 1 and 1 nets in run branch-point-1, are
+# left to it.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
 # REPORTS
 export POST_FINAL_REPORT_TCL = flow/final_extraction.tcl
 # After the tree the SDC gives port budgets a -reference_pin behind the root
