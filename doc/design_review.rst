@@ -362,16 +362,21 @@ result from a routed layout.
        branch-point structure reads 0.33 ns less (3.04 ns in the model),
        about 3.4 to 3.5 ns at sign-off with no margin.
      - should fix
-     - Not done: the flow has no rule that keeps those nets on met3 and met4,
-       and the tree stage's estimate has one resistance for all clock wire.
-     - A layer rule, an estimate at those layers and one routed trial.
-     - Open.
+     - The flow builds the branch-point tree with a 0.6 um wide, 0.6 um
+       spaced rule on met3 and met4 from the root to level 2, and the tree
+       stage reads the insertion at that rule's values. Sign-off's
+       extraction credits only the spacing (its rules hold one width).
+     - Run branch-point-1, the flow's extraction of its route.
+     - 2.94 ns at the latest register sink; the upper nets keep 97 to 100%
+       of their wire on met3 and met4 on that path.
    * - clk_core insertion stays over the 3.5 ns cap, and no structure is
        shown to meet it.
      - blocking
-     - The miss stays in signoff/pending with its best figure.
+     - The miss stays in signoff/pending with its best figure until a
+       release run passes on the branch-point tree.
      - ``make clock-tree-check`` in the release run.
-     - Open.
+     - Open. Run branch-point-1 reads 2.97 ns over every sink on the ECO
+       stage's first extraction; no sign-off extraction of it yet.
    * - The skew bar is applied to a spread of mean arrivals before any
        balance, where the released tree's leaf outputs spread as much.
      - should fix
@@ -391,10 +396,11 @@ result from a routed layout.
        a branch-point wire would give 0.64 to 0.88 ns at ss), and a leaf
        stepped to clkinv_8 can exceed the split trigger.
      - should fix
-     - Not done for the branch-point structure, which was not routed. On the
-       released tree sign-off's ``electrical`` check reads every pin.
-     - Sign-off ``electrical``.
-     - Released tree: no pin over a limit in closing-4.
+     - The balance takes no size step that would put the driver's output
+       over 0.22 ns at ss or its branch past the latest sink (flow/clock_balance.tcl).
+     - Sign-off ``electrical`` in the release run.
+     - Run branch-point-1: 71 steps refused in the ECO stage's first pass,
+       26 in its second. Sign-off not yet run on it.
    * - Branch-point centres moved out of a macro lengthen the children's
        wires unevenly; a detour on met1 or met2 gives the layer saving back;
        a balance at ss leaves about 0.09 ns of skew a step at ff.

@@ -34,6 +34,17 @@ commit 117e64d (run closing-4), and a fresh clone of it with build/ empty
 reproduced closing-4's figures. Every figure below is release-1.1's unless
 the row names another run.
 
+Since release 1.1 the flow builds clk_core as a branch-point tree with a
+wide rule on its upper nets (specification, Clock trees), and the ECO
+stage merges its routes and keeps repair off the clock nets. That flow has
+not yet been through a whole `make signoff`. In run branch-point-1 (the
+flow from release-1.1's placement at e071c7a, routed, then the ECO stage
+in progress) the latest clk_core register sink reads 2.94 ns on the flow's
+own extraction, against 4.42 ns for the released tree on the same kind of
+extraction, and 2.97 ns for every clk_core sink on the ECO stage's first
+extraction. Those are the flow's and the ECO stage's extractions, not
+sign-off's, and no sign-off run has read that layout.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | sign-off `bench` (900); runs record workload-seeds |
@@ -122,19 +133,20 @@ the row names another run.
 
 ## Open
 
-- clk_core insertion: three routed tree structures miss 3.5 ns (route-final's
-  trunk and tree builder 4.80 ns, the scripted inverter tree 4.42 ns before
-  the ECO stage in closing-2, 4.40 ns after it in closing-4 and 4.41 ns in
-  release-1.1, the scripted tree with clkbuf_16 upper levels 4.25 ns at
-  the tree stage), and
-  two more read over the 3.2 ns bar at the tree stage and were not routed:
-  a four-way tree, 4.31 ns, and a branch-point tree, whose drivers stand at
-  their parent's group centre and drive one wire each, 3.41 ns (runs record
-  tree-trials). The released tree's nine stages cost about 0.45 ns each.
-  An independent review puts the branch-point tree near 3.1 ns at the tree
-  stage if its upper nets keep to met3 and met4, which needs a layer rule
-  the flow does not have yet. The miss stands in signoff/pending as a row
-  of the project's own check.
+- clk_core insertion: release 1.1's tree reads 4.41 ns against 3.5 ns on
+  sign-off's extraction and stands in signoff/pending as a row of the
+  project's own check. Three routed structures missed (route-final's trunk
+  and tree builder 4.80 ns, the scripted inverter tree 4.40 to 4.42 ns in
+  closing-2, closing-4 and release-1.1, clkbuf_16 upper levels 4.25 ns at
+  the tree stage). The branch-point tree of the current flow, routed in run
+  branch-point-1, reads 2.94 ns at its latest register sink on the flow's
+  extraction and 2.97 ns over every clk_core sink on the ECO stage's first
+  extraction (runs record branch-point-1). The pending row stays until a
+  whole `make signoff` from an empty build passes on that tree.
+- Sign-off's extraction gives the wide rule's 0.6 um wires the resistance
+  of 0.3 um ones, since the kit's OpenRCX rules hold one width a layer: a
+  1 mm met3 test wire reads 232.4 and 232.3 ohm. The figure is pessimistic,
+  and only the rule's spacing shows in the clock insertion.
 - Antenna repair leaves many diodes on the long SRAM read data nets: 33 on
   read_data_hi[5] of bank 2 after the flow, and 76 on read_data_lo[18] of
   bank 0 in closing-4's first electrical round. The ECO stage's split takes
