@@ -809,19 +809,27 @@ there (runs record tree-trials, the offset table).
 The ECO stage on the routed layout balances the trees with the final
 extraction at ss_100C_1v60. A leaf whose farthest clock pin has more than
 0.22 ns of slew there (about 0.14 ns at tt_025C_1v80) is split by a copy of
-its driver on the same parent net, which takes half of its sinks. From the
-level below the root down to the leaves, each driver whose branch ends
-more than 0.45 ns ahead of the clock's latest sink steps down to smaller
-clkinv sizes until it does not (leaves no smaller than clkinv_8, upper
-levels no smaller than clkinv_4). A driver that is then still early and at
-its smallest takes a clkbuf_4 ahead of it. The delays are all decided on
-the arrivals read before the first of them, with none below another in
-the same pass, because a net whose pins change loses its extracted
-parasitics and then reads early. Late branches are left alone, since a
-larger driver loads its parent and delays its siblings too. Each ungated
-synchronizer chain then gives up or gains clkbuf_4 until its sinks lie
-nearest the clock's mean. One such pass runs on each extraction: at the
-start of the stage and in each electrical round.
+its driver on the same parent net, which takes half of its sinks. The
+latest sink is taken over the tree's own sinks, without the ungated
+synchronizers, which the chain pass sets afterwards. From the level below
+the root down to the leaves, each driver whose branch ends more than
+0.45 ns ahead of that sink steps down to smaller clkinv sizes until it does
+not (leaves no smaller than clkinv_8, upper levels no smaller than
+clkinv_4). A step is taken back if the driver's output or a pin that it
+drives then reads over 0.22 ns of slew at ss, or if the branch would end
+after the latest sink, since an upper driver of the branch-point tree drives
+one long wire. A driver that is then still early takes a clkbuf_4 ahead of
+it, unless that would take its branch past the latest sink. The drivers on
+the latest sink's path are never changed, and antenna diodes are no sinks.
+The delays are all decided on the arrivals read before the first of them,
+with none below another in the same pass, because a net whose pins change
+loses its extracted parasitics and then reads early. Late branches are
+left alone, since a larger driver loads its parent and delays its siblings
+too. Each ungated synchronizer chain then gives up or gains clkbuf_4 until
+its sinks lie nearest the clock's mean. One such pass runs on each
+extraction that the stage repairs. Repair never changes a clock net: every
+clock net is held dont_touch through repair_design and repair_timing and
+released after them.
 
 The same stage buffers the ports that the flow's port buffering cannot
 reach: the scan ports, tied off or unread in the RTL and joined to their
@@ -836,10 +844,14 @@ macros, driving the loads beyond it, since repair sees such a net only
 through its Steiner tree. The route is read as the router left it: wires
 that meet only through a pin's own shapes (a row of antenna diodes, say)
 count as joined, and loads on dont_touch cells stay on the driver's net.
-After routing the stage extracts the layout with the maximum and minimum
-rules, balances the trees again, splits the long routes, repairs slew and
-capacitance with a 20% margin and routes what changed, for at most three
-rounds; a round that changes nothing and finds no antenna fault ends them.
+After its first route the stage runs at most three rounds. Each round
+checks the last route's antennas and puts in their diodes, extracts the
+layout with the maximum and minimum rules and, where it reads a slew,
+capacitance or fanout violator or a negative slack, balances the trees
+again, splits the long routes and repairs slew and capacitance with a 20%
+margin. The diodes and the repairs of a round are routed once. The rounds
+end at the first extraction that reads no fault, and the last route is
+followed by at most two antenna rounds of its own.
 
 clk_ftx gives five levels below each gate: a clkbuf_16 root, then clkinv
 levels of 1, 2 or 3, 6 and 23 drivers, with leaf outputs at 2.05 to 2.33 ns.

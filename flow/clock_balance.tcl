@@ -4,13 +4,15 @@
 # - each ungated synchronizer chain gives up or gains clkbuf_4 until its
 #   sinks lie nearest their clock's mean arrival;
 # - each driver of the scripted trees whose branch ends more than a window
-#   ahead of its clock's latest sink takes the next smaller clkinv.
+#   ahead of its clock's latest sink takes the next smaller clkinv, or a
+#   clkbuf_4 ahead of it.
 
 namespace eval ::lpm_balance {
     variable sizes {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
     variable window 0.45
     variable splits 0
     variable delays 0
+    variable expected [dict create]
 }
 
 # Late arrival of a sink's rising clock edge at the slow corner, in ns
@@ -53,10 +55,13 @@ proc ::lpm_balance::chain {port} {
             lappend sinks [$iterm getName]
         }
     }
+    # The arrivals that the drivers' pass expects, where it ran, since a net
+    # above one of its delays reads early until the layout is extracted
+    variable expected
     set gated {}
     foreach sink [clock_sinks $port] {
         if {$sink ni $sinks} {
-            lappend gated [arrival $sink]
+            lappend gated [expr {[dict exists $expected $sink] ? [dict get $expected $sink] : [arrival $sink]}]
         }
     }
     set target [mean $gated]
@@ -119,6 +124,14 @@ proc ::lpm_balance::chain {port} {
 # branches are left alone. Leaves go no smaller than clkinv_8, which keeps
 # their clock pins' slew, and upper levels no smaller than clkinv_4.
 #
+# A step down is taken back if the slew at the driver's output or at any pin
+# that it drives then exceeds the clock slew bound at the slow corner (the
+# proxy for sign-off's 150 ps at tt_025C_1v80 that the leaf split uses), or
+# if the branch then ends after the latest sink. An upper level that drives
+# one long wire, as in a branch-point tree, would otherwise break the bound
+# with a clkinv_4. A driver held back this way takes the clkbuf_4 instead.
+# The drivers on the latest sink's path are never changed.
+#
 # A smaller driver keeps its nets and their extracted parasitics, so the
 # sizes are chosen reading the arrivals as they change, a step at a time. A
 # clkbuf_4 ahead of a driver changes its parent net, which then loses its
@@ -127,13 +140,27 @@ proc ::lpm_balance::chain {port} {
 # delay, and no delay goes below another in the same pass. On the closing-2
 # layout three passes that read arrivals between delays stacked four
 # clkbuf_4 on one branch (g_link[1]'s transmit FIFO leaf) and moved it from
-# 3.82 ns to 4.61 ns, past the latest sink. The ECO stage runs one pass on
-# each extraction of the routed layout.
+# 3.82 ns to 4.61 ns, past the latest sink. A trial on release-1.1's layout
+# let a driver below a delay take one of its own while it still read early
+# by the timer's delay of the clkbuf_4 above it, and the clk_ftx tree's
+# latest sink went from 3.11 ns to 3.97 ns in one round. The slew bound
+# held back 72 steps of the clk_core tree there (the drivers above level 1
+# on the paths read had 0.23 to 0.55 ns at their outputs at ss), so a pass
+# can delay half a tree at level 4 or 5 and leave its early leaves to the
+# next pass. The ECO stage runs one pass on each extraction of the routed
+# layout that it repairs.
+
+# Antenna diodes are no sinks: a diode that is not routed yet reads an
+# arrival of several ns.
+proc ::lpm_balance::is_diode {iterm} {
+    return [string match *__diode_* [[[$iterm getInst] getMaster] getName]]
+}
+
 proc ::lpm_balance::branch_sinks {inst} {
     set sinks {}
     set pin [expr {[string match *clkinv* [[$inst getMaster] getName]] ? "Y" : "X"}]
     foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [is_diode $iterm]} continue
         if {[regexp {^clk_(tree|leaf_split)_} [[$iterm getInst] getName]]} {
             lappend sinks {*}[branch_sinks [$iterm getInst]]
         } else {
@@ -141,6 +168,20 @@ proc ::lpm_balance::branch_sinks {inst} {
         }
     }
     return $sinks
+}
+
+# Worst slew at the slow corner over a driver's output pin and the pins that
+# it drives, in ns
+proc ::lpm_balance::output_slew {inst} {
+    set pin [expr {[string match *clkinv* [[$inst getMaster] getName]] ? "Y" : "X"}]
+    set output [$inst findITerm $pin]
+    set worst 0.0
+    foreach iterm [concat [list $output] [[$output getNet] getITerms]] {
+        if {$iterm ne $output && (![$iterm isInputSignal] || [is_diode $iterm])} continue
+        set timer_pin [get_pins [$iterm getName]]
+        set worst [expr {max($worst, [get_property $timer_pin slew_max_rise], [get_property $timer_pin slew_max_fall])}]
+    }
+    return $worst
 }
 
 # The tree's drivers in a branch, its own driver included
@@ -156,7 +197,7 @@ proc ::lpm_balance::branch_drivers {inst} {
     return $drivers
 }
 
-proc ::lpm_balance::drivers {tag clock} {
+proc ::lpm_balance::drivers {tag clock slew_limit} {
     variable sizes
     variable window
     set block [ord::get_db_block]
@@ -166,17 +207,34 @@ proc ::lpm_balance::drivers {tag clock} {
             dict lappend levels $level $inst
         }
     }
-    set latest [tcl::mathfunc::max {*}[lmap sink [clock_sinks $clock] { arrival $sink }]]
+    set latest_sink ""
+    set latest 0.0
+    foreach sink [clock_sinks $clock] {
+        # The ungated synchronizer sinks are no part of the tree, and the
+        # chain pass sets them to the mean after this pass
+        if {[string match *_ungated_clk_* [get_full_name [get_nets -of_objects [get_pins $sink]]]]} continue
+        set time [arrival $sink]
+        if {$latest_sink eq "" || $time > $latest} {
+            set latest_sink $sink
+            set latest $time
+        }
+    }
     set target [expr {$latest - $window}]
     set smaller 0
+    set refused 0
     set delayed 0
+    set too_late 0
     set count 0
     set order {}
+    set held [dict create]
     foreach level [lsort -integer -decreasing [dict keys $levels]] {
         foreach inst [dict get $levels $level] {
             set sinks [branch_sinks $inst]
             if {![llength $sinks]} continue
             incr count
+            # The latest sink's path keeps its drivers as they are. The
+            # database's names escape the brackets that the timer's do not.
+            if {[lsearch -exact [lmap sink $sinks { string map {\\ {}} $sink }] $latest_sink] >= 0} continue
             lappend order $level $inst $sinks
         }
     }
@@ -187,11 +245,23 @@ proc ::lpm_balance::drivers {tag clock} {
             set index [lsearch -exact $sizes [[$inst getMaster] getName]]
             if {$index <= $floor} break
             if {[tcl::mathfunc::max {*}[lmap sink $sinks { arrival $sink }]] >= $target} break
+            set master [$inst getMaster]
             $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index-1]]
+            if {[output_slew $inst] > $slew_limit || [tcl::mathfunc::max {*}[lmap sink $sinks { arrival $sink }]] > $latest} {
+                $inst swapMaster $master
+                dict set held $inst 1
+                incr refused
+                break
+            }
             incr smaller
         }
     }
-    # Delays, on the arrivals read before the first of them
+    # Delays, on the arrivals read before the first of them. Each sink's
+    # expected arrival adds the timer's delay of the clkbuf_4 above it.
+    variable expected
+    foreach sink [branch_sinks [$block findInst clk_tree_${tag}_root]] {
+        dict set expected [string map {\\ {}} $sink] [arrival $sink]
+    }
     set times [dict create]
     foreach {level inst sinks} $order {
         dict set times $inst [tcl::mathfunc::max {*}[lmap sink $sinks { arrival $sink }]]
@@ -202,8 +272,9 @@ proc ::lpm_balance::drivers {tag clock} {
         if {[dict get $times $inst] >= $target} continue
         set index [lsearch -exact $sizes [[$inst getMaster] getName]]
         set floor [expr {$level == 0 ? 2 : 1}]
-        if {$index < 0 || $index > $floor} continue
-        # At its smallest size the driver takes a clkbuf_4 ahead of it
+        if {$index < 0 || ($index > $floor && ![dict exists $held $inst])} continue
+        # At its smallest size, or held by the slew bound, the driver takes a
+        # clkbuf_4 ahead of it
         variable delays
         while {[$block findInst clk_tree_delay_[incr delays]] ne "NULL"} {}
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clk_tree_delay_$delays]
@@ -217,13 +288,26 @@ proc ::lpm_balance::drivers {tag clock} {
         $input connect $delay_net
         $buffer setLocation {*}[$inst getLocation]
         $buffer setPlacementStatus PLACED
+        set step [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+        # A delay that would take the branch past the latest sink comes out
+        if {[dict get $times $inst] + $step > $latest} {
+            $input disconnect
+            $input connect $parent
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delay_net
+            incr too_late
+            continue
+        }
         incr delayed
         foreach driver [branch_drivers $inst] {
             dict set below_delay $driver 1
         }
+        foreach sink [branch_sinks $inst] {
+            dict set expected [string map {\\ {}} $sink] [expr {[dict get $expected [string map {\\ {}} $sink]] + $step}]
+        }
     }
-    utl::info FLW 996 [format "%s: latest %.3f ns, of %d drivers ahead of %.3f ns %d size steps down and %d delayed by a clkbuf_4" \
-        $tag $latest $count $target $smaller $delayed]
+    utl::info FLW 996 [format "%s: latest %.3f ns at %s, of %d drivers ahead of %.3f ns %d size steps down, %d refused over %.2f ns of slew or past the latest, %d delayed by a clkbuf_4 and %d delays refused past the latest" \
+        $tag $latest $latest_sink $count $target $smaller $refused $slew_limit $delayed $too_late]
 }
 
 # SLOW LEAVES

@@ -4,8 +4,8 @@
 # minimum at fast), changes only what misses, and the nets that it touched
 # are routed again. The scan ports and far clock ports get their buffers,
 # the clock trees their balance, long detoured routes a buffer halfway, and
-# after routing and antenna repair the layout is extracted again, balanced
-# again and repaired for slew and capacitance.
+# after routing the layout is extracted again, repaired for antennas,
+# balanced again and repaired for slew and capacitance while it has faults.
 set ::clock_tree_built 1
 
 # EXTRACTION AND CONSTRAINTS
@@ -26,6 +26,8 @@ proc eco_read_timing {max_spef min_spef} {
 }
 eco_read_timing $::env(RESULTS_DIR)/6_final_max.spef $::env(RESULTS_DIR)/6_final_min.spef
 
+# Returns the number of faults: pins over a slew, capacitance or fanout
+# limit, and one for each of setup and hold with negative slack
 proc eco_report {stage} {
     set file $::env(REPORTS_DIR)/eco_$stage.rpt
     file delete $file
@@ -35,7 +37,14 @@ proc eco_report {stage} {
         }
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-    utl::info FLW 990 "ECO $stage: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set fanout [sta::max_fanout_violation_count]
+    utl::info FLW 990 [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violators" \
+        $stage $setup $hold $slew $capacitance $fanout]
+    return [expr {$slew + $capacitance + $fanout + ($setup < 0.0) + ($hold < 0.0)}]
 }
 eco_report before
 
@@ -283,7 +292,9 @@ proc unroute_nets {names} {
     }
     return $count
 }
-proc route_clean {route_args drc_report} {
+set ::eco_routes 0
+proc route_clean {route_args drc_report reason} {
+    set start [clock seconds]
     eco_route $route_args
     for {set round 1} {$round <= 3} {incr round} {
         set names [drc_nets $drc_report]
@@ -292,6 +303,9 @@ proc route_clean {route_args drc_report} {
         eco_free_resets
         eco_route $route_args
     }
+    set seconds [expr {[clock seconds] - $start}]
+    utl::info FLW 975 [format "ECO: route %d (%s) took %d:%02d, the router's report names %d nets" \
+        [incr ::eco_routes] $reason [expr {$seconds / 60}] [expr {$seconds % 60}] [llength [drc_nets $drc_report]]]
 }
 # EXTRACTION
 # The routed layout is extracted as the final report extracts it: maximum
@@ -315,6 +329,132 @@ proc eco_extract {} {
         $cut setResistance $ohms
     }
     eco_read_timing $::env(RESULTS_DIR)/eco_max.spef $::env(RESULTS_DIR)/eco_min.spef
+}
+
+# CLOCK NETS HELD THROUGH REPAIR
+# Only the balance changes the clock trees. Every clock net is therefore
+# dont_touch while the long routes are split and repair runs: nets typed as
+# clocks, nets driven by a tree driver, leaf copy, tree delay, ungated chain
+# buffer or clock gate, the clock ports' nets, and every net that a buffer,
+# inverter or gate carries on from those. The hold is taken off again after
+# repair, since the balance and antenna repair edit these nets on purpose.
+# Nets that were dont_touch before (the SRAM pin drivers') stay so.
+proc eco_clock_nets {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set tree [regexp {^clk_(tree|leaf_split)_|_ungated_delay_\d+$} [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {$tree || [[$iterm getMTerm] getName] eq "GCLK"} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    set open {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend open [$bterm getNet]
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $open]} {
+        set net [lindex $open end]
+        set open [lrange $open 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlclkp|sdlclkp)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend open [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc eco_hold_clock_nets {} {
+    set ::eco_clock_names {}
+    set ::eco_clock_cells [dict create]
+    set ::eco_held {}
+    dict for {name net} [eco_clock_nets] {
+        lappend ::eco_clock_names $name
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                dict set ::eco_clock_cells [$inst getName] [[$inst getMaster] getName]
+            } elseif {![dict exists $::eco_clock_cells [$inst getName]]} {
+                dict set ::eco_clock_cells [$inst getName] ""
+            }
+        }
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend ::eco_held $name
+        }
+    }
+}
+
+# Counts the cells that repair put on a held net and the drivers of held
+# nets that it resized, which must both be 0, and takes the hold off. A
+# register on a held net may be resized for its data pins.
+proc eco_release_clock_nets {} {
+    set block [ord::get_db_block]
+    set added [dict create]
+    set resized [dict create]
+    set lost 0
+    foreach name $::eco_clock_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            incr lost
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            if {![dict exists $::eco_clock_cells $inst_name]} {
+                dict set added $inst_name 1
+            } elseif {[$iterm isOutputSignal] && [dict get $::eco_clock_cells $inst_name] ne [[$inst getMaster] getName]} {
+                dict set resized $inst_name 1
+            }
+        }
+    }
+    foreach name $::eco_held {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
+    }
+    utl::info FLW 976 "ECO: [llength $::eco_clock_names] clock nets held through repair ([llength $::eco_held] newly dont_touch), [dict size $added] cells added on them, [dict size $resized] of their drivers resized and $lost nets removed"
+}
+
+# LONG ROUTES AND REPAIR
+# Nets over 1.2 ns of slew at ss (0.8 of the limit) whose detailed route to
+# the latest load runs 1 mm or more get a buffer halfway along it
+# (flow/long_routes.tcl), ahead of the repair that sees only Steiner trees.
+# A trial that split routes from 300 um took 40 nets under 1 mm, 37 of them
+# with several loads and many in the dense core between the bank rows, and
+# its first route stopped at 18,230 violations, most of them shorts between
+# signal nets in that region. The detoured nets run 2 mm or more.
+proc eco_repair {margin} {
+    eco_hold_clock_nets
+    ::lpm_long::split_slow_nets 1.2 1000
+    repair_design -slew_margin $margin -cap_margin $margin
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
+    eco_release_clock_nets
 }
 
 # REPAIR
@@ -341,94 +481,111 @@ source flow/port_buffers.tcl
 # CLOCK BALANCE
 # Ahead of data repair, so that hold and setup are repaired on the clock
 # arrivals that the layout will have. One pass of the driver sizes on each
-# extraction (here, and again in each electrical round below), as a pass
-# reads its arrivals before it changes any net.
+# extraction (here, and again in each round below that repairs), as a pass
+# reads its arrivals before it changes any net. A leaf whose clock pins
+# read over 0.22 ns of slew at ss (about 0.14 ns at tt_025C_1v80, against
+# sign-off's 150 ps) is split, and no driver steps down past that slew.
 source flow/clock_balance.tcl
+set ::clock_slew 0.22
 proc eco_balance_drivers {} {
     foreach {tag clock} {core clk_core ftx0 clk_ftx ftx1 clk_ftx hclk hclk} {
-        ::lpm_balance::drivers $tag $clock
+        ::lpm_balance::drivers $tag $clock $::clock_slew
     }
 }
 eco_balance_drivers
-::lpm_balance::split_slow_leaves 0.22
+::lpm_balance::split_slow_leaves $::clock_slew
 foreach port {clk_core clk_ftx} {
     ::lpm_balance::chain $port
 }
 
-# LONG ROUTES
-# Nets over 1.2 ns of slew at ss (0.8 of the limit) whose detailed route to
-# the latest load runs 1 mm or more get a buffer halfway along it
-# (flow/long_routes.tcl), ahead of the repair that sees only Steiner trees.
-# A trial that split routes from 300 um took 40 nets under 1 mm, 37 of them
-# with several loads and many in the dense core between the bank rows, and
-# its first route stopped at 18,230 violations, most of them shorts between
-# signal nets in that region. The detoured nets run 2 mm or more.
+# DATA REPAIR
 source flow/long_routes.tcl
-::lpm_long::split_slow_nets 1.2 1000
-
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+eco_repair 10
 
 eco_place_and_unroute
 global_route -end_incremental
 
-# ROUTE AND ANTENNAS
+# FIRST ROUTE
 set ::drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set ::route_args [list -output_drc $::drc_report -verbose 1]
-route_clean $::route_args $::drc_report
+route_clean $::route_args $::drc_report repair
 
-# Diodes that antenna repair places sit under the wires of other nets as new
-# cells do: on the closing layout a round left 1,152 nets in the router's
-# report. Each round therefore takes the wires off around the new diodes
-# as the repair above does, and is routed clean. One repair iteration a
-# round: with five, the closing run's ECO put 73 to 106 diodes a round on
-# the same 8 to 13 nets, read from global routes, and those nets then broke
-# the slew limit; each round here is judged on the detailed routes.
-proc antenna_rounds {count} {
-    for {set round 0} {$round < $count && [check_antennas]} {incr round} {
-        eco_snapshot
-        repair_antennas -iterations 1 -ratio_margin 10
-        eco_place_and_unroute
-        route_clean $::route_args $::drc_report
-    }
-}
-antenna_rounds 2
-
-# ELECTRICAL ROUNDS ON THE ROUTED LAYOUT
+# ROUNDS ON THE ROUTED LAYOUT
 # Repair before routing sees the changed nets through their global routes,
 # and the routes and antenna diodes that follow can add wire and load: on
 # the closing run's layout 429 pins at ss_100C_1v60 ended over the slew
 # limit, on nets that the router had carried 1.5 mm over met1 and met2 and
-# nets with up to 107 diodes. Each round extracts the routed layout, runs one
-# pass of the clock balance on it, splits the long routes, repairs slew and
-# capacitance with a wider margin, routes again what changed and repairs the
-# antennas that are left, for at most three rounds. A round that changes
-# nothing and finds no antenna fault ends them; the last round's changes are
-# judged by sign-off alone.
+# nets with up to 107 diodes. Each round checks the antennas of the last
+# route and puts in their diodes, extracts the layout and, while it reads a
+# slew, capacitance or fanout violator or negative slack, runs one pass of
+# the clock balance, splits the long routes and repairs slew and
+# capacitance with a wider margin. What the round changed is routed once.
+#
+# Every route costs three to four minutes of pin access and about four of
+# search and repair over the whole die, however little changed. Run
+# release-1.1 routed nine times (2 h 52 min on 8 threads): the repair, two
+# antenna rounds, and an electrical round and an antenna round three times.
+# Two merges cut that down:
+# - The diodes of a round are routed with its electrical changes. A diode
+#   adds 1 fF to its net, and the diodes of release-1.1 sat on 74, 11, 22,
+#   5 and 1 nets against 646, 53 and 19 nets of electrical changes, while
+#   their five routes took 54 minutes. The extraction is read with the
+#   diodes in place, and their wires are read in the next round.
+# - The rounds stop at the first extraction without a fault. In release-1.1
+#   round 2 read no violator at +0.392 ns setup and +0.052 ns hold. Its
+#   repair inside the 20% margin (17 cells, 53 nets) and round 3's (10
+#   cells, 19 nets) took four routes and 40 minutes with their diodes, and
+#   gained 0.001 ns of setup.
+# A trial on release-1.1's database routed five times (the repair, two
+# electrical rounds and two small antenna routes) in 12.5 CPU hours against
+# release-1.1's 17.1. Its second electrical round was for a net that round
+# 1 had split on its route: the new buf_8 drove 76 diodes and one gate and
+# read 1.62 ns once routed, since repair sees a new net without wire.
+# One repair iteration a round for the antennas: with five, the closing
+# run's ECO put 73 to 106 diodes a round on the same 8 to 13 nets, read from
+# global routes, and those nets then broke the slew limit. Diodes sit under
+# the wires of other nets as new cells do, so the wires around them come
+# off with the rest (on the closing layout a round left 1,152 nets in the
+# router's report otherwise).
 for {set round 1} {$round <= 3} {incr round} {
-    eco_extract
-    eco_report electrical_$round
     eco_snapshot
-    global_route -start_incremental
-    eco_balance_drivers
-    ::lpm_long::split_slow_nets 1.2 1000
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.05
-    set changed [eco_place_and_unroute]
-    global_route -end_incremental
-    utl::info FLW 973 "ECO: electrical round $round, $changed nets changed"
-    if {$changed} {
-        route_clean $::route_args $::drc_report
-    }
     set antennas [check_antennas]
-    if {!$changed && !$antennas} break
-    antenna_rounds 1
+    if {$antennas} {
+        repair_antennas -iterations 1 -ratio_margin 10
+    }
+    eco_extract
+    set faults [eco_report electrical_$round]
+    if {!$faults && !$antennas} break
+    if {$faults} {
+        global_route -start_incremental
+        eco_balance_drivers
+        eco_repair 20
+    }
+    set changed [eco_place_and_unroute]
+    if {$faults} {
+        global_route -end_incremental
+    }
+    utl::info FLW 973 "ECO: round $round, $antennas antenna nets and $faults electrical faults, $changed nets changed"
+    if {!$changed} break
+    route_clean $::route_args $::drc_report "round $round"
+    if {!$faults} break
 }
 
-# The last round's antenna repair is checked again
-antenna_rounds 2
+# ANTENNAS OF THE LAST ROUTE
+# The last route is always followed by an antenna check
+set antennas [check_antennas]
+for {set round 1} {$antennas && $round <= 2} {incr round} {
+    eco_snapshot
+    repair_antennas -iterations 1 -ratio_margin 10
+    if {![eco_place_and_unroute]} break
+    route_clean $::route_args $::drc_report "antennas $round"
+    set antennas [check_antennas]
+}
+if {$antennas} {
+    utl::warn FLW 977 "ECO: $antennas antenna nets on the last route"
+} else {
+    utl::info FLW 977 "ECO: no antenna net on the last route"
+}
 
 set remaining [llength [drc_nets $::drc_report]]
 if {$remaining} {

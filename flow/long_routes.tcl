@@ -243,8 +243,11 @@ proc ::lpm_long::split {net min_length} {
 }
 
 # Nets with a pin over the slew bound (a fraction of the limit) at the slow
-# corner, clock nets aside; each whose route to its latest load is at least
-# min_length um is split. Returns the number split.
+# corner, clock and dont_touch nets aside; each whose route to its latest
+# load is at least min_length um is split. Returns the number split. The ECO
+# stage holds every clock net dont_touch while this runs, so a tree net
+# that is not typed as a clock (an ungated chain's, a gate's output) is
+# left alone as well.
 proc ::lpm_long::split_slow_nets {bound min_length} {
     variable macros {}
     set block [ord::get_db_block]
@@ -276,7 +279,7 @@ proc ::lpm_long::split_slow_nets {bound min_length} {
     close $stream
     set split 0
     dict for {name net} $names {
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
         incr split [split $net $min_length]
     }
     utl::info FLW 967 "ECO: [dict size $names] nets over $bound ns of slew at the slow corner, $split split on their routes"
