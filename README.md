@@ -147,6 +147,18 @@ sign-off's, and no sign-off run has read that layout.
   of 0.3 um ones, since the kit's OpenRCX rules hold one width a layer: a
   1 mm met3 test wire reads 232.4 and 232.3 ohm. The figure is pessimistic,
   and only the rule's spacing shows in the clock insertion.
+- The length of `make signoff`: the ECO stage now routes five times where
+  release-1.1 routed nine, in 2 h 34 min on 6 threads beside another run
+  (12.5 CPU hours against 17.1 for release-1.1's 2 h 52 min on 8 threads).
+  With the flow's route at two antenna rounds and the checks that read
+  sign-off's extraction started beside the rest of sign-off, the whole
+  make is estimated at about 5 h 10 min on 8 threads; that has not been
+  measured. Most of each route is the wires taken off around changed cells
+  (about 5,500 for 800 changed nets).
+- The ECO balance's reading of the latest sink over the tree's own sinks
+  and its refusal of a delay past that sink (cc5ea45) have not been through
+  a run. In run branch-point-1, before them, the balance took the latest
+  clk_core register sink from 2.94 ns to 3.34 ns.
 - Antenna repair leaves many diodes on the long SRAM read data nets: 33 on
   read_data_hi[5] of bank 2 after the flow, and 76 on read_data_lo[18] of
   bank 0 in closing-4's first electrical round. The ECO stage's split takes
