@@ -141,8 +141,12 @@ sign-off's, and no sign-off run has read that layout.
   the tree stage). The branch-point tree of the current flow, routed in run
   branch-point-1, reads 2.94 ns at its latest register sink on the flow's
   extraction and 2.97 ns over every clk_core sink on the ECO stage's first
-  extraction (runs record branch-point-1). The pending row stays until a
-  whole `make signoff` from an empty build passes on that tree.
+  extraction (runs record branch-point-1). On the ECO stage's final
+  extraction of that run clock-tree-check fails: clk_core reads 3.680 ns
+  with 1.033 ns of skew, but its root net, which carries the wide rule,
+  reads as unannotated there (cause not read), so those figures do not
+  stand. The pending row stays until a whole `make signoff` from an empty
+  build passes on that tree.
 - Sign-off's extraction gives the wide rule's 0.6 um wires the resistance
   of 0.3 um ones, since the kit's OpenRCX rules hold one width a layer: a
   1 mm met3 test wire reads 232.4 and 232.3 ohm. The figure is pessimistic,
