@@ -38,12 +38,14 @@ Since release 1.1 the flow builds clk_core as a branch-point tree with a
 wide rule on its upper nets (specification, Clock trees), and the ECO
 stage merges its routes and keeps repair off the clock nets. That flow has
 not yet been through a whole `make signoff`. In run branch-point-1 (the
-flow from release-1.1's placement at e071c7a, routed, then the ECO stage
-in progress) the latest clk_core register sink reads 2.94 ns on the flow's
-own extraction, against 4.42 ns for the released tree on the same kind of
+flow from release-1.1's placement at e071c7a, routed, then the ECO stage)
+the latest clk_core register sink reads 2.94 ns on the flow's own
+extraction, against 4.42 ns for the released tree on the same kind of
 extraction, and 2.97 ns for every clk_core sink on the ECO stage's first
-extraction. Those are the flow's and the ECO stage's extractions, not
-sign-off's, and no sign-off run has read that layout.
+extraction. On the stage's final extraction clock-tree-check fails, with
+clk_core's root net unannotated and the skew over 0.6 ns (open list).
+Those are the flow's and the ECO stage's extractions, not sign-off's, and
+no sign-off run has read that layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
