@@ -110,13 +110,21 @@ proc eco_cells_near {buckets tile insts margin} {
     return $near
 }
 
-# Takes the wires off every signal net on the given cells; returns how many
+# Takes the wires off every signal net on the given cells; returns how many.
+# Nets under a non-default rule (the upper clock tree nets, on met3 and met4
+# with double width and spacing) keep theirs: their cells do not move, a
+# changed cell beside them meets them only at their pin stubs, where the
+# router names them in its report if they clash, and run branch-point-1's
+# ECO stage, which took them off with the rest, got clk_core's root net back
+# from the router without its last met4 and met3 pieces to the two pins
+# (both pins' via stacks in place, 43 um and 55 um of wire missing), with no
+# violation reported; its extraction did not reach the load pin.
 proc eco_unroute_cells {insts} {
     set names [dict create]
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL"} {
+            if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
                 dict set names [$net getName] 1
             }
         }
@@ -329,6 +337,48 @@ proc eco_extract {} {
         $cut setResistance $ohms
     }
     eco_read_timing $::env(RESULTS_DIR)/eco_max.spef $::env(RESULTS_DIR)/eco_min.spef
+}
+
+# OPEN NETS
+# A routed net whose extraction does not reach every load pin, or a loaded
+# net with no extraction at all, is open on the layout, although the router
+# reports no violation for it (see eco_unroute_cells). Read from the timer's
+# annotation of the last extraction; returns the database's nets. A line
+# that the reading does not know stops the stage.
+proc eco_open_nets {} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set nets [dict create]
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ (?:partially )?unannotated drivers\.$} $line] || $line eq ""} continue
+        if {[regexp {^  \S+$} $line]} continue
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            utl::error FLW 964 "ECO: unread line of the parasitic annotation report: '$line'"
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            utl::error FLW 964 "ECO: no pin $name from the parasitic annotation report"
+        }
+        set net [$pin net]
+        if {$net eq "NULL" || [$net is_power] || [$net is_ground]} continue
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+        if {$loads} {
+            set db_net [sta::sta_to_db_net $net]
+            dict set nets [$db_net getName] $db_net
+        }
+    }
+    return [dict values $nets]
+}
+# Takes the wires off the open nets, so that the next route routes them again;
+# returns how many
+proc eco_unroute_open {nets} {
+    foreach net $nets {
+        utl::warn FLW 963 "ECO: [$net getName] is open on its extraction and is routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return [llength $nets]
 }
 
 # CLOCK NETS HELD THROUGH REPAIR
@@ -555,7 +605,8 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     eco_extract
     set faults [eco_report electrical_$round]
-    if {!$faults && !$antennas} break
+    set opens [eco_open_nets]
+    if {!$faults && !$antennas && ![llength $opens]} break
     if {$faults} {
         global_route -start_incremental
         eco_balance_drivers
@@ -565,7 +616,8 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$faults} {
         global_route -end_incremental
     }
-    utl::info FLW 973 "ECO: round $round, $antennas antenna nets and $faults electrical faults, $changed nets changed"
+    incr changed [eco_unroute_open $opens]
+    utl::info FLW 973 "ECO: round $round, $antennas antenna nets, $faults electrical faults and [llength $opens] open nets, $changed nets changed"
     if {!$changed} break
     route_clean $::route_args $::drc_report "round $round"
     if {!$faults} break
@@ -587,11 +639,32 @@ if {$antennas} {
     utl::info FLW 977 "ECO: no antenna net on the last route"
 }
 
+# OPEN NETS OF THE LAST ROUTE
+# The last route is extracted and read for open nets, which are routed
+# again once; an open net after that stops the stage.
+for {set round 1} {1} {incr round} {
+    eco_extract
+    set opens [eco_open_nets]
+    if {![llength $opens]} {
+        utl::info FLW 965 "ECO: no open net on the last route's extraction"
+        break
+    }
+    if {$round > 1} {
+        utl::error FLW 965 "ECO: [llength $opens] nets still open after routing them again: [lmap net $opens { $net getName }]"
+    }
+    eco_unroute_open $opens
+    route_clean $::route_args $::drc_report "open nets"
+    set antennas [check_antennas]
+    if {$antennas} {
+        utl::warn FLW 977 "ECO: $antennas antenna nets on the route of the open nets"
+    }
+}
+
 set remaining [llength [drc_nets $::drc_report]]
 if {$remaining} {
     utl::warn FLW 998 "ECO: the router's report still names $remaining nets"
 }
 
-# The changed nets are read from their global routes here, the rest from
-# the extraction; the final report extracts the whole layout again.
+# Read on the extraction of the last route; the final report extracts the
+# whole layout again.
 eco_report after
