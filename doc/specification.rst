@@ -853,6 +853,19 @@ margin. The diodes and the repairs of a round are routed once. The rounds
 end at the first extraction that reads no fault, and the last route is
 followed by at most two antenna rounds of its own.
 
+Before each route the stage takes the wires off every net on a new,
+resized or moved cell or on a cell within 5 um of one, since the router
+does not reroute a net that it was not given. Nets under the tree's
+non-default rule keep theirs: their drivers do not move, and a cell beside
+them can meet them only at a pin stub, where the router would name them in
+its report. An open net is read on every extraction of the stage, the last
+route's included: a loaded net that the extraction does not reach at every
+pin, or does not reach at all. It loses its wires and is routed again, and
+an open net after that stops the stage. In run branch-point-1 (runs
+record) the router gave clk_core's root net back without 43 um of met4 and
+55 um of met3 next to its two via stacks and reported no violation, and
+the root read 0.21 ns early on the unjoined extraction.
+
 clk_ftx gives five levels below each gate: a clkbuf_16 root, then clkinv
 levels of 1, 2 or 3, 6 and 23 drivers, with leaf outputs at 2.05 to 2.33 ns.
 hclk has the same depth from the port (73 leaves) and its leaf outputs lie

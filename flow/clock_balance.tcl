@@ -209,6 +209,7 @@ proc ::lpm_balance::drivers {tag clock slew_limit} {
     }
     set latest_sink ""
     set latest 0.0
+    set earliest ""
     foreach sink [clock_sinks $clock] {
         # The ungated synchronizer sinks are no part of the tree, and the
         # chain pass sets them to the mean after this pass
@@ -217,6 +218,9 @@ proc ::lpm_balance::drivers {tag clock slew_limit} {
         if {$latest_sink eq "" || $time > $latest} {
             set latest_sink $sink
             set latest $time
+        }
+        if {$earliest eq "" || $time < $earliest} {
+            set earliest $time
         }
     }
     set target [expr {$latest - $window}]
@@ -306,8 +310,8 @@ proc ::lpm_balance::drivers {tag clock slew_limit} {
             dict set expected [string map {\\ {}} $sink] [expr {[dict get $expected [string map {\\ {}} $sink]] + $step}]
         }
     }
-    utl::info FLW 996 [format "%s: latest %.3f ns at %s, of %d drivers ahead of %.3f ns %d size steps down, %d refused over %.2f ns of slew or past the latest, %d delayed by a clkbuf_4 and %d delays refused past the latest" \
-        $tag $latest $latest_sink $count $target $smaller $refused $slew_limit $delayed $too_late]
+    utl::info FLW 996 [format "%s: earliest %.3f ns, latest %.3f ns at %s, of %d drivers ahead of %.3f ns %d size steps down, %d refused over %.2f ns of slew or past the latest, %d delayed by a clkbuf_4 and %d delays refused past the latest" \
+        $tag $earliest $latest $latest_sink $count $target $smaller $refused $slew_limit $delayed $too_late]
 }
 
 # SLOW LEAVES

@@ -609,7 +609,15 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$faults && !$antennas && ![llength $opens]} break
     if {$faults} {
         global_route -start_incremental
-        eco_balance_drivers
+        # An open net reads its loads early, as the open root net of run
+        # branch-point-1 made the whole clk_core tree read 0.21 ns early
+        # beside its ungated sinks, so the balance waits for the next
+        # extraction
+        if {[llength $opens]} {
+            utl::warn FLW 962 "ECO: round $round balances no tree on an extraction with [llength $opens] open nets"
+        } else {
+            eco_balance_drivers
+        }
         eco_repair 20
     }
     set changed [eco_place_and_unroute]
