@@ -855,16 +855,22 @@ followed by at most two antenna rounds of its own.
 
 Before each route the stage takes the wires off every net on a new,
 resized or moved cell or on a cell within 5 um of one, since the router
-does not reroute a net that it was not given. Nets under the tree's
-non-default rule keep theirs: their drivers do not move, and a cell beside
-them can meet them only at a pin stub, where the router would name them in
-its report. An open net is read on every extraction of the stage, the last
-route's included: a loaded net that the extraction does not reach at every
-pin, or does not reach at all. It loses its wires and is routed again, and
-an open net after that stops the stage. In run branch-point-1 (runs
-record) the router gave clk_core's root net back without 43 um of met4 and
-55 um of met3 next to its two via stacks and reported no violation, and
-the root read 0.21 ns early on the unjoined extraction.
+does not reroute a net that it was not given. The upper tree nets lose the
+non-default rule and their wires before the stage's first route and are
+routed again at the default width on their global routes, which keep them
+on met3 and met4: in the stage, the router leaves nets under the rule open
+without a violation in its report. In run branch-point-1 (runs record) it
+gave clk_core's root net back without 43 um of met4 and 55 um of met3 next
+to its two via stacks, and the root then read 0.21 ns early on the
+unjoined extraction; a trial of the stage that kept the wires of all 50
+rule nets read 16 of them open after its first route. Sign-off's
+extraction credits the rule's spacing only (it holds one width a layer),
+and on the global route of run branch-point-1 the rule made 0.05 ns of the
+latest leaf arrival. An open net is read on every extraction of the stage,
+the last route's included, from the extraction's own resistor network
+(flow/spef_opens.py): a net whose load pins it does not all join to the
+driver. Such a net loses its wires and is routed again, the balance waits
+for the next extraction, and an open net after that stops the stage.
 
 clk_ftx gives five levels below each gate: a clkbuf_16 root, then clkinv
 levels of 1, 2 or 3, 6 and 23 drivers, with leaf outputs at 2.05 to 2.33 ns.

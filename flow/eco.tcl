@@ -110,21 +110,13 @@ proc eco_cells_near {buckets tile insts margin} {
     return $near
 }
 
-# Takes the wires off every signal net on the given cells; returns how many.
-# Nets under a non-default rule (the upper clock tree nets, on met3 and met4
-# with double width and spacing) keep theirs: their cells do not move, a
-# changed cell beside them meets them only at their pin stubs, where the
-# router names them in its report if they clash, and run branch-point-1's
-# ECO stage, which took them off with the rest, got clk_core's root net back
-# from the router without its last met4 and met3 pieces to the two pins
-# (both pins' via stacks in place, 43 um and 55 um of wire missing), with no
-# violation reported; its extraction did not reach the load pin.
+# Takes the wires off every signal net on the given cells; returns how many
 proc eco_unroute_cells {insts} {
     set names [dict create]
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+            if {$net ne "NULL"} {
                 dict set names [$net getName] 1
             }
         }
@@ -340,34 +332,34 @@ proc eco_extract {} {
 }
 
 # OPEN NETS
-# A routed net whose extraction does not reach every load pin, or a loaded
-# net with no extraction at all, is open on the layout, although the router
-# reports no violation for it (see eco_unroute_cells). Read from the timer's
-# annotation of the last extraction; returns the database's nets. A line
-# that the reading does not know stops the stage.
-proc eco_open_nets {} {
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    set nets [dict create]
-    foreach line [split $annotation "\n"] {
-        if {[regexp {^Found \d+ (?:partially )?unannotated drivers\.$} $line] || $line eq ""} continue
-        if {[regexp {^  \S+$} $line]} continue
-        if {![regexp {^ (\S+)$} $line -> name]} {
-            utl::error FLW 964 "ECO: unread line of the parasitic annotation report: '$line'"
-        }
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL"} {
-            utl::error FLW 964 "ECO: no pin $name from the parasitic annotation report"
-        }
-        set net [$pin net]
-        if {$net eq "NULL" || [$net is_power] || [$net is_ground]} continue
-        set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
-        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
-        if {$loads} {
-            set db_net [sta::sta_to_db_net $net]
-            dict set nets [$db_net getName] $db_net
-        }
+# A routed net whose extraction does not join every load pin to its driver
+# is open on the layout, although the router reports no violation for it:
+# run branch-point-1's ECO stage got clk_core's root net back from the
+# router without its last met4 and met3 pieces to its two via stacks, and a
+# later trial of the stage read 16 open nets under the tree's non-default
+# rule after its first route. The extraction's own resistor network is read
+# (flow/spef_opens.py), since the timer also counts the pins that repair
+# and antenna diodes added after it. Returns the database's nets.
+proc eco_open_nets {spef} {
+    if {[catch {exec python3 flow/spef_opens.py $spef} lines]} {
+        utl::error FLW 964 "ECO: the open-net reading of $spef failed: $lines"
     }
-    return [dict values $nets]
+    set block [ord::get_db_block]
+    set nets {}
+    set count -1
+    foreach line [split $lines "\n"] {
+        if {[regexp {^open nets: (\d+)$} $line -> count]} continue
+        set name [lindex $line 0]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 964 "ECO: no net $name from the open-net reading of $spef"
+        }
+        lappend nets $net
+    }
+    if {$count != [llength $nets]} {
+        utl::error FLW 964 "ECO: the open-net reading of $spef gave no count or a count unlike its lines"
+    }
+    return $nets
 }
 # Takes the wires off the open nets, so that the next route routes them again;
 # returns how many
@@ -552,6 +544,31 @@ foreach port {clk_core clk_ftx} {
 source flow/long_routes.tcl
 eco_repair 10
 
+# NETS UNDER THE TREE'S NON-DEFAULT RULE
+# The flow routes the upper clock tree nets under a rule of double width and
+# spacing on met3 and met4. In the ECO stage the router leaves such nets
+# open without a violation in its report, whether it finds them routed or
+# routes them afresh: run branch-point-1's stage took clk_core's root net
+# off with the wires around a changed cell and got it back without 43 um of
+# met4 and 55 um of met3 next to its two via stacks; a trial that kept the
+# wires of all 50 rule nets read 16 of them open on its first extraction,
+# each with all or most of its loads cut off. Those nets therefore lose the
+# rule and their wires here and are routed at the default width, on their
+# global routes, which keep them on met3 and met4. Their spacing, which is
+# what sign-off's extraction credits (it holds one width a layer), is lost:
+# on the global route of run branch-point-1 the rule made 0.05 ns of
+# clk_core's latest leaf arrival.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr ruled
+}
+utl::info FLW 961 "ECO: $ruled nets under the non-default rule routed again at the default width"
+
 eco_place_and_unroute
 global_route -end_incremental
 
@@ -605,7 +622,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     eco_extract
     set faults [eco_report electrical_$round]
-    set opens [eco_open_nets]
+    set opens [eco_open_nets $::env(RESULTS_DIR)/eco_max.spef]
     if {!$faults && !$antennas && ![llength $opens]} break
     if {$faults} {
         global_route -start_incremental
@@ -652,7 +669,7 @@ if {$antennas} {
 # again once; an open net after that stops the stage.
 for {set round 1} {1} {incr round} {
     eco_extract
-    set opens [eco_open_nets]
+    set opens [eco_open_nets $::env(RESULTS_DIR)/eco_max.spef]
     if {![llength $opens]} {
         utl::info FLW 965 "ECO: no open net on the last route's extraction"
         break
