@@ -332,14 +332,15 @@ proc eco_extract {} {
 }
 
 # OPEN NETS
-# A routed net whose extraction does not join every load pin to its driver
-# is open on the layout, although the router reports no violation for it:
+# A routed net whose extraction does not join every load pin to its driver,
+# or a loaded net that it leaves out, is open on the layout, although the
+# router reports no violation for it:
 # run branch-point-1's ECO stage got clk_core's root net back from the
 # router without its last met4 and met3 pieces to its two via stacks, and a
 # later trial of the stage read 16 open nets under the tree's non-default
 # rule after its first route. The extraction's own resistor network is read
-# (flow/spef_opens.py), since the timer also counts the pins that repair
-# and antenna diodes added after it. Returns the database's nets.
+# for the first (flow/spef_opens.py), and the timer's annotation for the
+# second. Returns the database's nets.
 proc eco_open_nets {spef} {
     if {[catch {exec python3 flow/spef_opens.py $spef} lines]} {
         utl::error FLW 964 "ECO: the open-net reading of $spef failed: $lines"
@@ -358,6 +359,37 @@ proc eco_open_nets {spef} {
     }
     if {$count != [llength $nets]} {
         utl::error FLW 964 "ECO: the open-net reading of $spef gave no count or a count unlike its lines"
+    }
+    # A loaded net that the extraction left out has no wire. The timer's
+    # annotation is read here, right after the extraction and before any
+    # change to the netlist, so that it lists only those nets.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set whole 1
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+            set whole 1
+            continue
+        }
+        if {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+            set whole 0
+            continue
+        }
+        if {$line eq "" || !$whole || [regexp {^  \S+$} $line]} continue
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            utl::error FLW 964 "ECO: unread line of the parasitic annotation report: '$line'"
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            utl::error FLW 964 "ECO: no pin $name in the parasitic annotation report"
+        }
+        set net [$pin net]
+        if {$net eq "NULL" || [$net is_power] || [$net is_ground]} continue
+        if {![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+            && ![llength [get_ports -quiet -of_objects $net -filter "direction==output"]]} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {[lsearch -exact $nets $db_net] < 0} {
+            lappend nets $db_net
+        }
     }
     return $nets
 }
@@ -596,8 +628,13 @@ route_clean $::route_args $::drc_report repair
 # - The diodes of a round are routed with its electrical changes. A diode
 #   adds 1 fF to its net, and the diodes of release-1.1 sat on 74, 11, 22,
 #   5 and 1 nets against 646, 53 and 19 nets of electrical changes, while
-#   their five routes took 54 minutes. The extraction is read with the
-#   diodes in place, and their wires are read in the next round.
+#   their five routes took 54 minutes. The extraction comes first, on the
+#   route as the router left it, and the diodes go in after it: antenna
+#   repair takes the wires off the nets that it changes and the nets of
+#   the cells that its diodes push aside, and a trial of this stage on run
+#   branch-point-1's route that extracted after it read 323 loaded nets
+#   with no parasitics at all, three clk_ftx upper nets among them, whose
+#   tree then read 0.25 ns early and drew a second delay from the balance.
 # - The rounds stop at the first extraction without a fault. In release-1.1
 #   round 2 read no violator at +0.392 ns setup and +0.052 ns hold. Its
 #   repair inside the 20% margin (17 cells, 53 nets) and round 3's (10
@@ -616,14 +653,14 @@ route_clean $::route_args $::drc_report repair
 # router's report otherwise).
 for {set round 1} {$round <= 3} {incr round} {
     eco_snapshot
-    set antennas [check_antennas]
-    if {$antennas} {
-        repair_antennas -iterations 1 -ratio_margin 10
-    }
     eco_extract
     set faults [eco_report electrical_$round]
     set opens [eco_open_nets $::env(RESULTS_DIR)/eco_max.spef]
+    set antennas [check_antennas]
     if {!$faults && !$antennas && ![llength $opens]} break
+    if {$antennas} {
+        repair_antennas -iterations 1 -ratio_margin 10
+    }
     if {$faults} {
         global_route -start_incremental
         # An open net reads its loads early, as the open root net of run
