@@ -30,6 +30,7 @@ include scripts/clock_offset.mk
 # its bad case then run side by side.
 ci:
 	signoff lock
+	@$(MAKE) --no-print-directory check-spef-opens
 	@mkdir -p build
 	@$(MAKE) --no-print-directory place > build/ci_place.log 2>&1 & place=$$!; \
 	nice -n 10 signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci; checks=$$?; \

@@ -259,7 +259,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff lock`, then `signoff run signoff/lpm_rtb.toml --only
+It runs `signoff lock`, the open-net reading's two cases, then `signoff run signoff/lpm_rtb.toml --only
 lock,design,bench,mutants,coverage` beside the flow through placement,
 then `signoff run --early` on the placed database, the floorplan and scan
 check and its bad case side by side. `.ci/run` in a fresh clone of 117e64d
@@ -298,6 +298,7 @@ Other targets:
 | `make clock-tree-check`, `make clock-tree-check-bad` | insertion and skew by mode and corner from the final layout with sign-off's extraction of each corner, and the check failing on a delayed macro clock |
 | `make power-activity`, `make idle-power`, `make idle-power-bad` | the bench's activity on the final netlist, idle against full-load standard-cell power at ss_100C_1v60 (the target) and tt_025C_1v80, and the check failing on full-load activity given as idle |
 | `make picture` | the pictures in `runs/` (layout, clock trees, routed wire per tile) from the ECO stage's database |
+| `make check-spef-opens` | the ECO stage's open-net reading (flow/spef_opens.py) on a joined and an open hand-written SPEF; CI runs it |
 
 The SDC sets no clock-path transition limit, so no clock-path slew script of
 our own stands in `make signoff`; sign-off's `clocks` check judges the slew
