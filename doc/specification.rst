@@ -845,11 +845,16 @@ through its Steiner tree. The route is read as the router left it: wires
 that meet only through a pin's own shapes (a row of antenna diodes, say)
 count as joined, and loads on dont_touch cells stay on the driver's net.
 After its first route the stage runs at most three rounds. Each round
-checks the last route's antennas and puts in their diodes, extracts the
-layout with the maximum and minimum rules and, where it reads a slew,
-capacitance or fanout violator or a negative slack, balances the trees
-again, splits the long routes and repairs slew and capacitance with a 20%
-margin. The diodes and the repairs of a round are routed once. The rounds
+extracts the layout as the router left it, with the maximum and minimum
+rules, then checks the last route's antennas and puts in their diodes and,
+where the extraction reads a slew, capacitance or fanout violator or a
+negative slack, balances the trees again, splits the long routes and
+repairs slew and capacitance with a 20% margin. The diodes and the repairs
+of a round are routed once. The extraction comes before the diodes because
+antenna repair takes the wires off the nets that it changes and off the
+nets of the cells that its diodes push aside: extracted after it, a trial
+on run branch-point-1's route read 325 loaded nets without parasitics,
+three clk_ftx upper nets among them, and that tree read 0.25 ns early. The rounds
 end at the first extraction that reads no fault, and the last route is
 followed by at most two antenna rounds of its own.
 
