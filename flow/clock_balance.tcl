@@ -373,3 +373,25 @@ proc ::lpm_balance::split_slow_leaves {slew_limit} {
     }
     utl::info FLW 999 "[dict size $nets] clock leaf nets over $slew_limit ns of slew at the slow corner, $split split"
 }
+
+# SKEW OVER A BOUND
+# Returns how many of the balanced clocks read a spread of sink arrivals at
+# the slow corner, over every sink of the clock (the ungated synchronizers
+# included), wider than the bound. The ECO stage counts each as a fault, so
+# that a round balances again: in release-1.2's run the rounds ended at an
+# extraction with no electrical fault and clk_core's spread at 0.636 ns
+# against the specification's 0.6 ns, after the second pass had read
+# 2.398 to 3.025 ns and left the earliest sink at 2.397 ns.
+proc ::lpm_balance::skewed {bound} {
+    set count 0
+    foreach clock {clk_core clk_ftx hclk} {
+        set times [lmap sink [clock_sinks $clock] { arrival $sink }]
+        set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        if {$spread > $bound} {
+            utl::info FLW 959 [format "%s: sink arrivals %.3f to %.3f ns at the slow corner, %.3f ns apart against a bound of %.2f ns" \
+                $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $spread $bound]
+            incr count
+        }
+    }
+    return $count
+}

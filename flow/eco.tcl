@@ -36,12 +36,16 @@ proc eco_report {stage} {
             report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end >> $file
         }
     }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    # The electrical limits are read with test_mode free, so that the pins
+    # that only shift mode drives are counted (see eco_repair)
+    unset_case_analysis [get_ports test_mode]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
     set fanout [sta::max_fanout_violation_count]
+    set_case_analysis 0 [get_ports test_mode]
     utl::info FLW 990 [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violators" \
         $stage $setup $hold $slew $capacitance $fanout]
     return [expr {$slew + $capacitance + $fanout + ($setup < 0.0) + ($hold < 0.0)}]
@@ -308,26 +312,25 @@ proc route_clean {route_args drc_report reason} {
         [incr ::eco_routes] $reason [expr {$seconds / 60}] [expr {$seconds % 60}] [llength [drc_nets $drc_report]]]
 }
 # EXTRACTION
-# The routed layout is extracted as the final report extracts it: maximum
-# RC rules at the slow corner, minimum at the fast one, with the cut
-# resistances that go with them.
+# The routed layout is extracted as the final report extracts it (maximum
+# RC rules at slow, minimum at fast, with their cut resistances), in an
+# openroad process of its own on a copy of the database (flow/eco_extract.tcl),
+# since extract_parasitics drops the router's patch wires from the database
+# that it reads: release-1.2's run extracted in the stage after its last
+# route and sign-off's routing check then found 992 met3 minimum-area faults
+# and 2 met1 spacing faults on the written layout.
 proc eco_extract {} {
-    set rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-    set kept {}
-    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-        set cut [[ord::get_db_tech] findLayer $layer]
-        lappend kept $cut [$cut getResistance]
-        $cut setResistance $ohms
+    set copy $::env(RESULTS_DIR)/eco_extract.odb
+    set log $::env(LOG_DIR)/eco_extract.log
+    write_db $copy
+    set exe [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    file delete $::env(RESULTS_DIR)/eco_max.spef $::env(RESULTS_DIR)/eco_min.spef
+    if {[catch {exec env ECO_EXTRACT_DB=$copy ECO_EXTRACT_DIR=$::env(RESULTS_DIR) \
+                   $exe -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >& $log} message]
+        || [catch {exec grep -qx "ECO EXTRACTION WRITTEN" $log}]} {
+        utl::error FLW 960 "ECO: the extraction did not finish (log $log): $message"
     }
-    foreach {corner rules} {slow max fast min} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rule_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $::env(RESULTS_DIR)/eco_$rules.spef
-    }
-    # The database keeps the technology's own cut resistances
-    foreach {cut ohms} $kept {
-        $cut setResistance $ohms
-    }
+    file delete $copy
     eco_read_timing $::env(RESULTS_DIR)/eco_max.spef $::env(RESULTS_DIR)/eco_min.spef
 }
 
@@ -525,7 +528,15 @@ proc eco_release_clock_nets {} {
 proc eco_repair {margin} {
     eco_hold_clock_nets
     ::lpm_long::split_slow_nets 1.2 1000
+    # The stage times the func mode, where test_mode is held at 0 and the
+    # pins behind it read as constants, which repair passes over; sign-off
+    # checks the shift mode too, and release-1.2's run left a nand2_1 of the
+    # reset bypass (_61889_, ahead of rst_ahb_n) at 95.12 fF against
+    # 93.39 fF there. The electrical repair therefore runs with test_mode
+    # free.
+    unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $margin -cap_margin $margin
+    set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.05
     eco_release_clock_nets
@@ -655,6 +666,9 @@ for {set round 1} {$round <= 3} {incr round} {
     eco_snapshot
     eco_extract
     set faults [eco_report electrical_$round]
+    # A clock whose sinks spread over 0.55 ns (the specification allows
+    # 0.6 ns) is a fault too, so that the round balances it again
+    incr faults [::lpm_balance::skewed 0.55]
     set opens [eco_open_nets $::env(RESULTS_DIR)/eco_max.spef]
     set antennas [check_antennas]
     if {!$faults && !$antennas && ![llength $opens]} break
