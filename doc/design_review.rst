@@ -375,15 +375,19 @@ result from a routed layout.
      - The miss stays in signoff/pending with its best figure until a
        release run passes on the branch-point tree.
      - ``make clock-tree-check`` in the release run.
-     - Open. Run branch-point-1 reads 2.97 ns over every sink on the ECO
-       stage's first extraction; no sign-off extraction of it yet.
+     - Open. Run release-1.2-a reads 3.033 ns at ss on sign-off's
+       extraction, within the cap, but that run failed sign-off (routing
+       and electrical faults from the ECO stage), so the miss stays pending.
    * - The skew bar is applied to a spread of mean arrivals before any
        balance, where the released tree's leaf outputs spread as much.
      - should fix
      - Neither structure is rejected on skew now; both miss on insertion.
        A routed trial would read max minus min after the ECO balance.
      - ``make clock-tree-check``.
-     - Open with the routed trial.
+     - Open. Run release-1.2-a, after the ECO balance, reads clk_core's
+       max minus min at 0.636 ns at ss on sign-off's extraction (0.268 ns
+       at ff), over the 0.6 ns bar; the ECO stage of 26365ea counts a
+       spread over 0.55 ns as a fault of its round, not yet run.
    * - The plan holds clock pins to 150 ps at tt only, while the
        requirements ask for every tree pin at every corner where the SDC
        limits clock-path slew.
@@ -400,12 +404,16 @@ result from a routed layout.
        over 0.22 ns at ss or its branch past the latest sink (flow/clock_balance.tcl).
      - Sign-off ``electrical`` in the release run.
      - Run branch-point-1: 71 steps refused in the ECO stage's first pass,
-       26 in its second. Sign-off not yet run on it.
+       26 in its second. Run release-1.2-a: 8 refused in each pass, and no
+       clock pin over a limit in sign-off's ``electrical`` check; its one
+       pin over was a data pin of the reset bypass in shift mode.
    * - Branch-point centres moved out of a macro lengthen the children's
        wires unevenly; a detour on met1 or met2 gives the layer saving back;
        a balance at ss leaves about 0.09 ns of skew a step at ff.
      - should fix
-     - Not done; these need the routed trial.
+     - Read on run release-1.2-a: ff skew after the balance is 0.268 ns
+       against 0.636 ns at ss; the layer saving and the centres moved out
+       of macros were not measured apart.
      - ``make clock-tree-check`` at ss and ff on a routed trial.
      - Open.
    * - The ungated synchronizer chain shares only the port with the tree,

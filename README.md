@@ -35,17 +35,18 @@ reproduced closing-4's figures. Every figure below is release-1.1's unless
 the row names another run.
 
 Since release 1.1 the flow builds clk_core as a branch-point tree with a
-wide rule on its upper nets (specification, Clock trees), and the ECO
-stage merges its routes and keeps repair off the clock nets. That flow has
-not yet been through a whole `make signoff`. In run branch-point-1 (the
-flow from release-1.1's placement at e071c7a, routed, then the ECO stage)
-the latest clk_core register sink reads 2.94 ns on the flow's own
-extraction, against 4.42 ns for the released tree on the same kind of
-extraction, and 2.97 ns for every clk_core sink on the ECO stage's first
-extraction. On the stage's final extraction clock-tree-check fails, with
-clk_core's root net unannotated and the skew over 0.6 ns (open list).
-Those are the flow's and the ECO stage's extractions, not sign-off's, and
-no sign-off run has read that layout.
+wide rule on its upper nets (specification, Clock trees). Run
+release-1.2-a (runs record) took that flow from an empty build to GDS and
+through sign-off, in two `make signoff` runs on one build (the first
+stopped in the ECO stage's first route, the second at 9e68915 ran the ECO
+stage and everything after it). On sign-off's extraction its clk_core
+insertion is 3.033 ns, within the 3.5 ns limit, with 0.636 ns of spread
+against 0.6 ns. Sign-off failed on routing (992 met3 minimum-area and 2
+met1 spacing faults: the ECO stage's last extraction dropped the router's
+patch wires) and on one pin over its capacitance limit in shift mode, so
+that layout is not a release. 26365ea changes the ECO stage for the three
+misses; no run has been through it yet. Release 1.1 stays the release, and
+the figures below are its own.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -140,31 +141,36 @@ no sign-off run has read that layout.
   project's own check. Three routed structures missed (route-final's trunk
   and tree builder 4.80 ns, the scripted inverter tree 4.40 to 4.42 ns in
   closing-2, closing-4 and release-1.1, clkbuf_16 upper levels 4.25 ns at
-  the tree stage). The branch-point tree of the current flow, routed in run
-  branch-point-1, reads 2.94 ns at its latest register sink on the flow's
-  extraction and 2.97 ns over every clk_core sink on the ECO stage's first
-  extraction (runs record branch-point-1). On the ECO stage's final
-  extraction of that run clock-tree-check fails: clk_core reads 3.680 ns
-  with 1.033 ns of skew, but its root net, which carries the wide rule,
-  reads as unannotated there (cause not read), so those figures do not
-  stand. The pending row stays until a whole `make signoff` from an empty
-  build passes on that tree.
+  the tree stage). The branch-point tree of the current flow reads 3.033 ns
+  on sign-off's extraction of run release-1.2-a, within the limit, but
+  that run is no release (below).
+- Run release-1.2-a failed sign-off, and 26365ea, which changes the ECO
+  stage for each cause, has not been through a run: the stage's own last
+  extraction dropped the router's patch wires (992 met3 minimum-area and 2
+  met1 spacing faults in sign-off's routing check), it never repaired a
+  nand2_1 of the reset bypass that only shift mode drives (95.12 fF against
+  93.39 fF), and its rounds stopped with clk_core's spread at 0.636 ns
+  against 0.6 ns, after a balance pass had made the stages above the
+  earliest leaf 0.19 ns faster by unloading them. The next run is a clean
+  `make signoff` from an empty build at the ECO stage of 26365ea or later.
+- In the ECO stage the router leaves nets under the tree's non-default
+  rule open without reporting a violation (runs record branch-point-1),
+  so the stage routes those 50 nets again at the default width; the rule
+  then shapes only the flow's own route. The cause in the router was not
+  read: a trial that rerouted the root net alone did not finish.
 - Sign-off's extraction gives the wide rule's 0.6 um wires the resistance
   of 0.3 um ones, since the kit's OpenRCX rules hold one width a layer: a
   1 mm met3 test wire reads 232.4 and 232.3 ohm. The figure is pessimistic,
   and only the rule's spacing shows in the clock insertion.
-- The length of `make signoff`: the ECO stage now routes five times where
-  release-1.1 routed nine, in 2 h 34 min on 6 threads beside another run
-  (12.5 CPU hours against 17.1 for release-1.1's 2 h 52 min on 8 threads).
-  With the flow's route at two antenna rounds and the checks that read
-  sign-off's extraction started beside the rest of sign-off, the whole
-  make is estimated at about 5 h 10 min on 8 threads; that has not been
-  measured. Most of each route is the wires taken off around changed cells
-  (about 5,500 for 800 changed nets).
-- The ECO balance's reading of the latest sink over the tree's own sinks
-  and its refusal of a delay past that sink (cc5ea45) have not been through
-  a run. In run branch-point-1, before them, the balance took the latest
-  clk_core register sink from 2.94 ns to 3.34 ns.
+- The length of `make signoff`: in run release-1.2-a the flow took 2 h
+  20 min from an empty build and the ECO stage 1 h 41 min with four routes
+  (release-1.1: 2 h 25 min and 2 h 58 min with nine), and sign-off about
+  50 minutes. A whole make from an empty build in one run has not been
+  timed; 26365ea adds an extraction process per round and may add a round
+  for a clock's spread.
+- A trial of one more balance pass on run release-1.2-a's ECO database
+  stopped in its route on non-orthogonal wires (DRT-1010) that a scan of
+  that database does not find; cause not read.
 - Antenna repair leaves many diodes on the long SRAM read data nets: 33 on
   read_data_hi[5] of bank 2 after the flow, and 76 on read_data_lo[18] of
   bank 0 in closing-4's first electrical round. The ECO stage's split takes
