@@ -38,14 +38,18 @@ proc eco_report {stage} {
     }
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    # The electrical limits are read with test_mode free, so that the pins
-    # that only shift mode drives are counted (see eco_repair)
-    unset_case_analysis [get_ports test_mode]
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-    set slew [sta::max_slew_violation_count]
-    set capacitance [sta::max_capacitance_violation_count]
-    set fanout [sta::max_fanout_violation_count]
-    set_case_analysis 0 [get_ports test_mode]
+    # The electrical limits are read with test_mode at 0 and at 1, so that
+    # the pins that only shift mode drives are counted (see eco_repair)
+    set slew 0
+    set capacitance 0
+    set fanout 0
+    foreach value {1 0} {
+        set_case_analysis $value [get_ports test_mode]
+        report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+        incr slew [sta::max_slew_violation_count]
+        incr capacitance [sta::max_capacitance_violation_count]
+        incr fanout [sta::max_fanout_violation_count]
+    }
     utl::info FLW 990 [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violators" \
         $stage $setup $hold $slew $capacitance $fanout]
     return [expr {$slew + $capacitance + $fanout + ($setup < 0.0) + ($hold < 0.0)}]
@@ -530,11 +534,14 @@ proc eco_repair {margin} {
     ::lpm_long::split_slow_nets 1.2 1000
     # The stage times the func mode, where test_mode is held at 0 and the
     # pins behind it read as constants, which repair passes over; sign-off
-    # checks the shift mode too, and release-1.2's run left a nand2_1 of the
+    # checks the shift mode too, and run release-1.2-a left a nand2_1 of the
     # reset bypass (_61889_, ahead of rst_ahb_n) at 95.12 fF against
-    # 93.39 fF there. The electrical repair therefore runs with test_mode
-    # free.
-    unset_case_analysis [get_ports test_mode]
+    # 93.39 fF there. The electrical repair therefore runs again with
+    # test_mode at 1, as in shift mode. With test_mode free instead, repair
+    # took up its own distribution net, whose loads are dont_touch, and
+    # stopped (RSZ-3006).
+    repair_design -slew_margin $margin -cap_margin $margin
+    set_case_analysis 1 [get_ports test_mode]
     repair_design -slew_margin $margin -cap_margin $margin
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
