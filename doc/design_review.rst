@@ -386,7 +386,7 @@ result from a routed layout.
      - ``make clock-tree-check``.
      - Open. Run release-1.2-a, after the ECO balance, reads clk_core's
        max minus min at 0.636 ns at ss on sign-off's extraction (0.268 ns
-       at ff), over the 0.6 ns bar; the ECO stage of 26365ea counts a
+       at ff), over the 0.6 ns bar; the ECO stage of 2b07a29 counts a
        spread over 0.55 ns as a fault of its round, not yet run.
    * - The plan holds clock pins to 150 ps at tt only, while the
        requirements ask for every tree pin at every corner where the SDC

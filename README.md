@@ -44,7 +44,7 @@ insertion is 3.033 ns, within the 3.5 ns limit, with 0.636 ns of spread
 against 0.6 ns. Sign-off failed on routing (992 met3 minimum-area and 2
 met1 spacing faults: the ECO stage's last extraction dropped the router's
 patch wires) and on one pin over its capacitance limit in shift mode, so
-that layout is not a release. 26365ea changes the ECO stage for the three
+that layout is not a release. 26365ea and 2b07a29 change the ECO stage for the three
 misses; no run has been through it yet. Release 1.1 stays the release, and
 the figures below are its own.
 
@@ -144,15 +144,15 @@ the figures below are its own.
   the tree stage). The branch-point tree of the current flow reads 3.033 ns
   on sign-off's extraction of run release-1.2-a, within the limit, but
   that run is no release (below).
-- Run release-1.2-a failed sign-off, and 26365ea, which changes the ECO
-  stage for each cause, has not been through a run: the stage's own last
+- Run release-1.2-a failed sign-off, and the ECO stage of 26365ea and
+  2b07a29, changed for each cause, has not been through a run: the stage's own last
   extraction dropped the router's patch wires (992 met3 minimum-area and 2
   met1 spacing faults in sign-off's routing check), it never repaired a
   nand2_1 of the reset bypass that only shift mode drives (95.12 fF against
   93.39 fF), and its rounds stopped with clk_core's spread at 0.636 ns
   against 0.6 ns, after a balance pass had made the stages above the
   earliest leaf 0.19 ns faster by unloading them. The next run is a clean
-  `make signoff` from an empty build at the ECO stage of 26365ea or later.
+  `make signoff` from an empty build at the ECO stage of 2b07a29 or later.
 - In the ECO stage the router leaves nets under the tree's non-default
   rule open without reporting a violation (runs record branch-point-1),
   so the stage routes those 50 nets again at the default width; the rule
@@ -167,7 +167,7 @@ the figures below are its own.
   (release-1.1: 2 h 25 min and 2 h 58 min with nine), and sign-off about
   50 minutes. A whole make from an empty build in one run has not been
   timed; 26365ea adds an extraction process per round and may add a round
-  for a clock's spread.
+  for a clock's spread, and 2b07a29 a second electrical repair a round.
 - A trial of one more balance pass on run release-1.2-a's ECO database
   stopped in its route on non-orthogonal wires (DRT-1010) that a scan of
   that database does not find; cause not read.
