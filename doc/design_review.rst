@@ -376,8 +376,8 @@ result from a routed layout.
        release run passes on the branch-point tree.
      - ``make clock-tree-check`` in the release run.
      - Open. Run release-1.2-a reads 3.033 ns at ss on sign-off's
-       extraction, within the cap, but that run failed sign-off (routing
-       and electrical faults from the ECO stage), so the miss stays pending.
+       extraction, within the cap, but that run failed sign-off (routing,
+       DRC and electrical faults from the ECO stage), so the miss stays pending.
    * - The skew bar is applied to a spread of mean arrivals before any
        balance, where the released tree's leaf outputs spread as much.
      - should fix

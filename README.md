@@ -41,10 +41,10 @@ through sign-off, in two `make signoff` runs on one build (the first
 stopped in the ECO stage's first route, the second at 9e68915 ran the ECO
 stage and everything after it). On sign-off's extraction its clk_core
 insertion is 3.033 ns, within the 3.5 ns limit, with 0.636 ns of spread
-against 0.6 ns. Sign-off failed on routing (992 met3 minimum-area and 2
-met1 spacing faults: the ECO stage's last extraction dropped the router's
-patch wires) and on one pin over its capacitance limit in shift mode, so
-that layout is not a release. 26365ea and 2b07a29 change the ECO stage for the three
+against 0.6 ns. Sign-off failed on routing and DRC (992 met3 minimum-area
+faults and 30 more on met1 and met4: the ECO stage's last extraction dropped
+the router's patch wires) and on one pin over its capacitance limit in
+shift mode, so that layout is not a release. 26365ea and 2b07a29 change the ECO stage for the three
 misses; no run has been through it yet. Release 1.1 stays the release, and
 the figures below are its own.
 
@@ -147,7 +147,8 @@ the figures below are its own.
 - Run release-1.2-a failed sign-off, and the ECO stage of 26365ea and
   2b07a29, changed for each cause, has not been through a run: the stage's own last
   extraction dropped the router's patch wires (992 met3 minimum-area and 2
-  met1 spacing faults in sign-off's routing check), it never repaired a
+  met1 spacing faults in sign-off's routing check, and in its DRC the same
+  992 and 28 met1 and met4 width and spacing faults), it never repaired a
   nand2_1 of the reset bypass that only shift mode drives (95.12 fF against
   93.39 fF), and its rounds stopped with clk_core's spread at 0.636 ns
   against 0.6 ns, after a balance pass had made the stages above the
