@@ -154,6 +154,13 @@ the figures below are its own.
   against 0.6 ns, after a balance pass had made the stages above the
   earliest leaf 0.19 ns faster by unloading them. The next run is a clean
   `make signoff` from an empty build at the ECO stage of 2b07a29 or later.
+- Run release-1.2-b (the ECO stage of 2b07a29 on release-1.2-a's flow
+  results) read every balanced clock within 0.55 ns and no electrical
+  fault on its third extraction; it has no sign-off reading. Its lines
+  show that the balance pass of a round still runs after that round's
+  antenna repair and reads a tree that the repair has changed (clk_ftx
+  from 2.499 ns there, against a spread within 0.55 ns before it); the
+  pass should move ahead of the antenna repair.
 - In the ECO stage the router leaves nets under the tree's non-default
   rule open without reporting a violation (runs record branch-point-1),
   so the stage routes those 50 nets again at the default width; the rule
