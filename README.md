@@ -155,8 +155,10 @@ the figures below are its own.
   earliest leaf 0.19 ns faster by unloading them. The next run is a clean
   `make signoff` from an empty build at the ECO stage of 2b07a29 or later.
 - Run release-1.2-b (the ECO stage of 2b07a29 on release-1.2-a's flow
-  results) read every balanced clock within 0.55 ns and no electrical
-  fault on its third extraction; it has no sign-off reading. Its lines
+  results) passes clock-tree-check on the ECO stage's own final extraction
+  (clk_core 3.002 ns with 0.424 ns of spread, clk_ftx 3.127 ns with 0.540
+  ns), with no electrical fault, antenna net or open net; no sign-off run
+  has read it to its end. Its lines
   show that the balance pass of a round still runs after that round's
   antenna repair and reads a tree that the repair has changed (clk_ftx
   from 2.499 ns there, against a spread within 0.55 ns before it); the
