@@ -157,8 +157,10 @@ the figures below are its own.
 - Run release-1.2-b (the ECO stage of 2b07a29 on release-1.2-a's flow
   results) passes clock-tree-check on the ECO stage's own final extraction
   (clk_core 3.002 ns with 0.424 ns of spread, clk_ftx 3.127 ns with 0.540
-  ns), with no electrical fault, antenna net or open net; no sign-off run
-  has read it to its end. Its lines
+  ns), with no electrical fault, antenna net or open net. Its sign-off run
+  passed routing, electrical, slack, clocks and the other checks that had
+  ended by 14:22; DRC, LVS, IR and the RTL check had not, so it has no
+  verdict. Its lines
   show that the balance pass of a round still runs after that round's
   antenna repair and reads a tree that the repair has changed (clk_ftx
   from 2.499 ns there, against a spread within 0.55 ns before it); the
