@@ -159,12 +159,16 @@ the figures below are its own.
   (clk_core 3.002 ns with 0.424 ns of spread, clk_ftx 3.127 ns with 0.540
   ns), with no electrical fault, antenna net or open net. Its sign-off run
   passed routing, electrical, slack, clocks and the other checks that had
-  ended by 14:22; DRC, LVS, IR and the RTL check had not, so it has no
-  verdict. Its lines
-  show that the balance pass of a round still runs after that round's
-  antenna repair and reads a tree that the repair has changed (clk_ftx
-  from 2.499 ns there, against a spread within 0.55 ns before it); the
-  pass should move ahead of the antenna repair.
+  ended by 14:22, and a second run with `--only` passed DRC, LVS, IR and
+  the RTL check on the same layout; goals was judged in neither, so the
+  run has no verdict.
+- The clock balance runs its two clk_ftx passes (ftx0, then ftx1) one
+  after the other on one reading, so the ftx1 pass reads the tree after
+  ftx0's delays have taken the parasitics off their parent nets: in run
+  release-1.2-b it read clk_ftx from 2.499 ns where the extraction gave
+  2.579 ns or later (it then changed nothing). An earlier reading blamed
+  the round's antenna repair; the core and ftx0 lines, read after that
+  repair, equal the extraction's figures (runs record release-1.2-b).
 - In the ECO stage the router leaves nets under the tree's non-default
   rule open without reporting a violation (runs record branch-point-1),
   so the stage routes those 50 nets again at the default width; the rule
