@@ -165,8 +165,8 @@ the figures below are its own.
 - The clock balance runs its two clk_ftx passes (ftx0, then ftx1) one
   after the other on one reading, so the ftx1 pass reads the tree after
   ftx0's delays have taken the parasitics off their parent nets: in run
-  release-1.2-b it read clk_ftx from 2.499 ns where the extraction gave
-  2.579 ns or later (it then changed nothing). An earlier reading blamed
+  release-1.2-b it read clk_ftx from 2.499 ns where the ftx0 pass, just
+  before, read 2.619 ns (it then changed nothing). An earlier reading blamed
   the round's antenna repair; the core and ftx0 lines, read after that
   repair, equal the extraction's figures (runs record release-1.2-b).
 - In the ECO stage the router leaves nets under the tree's non-default
