@@ -375,19 +375,22 @@ result from a routed layout.
      - The miss stays in signoff/pending with its best figure until a
        release run passes on the branch-point tree.
      - ``make clock-tree-check`` in the release run.
-     - Open. Run release-1.2-a reads 3.033 ns at ss on sign-off's
-       extraction, within the cap, but that run failed sign-off (routing,
-       DRC and electrical faults from the ECO stage), so the miss stays pending.
+     - Closed by run release-1.2 (release 1.2): 3.014 ns at ss on
+       sign-off's extraction, with SIGNOFF PASS and every own check
+       passing in one make signoff from an empty build; the pending row is
+       removed. Run release-1.2-a had read 3.033 ns but failed sign-off on
+       the ECO stage's faults.
    * - The skew bar is applied to a spread of mean arrivals before any
        balance, where the released tree's leaf outputs spread as much.
      - should fix
      - Neither structure is rejected on skew now; both miss on insertion.
        A routed trial would read max minus min after the ECO balance.
      - ``make clock-tree-check``.
-     - Open. Run release-1.2-a, after the ECO balance, reads clk_core's
-       max minus min at 0.636 ns at ss on sign-off's extraction (0.268 ns
-       at ff), over the 0.6 ns bar; the ECO stage of 2b07a29 counts a
-       spread over 0.55 ns as a fault of its round, not yet run.
+     - Closed by run release-1.2: after the ECO balance, max minus min on
+       sign-off's extraction is 0.432 ns for clk_core and 0.542 ns for
+       clk_ftx at ss (0.227 and 0.209 ns at ff). The ECO stage counts a
+       spread over 0.55 ns on its own extraction as a fault of its round.
+       Run release-1.2-a, before that, read 0.636 ns.
    * - The plan holds clock pins to 150 ps at tt only, while the
        requirements ask for every tree pin at every corner where the SDC
        limits clock-path slew.
@@ -411,9 +414,10 @@ result from a routed layout.
        wires unevenly; a detour on met1 or met2 gives the layer saving back;
        a balance at ss leaves about 0.09 ns of skew a step at ff.
      - should fix
-     - Read on run release-1.2-a: ff skew after the balance is 0.268 ns
-       against 0.636 ns at ss; the layer saving and the centres moved out
-       of macros were not measured apart.
+     - Read on run release-1.2: ff skew after the balance is at most
+       0.227 ns against 0.432 ns (clk_core) and 0.542 ns (clk_ftx) at ss;
+       the layer saving and the centres moved out of macros were not
+       measured apart.
      - ``make clock-tree-check`` at ss and ff on a routed trial.
      - Open.
    * - The ungated synchronizer chain shares only the port with the tree,

@@ -4,11 +4,11 @@ lpm_rtb integration notes
 ``lpm_rtb`` is a flat sky130hd block of 3,120.585 x 2,087.16 um, with nine
 SRAM macros, six asynchronous clocks and two modes (func and shift). These
 notes are for the engineers who place it in the chip top. The clock insertion
-figures are from run release-1.1, the layout of release 1.1, the IR and
+figures are from run release-1.2, the layout of release 1.2, the IR and
 chain figures from run closing-4, the layout of release 1.0, and the port
-budgets are those of the block's SDC. The one open miss, clk_core
-insertion, is described in the *Runs of lpm_rtb* document (sections
-release-1.1 and tree-trials). The ports and registers are specified in the *lpm_rtb
+budgets are those of the block's SDC. clk_core insertion, which missed its
+3.5 ns cap in releases 1.0 and 1.1, is within it in release 1.2 (*Runs of
+lpm_rtb*, sections release-1.2 and tree-trials). The ports and registers are specified in the *lpm_rtb
 interface* document, and the behaviour in the *lpm_rtb specification*.
 
 Views
@@ -128,7 +128,7 @@ the same database at tt_025C_1v80, since sign-off extracts no typical corner.
 Arrivals are counted from the clock edge at the port, which the block's SDC
 drives with a buf_4. The mean is taken over the register clock pins, each at
 the midpoint of its early and late arrival. The latest is the latest late
-arrival, with the 5% derate. The figures below are from run release-1.1.
+arrival, with the 5% derate. The figures below are from run release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -143,66 +143,66 @@ arrival, with the 5% derate. The figures below are from run release-1.1.
      - ff latest (ns)
    * - clk_core
      - 7,219
-     - 3.924
-     - 4.412
-     - 2.237
-     - 2.533
-     - 1.495
-     - 1.696
+     - 2.647
+     - 3.014
+     - 1.515
+     - 1.737
+     - 1.046
+     - 1.195
    * - clk_core, SRAM clock pins
      - 18
-     - 3.938
-     - 4.301
-     - 2.235
-     - 2.454
-     - 1.485
-     - 1.636
+     - 2.573
+     - 2.800
+     - 1.465
+     - 1.607
+     - 1.005
+     - 1.100
    * - clk_ftx
      - 470
-     - 2.800
-     - 3.177
-     - 1.557
-     - 1.888
-     - 1.028
-     - 1.243
+     - 2.730
+     - 3.130
+     - 1.524
+     - 1.756
+     - 1.019
+     - 1.167
    * - clk_bcr0
      - 259
-     - 2.349
-     - 2.505
-     - 1.299
-     - 1.390
-     - 0.847
-     - 0.909
+     - 2.582
+     - 2.750
+     - 1.417
+     - 1.514
+     - 0.907
+     - 0.972
    * - clk_bcr1
      - 259
-     - 2.411
-     - 2.572
-     - 1.317
-     - 1.409
-     - 0.854
-     - 0.916
+     - 2.464
+     - 2.628
+     - 1.337
+     - 1.431
+     - 0.857
+     - 0.920
    * - hclk
      - 980
-     - 1.707
-     - 1.891
-     - 0.986
-     - 1.095
+     - 1.710
+     - 1.890
+     - 0.987
+     - 1.092
      - 0.674
-     - 0.746
+     - 0.743
    * - clk_aon
      - 172
-     - 2.392
-     - 2.529
-     - 1.370
-     - 1.451
-     - 0.911
-     - 0.966
+     - 2.572
+     - 2.713
+     - 1.467
+     - 1.549
+     - 0.963
+     - 1.017
 
 The gated output of the clk_core gate is reached at 0.485 ns at ss, that of
-the ftx0 gate at 0.381 ns and that of the ftx1 gate at 0.506 ns. clk_aon
+the ftx0 gate at 0.381 ns and that of the ftx1 gate at 0.505 ns. clk_aon
 includes three clkbuf_16 repeaters from its port, which the ECO stage adds
 because the tree's root sits 2 mm from the port. The specification's cap of
-3.5 ns is met on clk_ftx (3.177 ns) and not on clk_core (4.412 ns).
+3.5 ns is met on clk_core (3.014 ns) and on clk_ftx (3.130 ns).
 
 The top must balance against the mean. The SDC views carry it as
 ``set_clock_latency`` for each clock and corner, and every port budget below

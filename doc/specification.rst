@@ -1094,6 +1094,15 @@ root net, with the sink spread of 0.53 ns at the global route balanced to
 within 0.45 ns by the ECO stage. That is under the 3.4 ns bar, so the tree
 is routed.
 
+Branch-point tree, as measured. On sign-off's extraction of run
+release-1.2, the layout of release 1.2, clk_core's latest sink reads
+3.014 ns at ss_100C_1v60 with the 5% late derate, 0.11 ns under the
+prediction of 3.12 ns and 0.486 ns inside the 3.5 ns cap, and its sinks
+spread 0.432 ns after the ECO stage's balance (earliest 2.582 ns). At
+ff_n40C_1v95 the latest is 1.195 ns with 0.227 ns of spread. The ECO stage
+routes the 50 rule nets again at the default width (see above), so the
+rule shapes the flow's route only.
+
 RTL freeze
 ----------
 

@@ -13,55 +13,51 @@ and an AHB-Lite slave holds the configuration, status and counters. The block
 is flat, in sky130hd at 83.3 MHz, with six asynchronous clocks and two modes
 (func, shift).
 
-<img src="runs/lpm_rtb_layout.png" width="600" alt="Cells, macros and clock drivers of run closing-4">
+<img src="runs/lpm_rtb_layout.png" width="600" alt="Cells, macros and clock drivers of run release-1.2">
 
-*Run closing-4, the ECO stage's layout (`make picture`): the two rows of
+*Run release-1.2, the ECO stage's layout (`make picture`): the two rows of
 buffer macros with their read faces toward the centre band, the descriptor
 macro in the middle, cell density in blue, and the drivers of each clock
 tree. runs/ also holds each tree by level (lpm_rtb_clock.png,
-lpm_rtb_clock_core.png) and the routed wire per tile (lpm_rtb_routing.png)
-of the same layout.*
+lpm_rtb_clock_core.png, the branch-point clk_core tree) and the routed wire
+per tile (lpm_rtb_routing.png) of the same layout.*
 
 ## Status
 
-Release 1.1. `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of
-aec32f5 with build/ empty (run release-1.1) built the flow, the ECO stage and
-the whole sign-off run, which gave SIGNOFF PASS with 29 checks passed (record written, not compared), and `signoff run --release`
-on the same build gave SIGNOFF PASS with 30 passed and the report marked a release. Of the project's own checks, those beside sign-off passed in the make. The make had not run its last three checks, which read sign-off's extraction, when the run was stopped, so its final line and exit status were never read. Those three checks were run by hand on the same build: all passed but the clock-tree check, which failed on clk_core insertion alone. One target that
-the project checks itself is missed: clk_core insertion is 4.41 ns at
-ss_100C_1v60 against 3.5 ns, and stands in signoff/pending. Release 1.0 is
-commit 117e64d (run closing-4), and a fresh clone of it with build/ empty
-reproduced closing-4's figures. Every figure below is release-1.1's unless
-the row names another run.
+Release 1.2. `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+edee48e with build/ empty (run release-1.2) built the flow, the ECO stage
+and the whole sign-off run in one make, with no stop. Sign-off gave SIGNOFF
+PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not
+applicable; the record written, not compared), and every own check of the
+make passed, clock-tree-check among them: clk_core insertion is 3.014 ns
+at ss_100C_1v60 against 3.5 ns (release 1.1: 4.412 ns), with 0.432 ns of
+spread. The make's final line is given in the runs record with its exit
+status. No target that the project checks is missed, and signoff/pending
+holds no row. Release 1.1 is aec32f5 (run release-1.1) and release 1.0 is
+117e64d (run closing-4). Every figure below is release-1.2's unless the
+row names another run.
 
-Since release 1.1 the flow builds clk_core as a branch-point tree with a
-wide rule on its upper nets (specification, Clock trees). Run
-release-1.2-a (runs record) took that flow from an empty build to GDS and
-through sign-off, in two `make signoff` runs on one build (the first
-stopped in the ECO stage's first route, the second at 9e68915 ran the ECO
-stage and everything after it). On sign-off's extraction its clk_core
-insertion is 3.033 ns, within the 3.5 ns limit, with 0.636 ns of spread
-against 0.6 ns. Sign-off failed on routing and DRC (992 met3 minimum-area
-faults and 30 more on met1 and met4: the ECO stage's last extraction dropped
-the router's patch wires) and on one pin over its capacitance limit in
-shift mode, so that layout is not a release. 26365ea and 2b07a29 change the ECO stage for the three
-misses; no run has been through it yet. Release 1.1 stays the release, and
-the figures below are its own.
+The clk_core tree is now a branch-point tree with a wide rule on its upper
+nets in the flow's route (specification, Clock trees). Its first release
+run, release-1.2-a, failed sign-off on faults that the ECO stage made; the
+ECO stage was changed for each (runs record release-1.2-a and
+release-1.2-b), and release-1.2 ran that stage on a flow that repeated
+release-1.2-a's to the byte.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | sign-off `bench` (900); runs record workload-seeds |
 | idle-link latency | <= 226.66 ns | 149.62 ns | sign-off `bench` |
-| setup and hold, both modes, every corner, with OCV | >= 0 | setup +0.393 ns at ss (func); hold +0.052 ns at ff, a removal check from a reset synchronizer, and +0.075 ns on the pkt_data inputs in both modes (closing-4 +0.019 ns there); 45 of 45 items. Paths through the SRAMs are timed on their typical-only Liberty view at every corner, so their ss and ff figures are estimates; the worst setup and hold paths above do not pass through a macro | sign-off `slack` |
-| recovery and removal | >= 0 | recovery +3.95 ns at ss, removal +0.052 ns at ff | sign-off `slack` |
-| insertion, clk_core, ss with OCV | <= 3.5 ns | 4.41 ns (earliest 3.97 ns); missed by three routed tree structures, and two more over the bar at the tree stage | `make clock-tree-check` on sign-off's extraction |
-| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.18 ns | same |
-| skew within a domain | <= 0.6 ns | ss: clk_core 0.445, clk_ftx 0.450, hclk 0.228, bcr0 0.086, bcr1 0.082, aon 0.030; ff: at most 0.268; both modes; every net annotated | same |
-| port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items | sign-off `clocks` |
+| setup and hold, both modes, every corner, with OCV | >= 0 | setup +0.370 ns at ss (func, pkt_valid to pkt_ready); hold +0.062 ns at ff in both modes, on a transmit FIFO scan path (release-1.1: +0.052 ns); 45 of 45 items. Paths through the SRAMs are timed on their typical-only Liberty view at every corner, so their ss and ff figures are estimates; the worst setup and hold paths above do not pass through a macro | sign-off `slack` |
+| recovery and removal | >= 0 | recovery +3.93 ns at ss, removal +0.082 ns at ff | sign-off `slack` |
+| insertion, clk_core, ss with OCV | <= 3.5 ns | 3.014 ns (earliest 2.582 ns); release 1.1 4.412 ns | `make clock-tree-check` on sign-off's extraction |
+| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.130 ns | same |
+| skew within a domain | <= 0.6 ns | ss: clk_core 0.432, clk_ftx 0.542, hclk 0.227, bcr0 0.084, bcr1 0.083, aon 0.025; ff: at most 0.227; both modes; every net annotated | same |
+| port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items, clock-pin slew at most 142 ps | sign-off `clocks` |
 | slew, capacitance and fanout, port buffers | Liberty's | no pin over at any corner in either mode; every port buffered | sign-off `electrical` |
 | static IR drop | <= 3% per rail | 0.040% (0.718 mV on VPWR, 0.716 mV on VGND), with every met5 strap held at the supply | sign-off `ir` |
-| power on the bench workload | | 153.93 mW at tt_025C_1v80 | sign-off `power` |
-| idle standard-cell power | <= 15% of full load | 6.88% at ss (4.252 mW against 61.835 mW), 6.27% at tt | `make idle-power` |
+| power on the bench workload | | 154.17 mW at tt_025C_1v80 (release-1.1: 153.93 mW) | sign-off `power` |
+| idle standard-cell power | <= 15% of full load | 6.76% at ss (4.191 mW against 61.984 mW), 6.16% at tt | `make idle-power` |
 | routing, LVS, parasitics | clean | clean | sign-off `routing`, `lvs`, `parasitics` |
 | DRC | clean | clean (the kit's deck; the SRAMs are the kit's, not checked inside; density not checked) | sign-off `drc` |
 | antennas | clean | 0 nets over the ratio | sign-off `antenna` |
@@ -71,12 +67,22 @@ the figures below are its own.
 | mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 100% of the control draw (20 of 20, one more proved equivalent) | sign-off `mutants` |
 | coverage | 90% lines and branches | 99.59% lines, 98.43% branches | sign-off `coverage` |
 | scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | `make check-floorplan`, `make scan-shift` |
-| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and the ECO netlist; with the layout's delays at ss and ff, pass (root gates and ten clock pins, no traffic) | `make stop-restart`, `make stop-restart-netlist`; `make stop-restart-sdf` at d9ced97 on this layout |
+| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and the ECO netlist; with the layout's delays at ss and ff, pass (root gates and ten clock pins, no traffic) | `make stop-restart`, `make stop-restart-netlist`, `make stop-restart-sdf` in the make |
 | four-state simulation | no unknown control output | pass on the ECO netlist | `make xstate-netlist` |
 | hand-off views | built and checked | pass | `make views`, `make check-views` |
 
 ## Closed
 
+- clk_core insertion: the branch-point tree (specification, Clock trees)
+  reads 3.014 ns at ss_100C_1v60 on sign-off's extraction of run
+  release-1.2, within 3.5 ns, with 0.432 ns of spread; release 1.1's tree
+  read 4.412 ns. The ECO stage around it: each extraction runs in a
+  process of its own on a copy of the database, so no router patch is
+  lost; open nets are read on every extraction and routed again; the 50
+  nets under the tree's wide rule are routed again at the default width,
+  since the router left such nets open; electrical repair runs at
+  test_mode 0 and 1; and a clock spread over 0.55 ns counts as a fault of
+  its round (runs record release-1.2-a).
 - Setup at the slow corner: the flow reads the kit's maximum-RC wire values
   at slow and minimum at fast from placement on (flow/rc_corners.tcl,
   fitted by scripts/rc_fit.tcl), and the ECO stage extracts each corner with
@@ -136,36 +142,13 @@ the figures below are its own.
 
 ## Open
 
-- clk_core insertion: release 1.1's tree reads 4.41 ns against 3.5 ns on
-  sign-off's extraction and stands in signoff/pending as a row of the
-  project's own check. Three routed structures missed (route-final's trunk
-  and tree builder 4.80 ns, the scripted inverter tree 4.40 to 4.42 ns in
-  closing-2, closing-4 and release-1.1, clkbuf_16 upper levels 4.25 ns at
-  the tree stage). The branch-point tree of the current flow reads 3.033 ns
-  on sign-off's extraction of run release-1.2-a, within the limit, but
-  that run is no release (below).
-- Run release-1.2-a failed sign-off, and the ECO stage of 26365ea and
-  2b07a29, changed for each cause, has not been through a run: the stage's own last
-  extraction dropped the router's patch wires (992 met3 minimum-area and 2
-  met1 spacing faults in sign-off's routing check, and in its DRC the same
-  992 and 28 met1 and met4 width and spacing faults), it never repaired a
-  nand2_1 of the reset bypass that only shift mode drives (95.12 fF against
-  93.39 fF), and its rounds stopped with clk_core's spread at 0.636 ns
-  against 0.6 ns, after a balance pass had made the stages above the
-  earliest leaf 0.19 ns faster by unloading them. The next run is a clean
-  `make signoff` from an empty build at the ECO stage of 2b07a29 or later.
-- Run release-1.2-b (the ECO stage of 2b07a29 on release-1.2-a's flow
-  results) passes clock-tree-check on the ECO stage's own final extraction
-  (clk_core 3.002 ns with 0.424 ns of spread, clk_ftx 3.127 ns with 0.540
-  ns), with no electrical fault, antenna net or open net. Its sign-off run
-  passed routing, electrical, slack, clocks and the other checks that had
-  ended by 14:22, and a second run with `--only` passed DRC, LVS, IR and
-  the RTL check on the same layout; goals was judged in neither, so the
-  run has no verdict.
+- clk_ftx's spread is 0.542 ns at ss on sign-off's extraction, 58 ps
+  inside the 0.6 ns limit; the ECO stage balances to 0.55 ns on its own
+  extraction, which read 0.540 ns.
 - The clock balance runs its two clk_ftx passes (ftx0, then ftx1) one
   after the other on one reading, so the ftx1 pass reads the tree after
-  ftx0's delays have taken the parasitics off their parent nets: in run
-  release-1.2-b it read clk_ftx from 2.499 ns where the ftx0 pass, just
+  ftx0's delays have taken the parasitics off their parent nets: in runs
+  release-1.2-b and release-1.2 (the same lines) it read clk_ftx from 2.499 ns where the ftx0 pass, just
   before, read 2.619 ns (it then changed nothing). An earlier reading blamed
   the round's antenna repair; the core and ftx0 lines, read after that
   repair, equal the extraction's figures (runs record release-1.2-b).
@@ -178,12 +161,11 @@ the figures below are its own.
   of 0.3 um ones, since the kit's OpenRCX rules hold one width a layer: a
   1 mm met3 test wire reads 232.4 and 232.3 ohm. The figure is pessimistic,
   and only the rule's spacing shows in the clock insertion.
-- The length of `make signoff`: in run release-1.2-a the flow took 2 h
-  20 min from an empty build and the ECO stage 1 h 41 min with four routes
-  (release-1.1: 2 h 25 min and 2 h 58 min with nine), and sign-off about
-  50 minutes. A whole make from an empty build in one run has not been
-  timed; 26365ea adds an extraction process per round and may add a round
-  for a clock's spread, and 2b07a29 a second electrical repair a round.
+- The length of `make signoff`: run release-1.2 took 2 h 22 min for the
+  flow from an empty build, 1 h 48 min for the ECO stage with five routes
+  (release-1.1: 2 h 58 min with nine) and 1 h 2 min for sign-off and
+  the own checks, 5 h 13 min in all on 8 threads, against the five hours
+  aimed at.
 - A trial of one more balance pass on run release-1.2-a's ECO database
   stopped in its route on non-orthogonal wires (DRT-1010) that a scan of
   that database does not find; cause not read.
@@ -215,6 +197,19 @@ the figures below are its own.
   that would take about 40 s of make parsing off the flow (VERILOG_FILES
   set once, and synthesis run as one step) change flow inputs and are left
   for a later flow change.
+
+## Release 1.2
+
+Release 1.2 is the design, flow and checks of edee48e, with the layout of
+run release-1.2, which one `make signoff` built from an empty build folder.
+It differs from release 1.1 in the clk_core tree, now a branch-point tree
+routed under a wide rule on its upper nets, and in the ECO stage (runs
+record release-1.2-a). The RTL is unchanged (frozen at f3ad0a1), and so
+are the bench and the limits. The commits after edee48e change documents,
+pictures and runs/signoff.csv, and none of them is an input of the flow,
+the ECO stage or the benches. runs/signoff.csv holds the figures of the
+make's `--record` run. `signoff run --release` on the same build was
+still running at this commit.
 
 ## Release 1.1
 
@@ -293,11 +288,13 @@ seconds beside a detailed route, against the 20 minutes that CI aims at.
 database (`make eco`, in `build/lpm_rtb/eco`), runs the whole `signoff run`
 on the ECO stage's layout, the project's own checks on it and the hand-off
 views with their checks, and fails unless every step passes and the verdict
-is SIGNOFF PASS. The flow takes about 2 hours 40 minutes on 8 threads
-(detailed routing 1 hour 38 minutes). In closing-4 the ECO stage took 2
-hours 37 minutes, most of it in its seven detailed routes, the sign-off run
-47 minutes (45 of them in DRC) and the own checks after it 6 minutes; the
-timed stop/restart check adds about 24 minutes. The block is flat, so there
+is SIGNOFF PASS. In run release-1.2, on 8 threads, the flow took 2 hours
+22 minutes (detailed routing 1 hour 31 minutes), the ECO stage 1 hour 48
+minutes with five detailed routes, and the sign-off run 46 minutes (44 of
+them in DRC), beside the own checks; the timed stop/restart check, which
+starts once sign-off's extraction is written, took about 26 minutes and ended
+15 minutes after sign-off, so the make took 1 hour 2 minutes after the ECO
+stage. The block is flat, so there
 is no hierarchy to time flat.
 
 Other targets:
@@ -342,8 +339,9 @@ The documents are in `doc/` and `runs/`:
 - *Runs of lpm_rtb*: the table of runs and a record of each.
 - *lpm_rtb integration notes*: what the chip top takes from the block and
   what it must balance.
-- `runs/signoff.csv`: the main figures of closing-4's sign-off run, as
+- `runs/signoff.csv`: the main figures of release-1.2's sign-off run, as
   `signoff run --record` wrote them. Sign-off's `record` check compares the
   next run with it.
-- `signoff/pending`: every check that fails now, with its figure and cause.
+- `signoff/pending`: every check that fails now, with its figure and cause;
+  empty since run release-1.2.
 
