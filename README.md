@@ -208,8 +208,9 @@ record release-1.2-a). The RTL is unchanged (frozen at f3ad0a1), and so
 are the bench and the limits. The commits after edee48e change documents,
 pictures and runs/signoff.csv, and none of them is an input of the flow,
 the ECO stage or the benches. runs/signoff.csv holds the figures of the
-make's `--record` run. `signoff run --release` on the same build was
-still running at this commit.
+make's `--record` run. On that build `signoff run signoff/lpm_rtb.toml
+--release` gave SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels
+and faults not applicable), with the report marked a release.
 
 ## Release 1.1
 
