@@ -14,30 +14,35 @@ include model/protocol/Makefile.inc
 include tests/Makefile.inc
 include scripts/Makefile.inc
 include views/Makefile.inc
+include eco/Makefile.inc
 include scripts/latency.mk
 include scripts/pictures.mk
 include scripts/tree_trial.mk
 include scripts/clock_offset.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, the flow through placement (scan is stitched
-# before the resizer, so the chains exist only from 3_place on), the early
-# constraint check on the placed database and the floorplan and scan check.
-# The flow through placement runs beside the source checks, which need no
-# layout, so that CI takes the longer of the two and not their sum. The
-# source checks are niced because they end long before placement and should
-# not take a core from synthesis. The early check, the floorplan check and
-# its bad case then run side by side.
+# Sign-off's source checks, of release 1.2 and of ECO 1's patched sources,
+# the flow through placement (scan is stitched before the resizer, so the
+# chains exist only from 3_place on), the early constraint check on the
+# placed database and the floorplan and scan check. The flow through
+# placement runs beside the source checks, which need no layout, so that CI
+# takes the longer of the two and not their sum. The source checks are
+# niced because they end long before placement and should not take a core
+# from synthesis. The early check, the floorplan check and its bad case then
+# run side by side.
 ci:
 	signoff lock
 	@$(MAKE) --no-print-directory check-spef-opens
 	@mkdir -p build
 	@$(MAKE) --no-print-directory place > build/ci_place.log 2>&1 & place=$$!; \
 	nice -n 10 signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci; checks=$$?; \
+	$(MAKE) --no-print-directory eco1-src && \
+	nice -n 10 signoff run signoff/lpm_rtb_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1; eco1=$$?; \
 	wait $$place; placed=$$?; \
 	tail -n 5 build/ci_place.log; \
 	if [ $$placed != 0 ]; then tail -n 40 build/ci_place.log; echo "make place failed"; fi; \
-	test $$checks = 0 && test $$placed = 0
+	test $$eco1 = 0 || echo "ECO 1 source checks failed"; \
+	test $$checks = 0 && test $$eco1 = 0 && test $$placed = 0
 	@$(MAKE) --no-print-directory check-floorplan > build/ci_floorplan.log 2>&1 & floorplan=$$!; \
 	$(MAKE) --no-print-directory check-floorplan-bad > build/ci_floorplan_bad.log 2>&1 & bad=$$!; \
 	signoff run $(CONFIG) --early $(LPM_RESULTS)/3_place.odb --out build/signoff/early; early=$$?; \

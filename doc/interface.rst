@@ -296,11 +296,12 @@ byte offsets.
      - RW1C
      - [1:0] link failed; [2] a stream exhausted; [3] an error counted in
        RX_CRC_ERRORS, RX_CODE_ERRORS, RX_DISPARITY_ERRORS, DROPPED_MESSAGES
-       or the format errors of INGRESS_DROPS
+       or the format errors of INGRESS_DROPS; [5:4] link lost lock, a lock
+       loss counted in RX_LOCK_LOSSES of link 0 and 1 (ECO 1)
    * - 0x028
      - IRQ_ENABLE
      - RW
-     - same bits as IRQ_STATUS [0]
+     - same bits as IRQ_STATUS, [5:4] from ECO 1 [0]
    * - 0x040 + 0x20*L
      - RX_CRC_ERRORS
      - RO
@@ -355,7 +356,39 @@ left reset. Core counters count since por_n.
 IRQ_STATUS bits are set by events seen in snapshots (a rise of a
 ``STATUS.failed`` or ``STATUS.exhausted`` bit, or a rise of any error
 counter) and cleared by writing 1. A write that meets a new event in the
-same cycle leaves the bit set.
+same cycle leaves the bit set. A counter rises when a new snapshot of it
+differs from the snapshot before it and is not zero. A counter that a link
+reset takes back to 0, or that stays at 0xFFFF, therefore raises nothing,
+and a count that restarts after a link reset raises the bit again. No
+snapshot is taken while the counter's domain is in reset or its clock is
+stopped, so an event is seen with the first snapshot after the domain runs
+again. ``irq`` is a flop output, the OR of the enabled status bits, and changes
+at the same hclk edge as the two registers.
+
+IRQ_STATUS[5:4] and IRQ_ENABLE[5:4] are present from ECO 1 (release 1.3) on.
+Before ECO 1 both bits read 0 and writes to them are ignored. Bit 4 + L is
+set by a rise of RX_LOCK_LOSSES of link L, by the rule above, so it reports
+the losses that link L's receiver counts. A receiver that leaves lock while
+its link is up makes the sequencer retrain the link, and the retrain resets
+the receiver's domain, which takes the count back to 0. The count reaches
+IRQ_STATUS within 0.42 us (a snapshot every three or four clk_bcr cycles,
+then five hclk cycles), and the reset comes 1.0 to 1.5 us after the loss,
+so the bit is set before the count is lost. The bit is not set in these
+cases:
+
+- The PHY drops ``seq_lock`` and stops clk_bcr. The receiver then counts
+  nothing, and the loss shows only as ``STATUS.up`` low until the link has
+  trained again, or as IRQ_STATUS[1:0] if it fails.
+- clk_bcr stops within four of its cycles after the count, before a
+  snapshot has taken it.
+- The link is reset less than 0.42 us after the count: ``seq_lock`` fell
+  more than about 0.58 us ahead of the receiver's loss, or a training
+  attempt timed out, ``CMD.retrain`` was written, the rate fell back or the
+  links went to sleep just after it.
+
+A short loss that relocks within one clk_aon cycle can leave the link up.
+The count then stays, and the bit is set once. During training a loss
+starts no retrain, and the count stays until the attempt ends.
 
 Collisions
 ----------
