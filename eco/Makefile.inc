@@ -99,3 +99,58 @@ eco1-picture:
 	  $(PICTURE_OPENROAD) eco/eco1_picture.tcl > $(ECO1_PICTURES)/eco1_cells.log 2>&1 \
 	  || { rm -f $(ECO1_PICTURES)/eco1_cells.txt; tail -n 20 $(ECO1_PICTURES)/eco1_cells.log; exit 1; }
 	$(PICTURE_RENDER) eco $(ECO1_PICTURES)/eco1_cells.txt $(abspath $(ECO1_PICTURES))/eco1_cells.png --source $(ECO1_PICTURE_DB)
+
+# FILL AROUND THE ECO
+# Fill of release 1.2 that changed must lie in a run of sites with a new
+# cell. The bad case takes one fill cell out far from the ECO.
+ECO1_FILL_DIR = $(ECO1_OWN)/fill
+ECO1_FILL_RUN = openroad -no_init -no_splash -exit
+
+.PHONY: eco1-fill-check eco1-fill-check-bad
+eco1-fill-check:
+	FILL_START_DB=$(LPM_ECO_RESULTS)/6_final.odb FILL_FINAL_DB=$(ECO1_RESULTS)/6_final.odb \
+	  $(ECO1_FILL_RUN) eco/eco1_fill_check.tcl
+
+eco1-fill-check-bad:
+	mkdir -p $(ECO1_FILL_DIR)
+	FILL_FINAL_DB=$(ECO1_RESULTS)/6_final.odb FILL_BAD_DB=$(ECO1_FILL_DIR)/bad.odb \
+	  $(ECO1_FILL_RUN) eco/eco1_fill_bad.tcl > $(ECO1_FILL_DIR)/bad.log 2>&1 || { tail -n 20 $(ECO1_FILL_DIR)/bad.log; exit 1; }
+	! FILL_START_DB=$(LPM_ECO_RESULTS)/6_final.odb FILL_FINAL_DB=$(ECO1_FILL_DIR)/bad.odb \
+	  $(ECO1_FILL_RUN) eco/eco1_fill_check.tcl > $(ECO1_FILL_DIR)/check_bad.log 2>&1
+	grep -q '^  elsewhere: start sky130_fd_sc_hd__fill_' $(ECO1_FILL_DIR)/check_bad.log
+	@echo "eco1-fill-check-bad: the check failed on a fill cell taken out away from the ECO, as it must"
+
+# SATURATED LOCK-LOSS COUNT
+# A count held at 0xFFFF must raise nothing. A link reset clears the count
+# long before 65,535 losses, so no run of the sign-off bench, which may not
+# reach inside the design, gets there. This copy of the ECO bench sets the
+# receiver's counter to 0xFFFE by a force (eco/lpm_rtb_eco1_saturation.patch)
+# and runs lock_irq with that case added. The bad case lets the event rise
+# again at 0xFFFF and must fail.
+ECO1_SATURATION = $(ECO1)/saturation
+# In the order of the bench's own sources, listed once the copy exists
+eco1_sources = $(1)/rtl/lpm_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v /lpm_pkg.sv) $$(ls $(1)/model/sram/*.sv) \
+	$(1)/model/lpm_ref_pkg.sv $(1)/tb/lpm_tb_codec_pkg.sv $$(ls $(1)/tb/*.sv | grep -v /lpm_tb_codec_pkg.sv)
+
+# $(1) folder, $(2) RTL patches on top of ECO 1's
+define eco1_saturation_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(1)/
+	for patch in eco/lpm_rtb_eco1_saturation.patch $(2); do patch -s -d $(1) -p1 < $$patch || exit 1; done
+	$(BENCH_VERILATOR) --Mdir $(1)/obj -o $(BENCH_TOP) $(BENCH_CELLS) $(call eco1_sources,$(1)) > $(1)/build.log 2>&1 \
+	  || { tail -n 40 $(1)/build.log; exit 1; }
+	./$(1)/obj/$(BENCH_TOP) +test=lock_irq +period_ns=$(BENCH_PERIOD_NS) > $(1)/lock_irq.log 2>&1 || true
+	grep -v '^- ' $(1)/lock_irq.log | tail -n 1
+endef
+
+.PHONY: eco1-saturation eco1-saturation-bad
+eco1-saturation: $(ECO1_SRC)/applied
+	$(call eco1_saturation_run,$(ECO1_SATURATION)/good,)
+	$(call bench_judge,$(ECO1_SATURATION)/good/lock_irq.log)
+
+eco1-saturation-bad: $(ECO1_SRC)/applied
+	$(call eco1_saturation_run,$(ECO1_SATURATION)/event,tests/cases/eco1_saturation_event.patch)
+	! { $(call bench_judge,$(ECO1_SATURATION)/event/lock_irq.log); }
+	grep -q 'count saturated, RX_LOCK_LOSSES at 0xffff' $(ECO1_SATURATION)/event/lock_irq.log
+	@echo "eco1-saturation-bad: the case failed on an event that rises at 0xFFFF, as it must"

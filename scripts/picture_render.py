@@ -19,6 +19,10 @@ CELL_COLOURS = [0xE4ECF4, 0xC6D6E8, 0xA3BDDA, 0x7C9FC8, 0x5580B4]
 TREE_COLOURS = [0xD62728, 0x1F77B4, 0x2CA02C, 0x9467BD, 0xFF7F0E, 0x8C564B, 0xE377C2, 0x17BECF]
 LEVEL_COLOURS = [0xBDBDBD, 0x1F77B4, 0x17BECF, 0x2CA02C, 0xBCBD22, 0xFF7F0E, 0xD62728, 0x9467BD, 0x8C564B]
 
+# ECO cells, and wires by routing layer from li1 up
+ECO_CELL_COLOURS = {"other": (0xDADADA, 0xB4B4B4), "regs": (0xB3D4F2, 0x7FAEDB), "new": (0xD62728, 0x7A0000)}
+WIRE_COLOURS = [0x8C564B, 0x1F77B4, 0x2CA02C, 0x9467BD, 0xFF7F0E, 0x17BECF]
+
 
 # DUMP FILES
 # Every line must be a known record, and the last one must be "end", so that
@@ -26,7 +30,7 @@ LEVEL_COLOURS = [0xBDBDBD, 0x1F77B4, 0x17BECF, 0x2CA02C, 0xBCBD22, 0xFF7F0E, 0xD
 RECORDS = {
     "design": 1, "die": 4, "core": 4, "macro": 6, "tile": 3, "cells": 3, "cell_count": 1,
     "driver": 7, "edge": 6, "root": 7, "gate": 3, "layer": 2, "routed_nets": 1,
-    "segments": 1, "wire": 4,
+    "segments": 1, "wire": 4, "window": 4, "cell": 5, "segment": 5, "new_nets": 2,
 }
 
 
@@ -400,9 +404,131 @@ def draw_routing(records, output, source, layers):
     canvas.save(output)
 
 
+# ECO CELLS
+# The window is drawn large on the left and the whole die small in the
+# legend column, so the canvas is sized by the window and not by the die.
+class WindowCanvas(Canvas):
+    def __init__(self, window, legend_pixels):
+        self.layout = pya.Layout()
+        self.layout.dbu = 0.001
+        self.top = self.layout.create_cell("PICTURE")
+        self.styles = []
+        x0, y0, x1, y1 = window
+        margin = 12
+        title = 34
+        area_width = WIDTH - legend_pixels - 3 * margin
+        area_height = HEIGHT - title - 2 * margin
+        self.scale = max((x1 - x0) / area_width, (y1 - y0) / area_height)
+        left = x0 - self.pixels(margin) - (self.pixels(area_width) - (x1 - x0)) / 2
+        bottom = y0 - self.pixels(margin) - (self.pixels(area_height) - (y1 - y0)) / 2
+        self.box = pya.DBox(left, bottom, left + self.pixels(WIDTH), bottom + self.pixels(HEIGHT))
+        self.legend_x = left + self.pixels(2 * margin + area_width)
+        self.title_y = self.box.top - self.pixels(20)
+
+
+def clip(box, window):
+    x0, y0, x1, y1 = box
+    w0, v0, w1, v1 = window
+    clipped = (max(x0, w0), max(y0, v0), min(x1, w1), min(y1, v1))
+    return clipped if clipped[0] <= clipped[2] and clipped[1] <= clipped[3] else None
+
+
+def draw_eco(records, output, source):
+    if not records["window"] or not records["new_nets"]:
+        raise SystemExit("eco picture: the dump has no window")
+    die = numbers(records["die"][0])
+    window = numbers(records["window"][0])
+    kinds = [kind for kind, *box in records["cell"]]
+    if "new" not in kinds:
+        raise SystemExit("eco picture: the dump has no new cell")
+    canvas = WindowCanvas(window, 330)
+
+    # Cells. A new cell is drawn at least 4 pixels wide, so that a small
+    # gate still shows in a wide window, and above the wires.
+    cells = {kind: canvas.layer(fill=fill, frame=frame) for kind, (fill, frame) in ECO_CELL_COLOURS.items() if kind != "new"}
+    for kind, *box in records["cell"]:
+        box = clip(numbers(box), window)
+        if box and kind != "new":
+            cells[kind].insert(pya.DBox(*box))
+
+    macros = canvas.layer(fill=0xE8D8B0, frame=0x8C6D31, width=2)
+    texts = canvas.layer(frame=0x000000)
+    for name, master, *box in records["macro"]:
+        box = clip(numbers(box), window)
+        if box and box[2] > box[0] and box[3] > box[1]:
+            macros.insert(pya.DBox(*box))
+            label = short_macro(name, canvas.characters(box[2] - box[0]) - 1)
+            if box[3] - box[1] > canvas.pixels(24) and len(label) < canvas.characters(box[2] - box[0]):
+                canvas.text(texts, label, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, "center")
+
+    # Wires of the nets on new cells, by layer from the lowest up
+    order = [name for name, pitch in records["layer"]]
+    wires = {name: canvas.layer(frame=WIRE_COLOURS[index % len(WIRE_COLOURS)], width=2)
+             for index, name in enumerate(order)}
+    lengths = {}
+    for layer, *points in records["segment"]:
+        if layer not in wires:
+            raise SystemExit(f"eco picture: no layer {layer} in the dump")
+        x0, y0, x1, y1 = numbers(points)
+        wires[layer].insert(pya.DEdge(x0, y0, x1, y1))
+        lengths[layer] = lengths.get(layer, 0.0) + (x1 - x0) + (y1 - y0)
+
+    fill, frame = ECO_CELL_COLOURS["new"]
+    cells["new"] = canvas.layer(fill=fill, frame=frame)
+    least = canvas.pixels(4)
+    for kind, *box in records["cell"]:
+        if kind == "new":
+            x0, y0, x1, y1 = numbers(box)
+            grow_x = max(0.0, least - (x1 - x0)) / 2
+            grow_y = max(0.0, least - (y1 - y0)) / 2
+            cells["new"].insert(pya.DBox(*clip((x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y), window)))
+    canvas.layer(frame=0x000000, width=2, hollow=True).insert(pya.DBox(*window))
+
+    width = window[2] - window[0]
+    height = window[3] - window[1]
+    design = records["design"][0][0]
+    title(canvas, texts, f"{design}: new cells of the ECO and their wires, {width:.0f} x {height:.0f} um ({source})")
+
+    legend = Legend(canvas, texts)
+    legend.heading("Cells in the window")
+    legend.entry(cells["new"], f"new cell ({kinds.count('new')})")
+    legend.entry(cells["regs"], f"u_regs cell ({kinds.count('regs')})")
+    legend.entry(cells["other"], f"other cell ({kinds.count('other')})")
+    legend.entry(macros, "SRAM macro")
+    legend.line("(no fill, decap or tap cells)")
+    nets, routed = records["new_nets"][0]
+    legend.heading("Wire in the window, by layer")
+    for layer in order:
+        if layer in lengths:
+            legend.entry(wires[layer], f"{layer}: {lengths[layer]:.0f} um", "line")
+    if not lengths:
+        legend.line("none in the window")
+    legend.line(f"{routed} of {nets} nets routed")
+
+    # Whole die, with the window marked
+    inset_width = canvas.pixels(300)
+    factor = inset_width / (die[2] - die[0])
+    origin_x = canvas.legend_x + canvas.pixels(8)
+    origin_y = canvas.box.bottom + canvas.pixels(16)
+
+    def inset(box):
+        x0, y0, x1, y1 = box
+        return pya.DBox(origin_x + (x0 - die[0]) * factor, origin_y + (y0 - die[1]) * factor,
+                        origin_x + (x1 - die[0]) * factor, origin_y + (y1 - die[1]) * factor)
+
+    inset_macros = canvas.layer(fill=0xE8D8B0, frame=0x8C6D31)
+    for name, master, *box in records["macro"]:
+        inset_macros.insert(inset(numbers(box)))
+    canvas.layer(frame=0x000000, width=2, hollow=True).insert(inset(die))
+    canvas.layer(fill=ECO_CELL_COLOURS["new"][0], frame=0x000000, width=2).insert(inset(window))
+    canvas.text(texts, "Whole die, window in red", origin_x - canvas.pixels(8),
+                origin_y + (die[3] - die[1]) * factor + canvas.pixels(14))
+    canvas.save(output)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["layout", "clock", "routing"])
+    parser.add_argument("kind", choices=["layout", "clock", "routing", "eco"])
     parser.add_argument("dump")
     parser.add_argument("output")
     parser.add_argument("--source", required=True)
@@ -415,8 +541,10 @@ def main():
         draw_layout(records, arguments.output, source)
     elif arguments.kind == "clock":
         draw_clock(records, arguments.output, source, arguments.tree)
-    else:
+    elif arguments.kind == "routing":
         draw_routing(records, arguments.output, source, arguments.layers.split())
+    else:
+        draw_eco(records, arguments.output, source)
     if not os.path.isfile(arguments.output) or os.path.getsize(arguments.output) == 0:
         raise SystemExit(f"{arguments.output} was not written")
 
