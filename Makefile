@@ -56,12 +56,14 @@ ci:
 	test $$early = 0 && test $$floorplanned = 0 && test $$refused = 0
 
 # SIGN-OFF
-# The whole flow to GDS and its ECO stage, the sign-off command in both modes
-# on the ECO stage's layout, the project's own checks on it, and the hand-off
-# views with their checks. The own checks that read no sign-off result run
-# beside the sign-off command, each with its log in build/signoff/; the
-# clock-tree, idle-power and timed stop/restart checks read sign-off's
-# extraction and start as soon as it is written.
+# make signoff signs off release 1.3: release 1.2's flow and ECO stage, ECO 1
+# on their layout, the sign-off command in both modes on ECO 1's layout, the
+# project's own checks on it, and the hand-off views with their checks. make
+# signoff-1.2 signs off release 1.2's layout alone, as its release run did.
+# The own checks that read no sign-off result run beside the sign-off
+# command, each with its log in the run's folder; the clock-tree, idle-power
+# and timed stop/restart checks read sign-off's extraction and start as soon
+# as it is written.
 # Every step runs, and the target fails at the end if any of them failed, or
 # if the verdict is not SIGNOFF PASS. The block is flat, so there is no
 # hierarchy to time flat.
@@ -69,33 +71,53 @@ OWN_CHECKS_BESIDE = check-floorplan scan-shift stop-restart stop-restart-netlist
 	power-activity views check-views
 OWN_CHECKS_AFTER = clock-tree-check idle-power stop-restart-sdf
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
+ECO1_CHECKS_BESIDE = eco1-saturation eco1-saturation-bad eco1-check-floorplan eco1-fill-check eco1-fill-check-bad scan-shift stop-restart-netlist xstate-netlist \
+	power-activity views check-views
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with this run's figures
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: signoff-1.2
+signoff: SIGNOFF_CONFIG = signoff/lpm_rtb_eco1.toml
+signoff: SIGNOFF_NAME = lpm_rtb_eco1
+signoff: SIGNOFF_BESIDE = $(ECO1_CHECKS_BESIDE)
+signoff: SIGNOFF_VARS = $(ECO1_OWN_VARS)
+signoff-1.2: SIGNOFF_CONFIG = $(CONFIG)
+signoff-1.2: SIGNOFF_NAME = lpm_rtb
+signoff-1.2: SIGNOFF_BESIDE = $(OWN_CHECKS_BESIDE)
+signoff-1.2: SIGNOFF_VARS =
+
 # The checks after sign-off start once its extraction of every corner is
 # written, while its DRC and the rest still run. A partial SPEF would leave
 # nets unannotated, which those checks fail on.
-SIGNOFF_PARASITICS = build/signoff/lpm_rtb/parasitics
-SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-signoff: eco
-	@mkdir -p build/signoff; failed=""; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/lpm_rtb > build/signoff/lpm_rtb.log 2>&1 & run=$$!; \
-	for check in $(OWN_CHECKS_BESIDE); do \
-		$(MAKE) --no-print-directory $$check > build/signoff/own_$$check.log 2>&1 \
-		&& echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/own_$$check.log)"; failed="$$failed $$check"; }; \
+define signoff_recipe
+	@mkdir -p build/signoff; failed=""; log=build/signoff/$(SIGNOFF_NAME).log; \
+	parasitics=build/signoff/$(SIGNOFF_NAME)/parasitics; own=build/signoff/$(SIGNOFF_NAME)_own; \
+	rm -rf $$own; mkdir -p $$own; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) > $$log 2>&1 & run=$$!; \
+	for check in $(SIGNOFF_BESIDE); do \
+		$(MAKE) --no-print-directory $(SIGNOFF_VARS) $$check > $$own/$$check.log 2>&1 \
+		&& echo "$$check: pass" || { echo "$$check: FAIL ($$own/$$check.log)"; failed="$$failed $$check"; }; \
 	done; \
 	while kill -0 $$run 2>/dev/null && ! ( for corner in $(SIGNOFF_CORNERS); do \
-		grep -qx 'SCRIPT FINISHED' $(SIGNOFF_PARASITICS)/$$corner.log 2>/dev/null || exit 1; \
-		test -s $(SIGNOFF_PARASITICS)/$$corner.spef && test ! -e $(SIGNOFF_PARASITICS)/$$corner.raw || exit 1; \
+		grep -qx 'SCRIPT FINISHED' $$parasitics/$$corner.log 2>/dev/null || exit 1; \
+		test -s $$parasitics/$$corner.spef && test ! -e $$parasitics/$$corner.raw || exit 1; \
 	done ); do sleep 30; done; \
 	for check in $(OWN_CHECKS_AFTER); do \
-		$(MAKE) --no-print-directory -j2 $$check > build/signoff/own_$$check.log 2>&1 \
-		&& echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/own_$$check.log)"; failed="$$failed $$check"; }; \
+		$(MAKE) --no-print-directory -j2 $(SIGNOFF_VARS) $$check > $$own/$$check.log 2>&1 \
+		&& echo "$$check: pass" || { echo "$$check: FAIL ($$own/$$check.log)"; failed="$$failed $$check"; }; \
 	done; \
-	wait $$run; cat build/signoff/lpm_rtb.log; \
-	tail -n 1 build/signoff/lpm_rtb.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	wait $$run; cat $$log; \
+	tail -n 1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make $@ failed:$$failed"; exit 1; fi; \
+	echo "make $@: every step passed"
+endef
+
+signoff: eco1
+	$(signoff_recipe)
+
+signoff-1.2: eco
+	$(signoff_recipe)
 
 # PROTOCOL MODELS (outside CI)
 .PHONY: rumur
