@@ -117,7 +117,7 @@ proc eco1_is_fill {inst} {
     string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]
 }
 
-proc eco1_place {cells} {
+proc eco1_place {cells {given {}}} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set west [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -130,7 +130,7 @@ proc eco1_place {cells} {
     # A cell that drives the D pin of a start flop goes beside that flop, to
     # keep the flop's setup path short.
     set targets [dict create]
-    set beside [dict create]
+    set beside [dict create {*}$given]
     foreach inst $cells {
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -762,9 +762,34 @@ proc eco1_repair_electrical {} {
     }
     unset_case_analysis [get_ports test_mode]
     set resized {}
+    set split {}
+    set beside [dict create]
+    set index [llength [lsearch -all -regexp [eco1_new_names] {^eco1_split_}]]
     dict for {name inst} $drivers {
         if {![dict exists $new $name]} {
-            utl::error FLW 841 "ECO 1: $name is over a limit and is a start cell"
+            # A start cell over its limit gets a buf_4 beside it, which takes
+            # the ECO's loads off its net.
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output [$iterm getNet]
+                }
+            }
+            set loads [lmap iterm [$output getITerms] {
+                expr {[dict exists $new [[$iterm getInst] getName]] && [$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {![llength $loads]} {
+                utl::error FLW 841 "ECO 1: $name is over a limit and drives no new cell"
+            }
+            set net [eco1_net eco1_split_net_$index]
+            foreach iterm $loads {
+                eco1_move_pin $iterm $net
+            }
+            set buffer [eco1_cell eco1_split_$index buf_4 [list A $output X $net]]
+            dict set beside [$buffer getName] [$inst getLocation]
+            lappend split $buffer
+            utl::info FLW 848 "ECO 1: eco1_split_$index takes [llength $loads] new loads off $name"
+            incr index
+            continue
         }
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
@@ -788,7 +813,10 @@ proc eco1_repair_electrical {} {
     if {[llength $resized]} {
         eco1_place $resized
     }
-    return $resized
+    if {[llength $split]} {
+        eco1_place $split $beside
+    }
+    return [concat $resized $split]
 }
 
 # EXTRACTION AND REPORT
