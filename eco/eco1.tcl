@@ -69,8 +69,8 @@ if {[eco1_runs route]} {
 # The layout is extracted at the slow and fast corners, as the flow's final
 # report does, and the new cells' paths are read with the whole design's
 # slack and electrical limits. Hold at the fast corner is repaired with a
-# margin of 50 ps, which the flow's own hold repair keeps too, and each
-# round's changes are routed again. Nothing that the ECO made may be left
+# margin of 50 ps, which the flow's own hold repair keeps too, an antenna
+# fault with a diode, and each round's changes are routed again. Nothing that the ECO made may be left
 # for sign-off to find, so the step stops on any fault or antenna net once
 # its database is written.
 if {[eco1_runs repair]} {
@@ -78,13 +78,13 @@ if {[eco1_runs repair]} {
         eco1_extract
         set faults [eco1_report repair_$round]
         if {$round > 3} break
-        set made [eco1_repair_hold 0.05]
+        set made [concat [eco1_repair_hold 0.05] [eco1_repair_antennas]]
         set resized [eco1_repair_electrical]
         if {![llength $made] && ![llength $resized]} break
         global_route -start_incremental
         set changed [eco1_unroute [concat $made $resized]]
         global_route -end_incremental
-        utl::info FLW 805 "ECO 1: repair round $round, [llength $made] delay cells and [llength $resized] cells resized, $changed nets routed again"
+        utl::info FLW 805 "ECO 1: repair round $round, [llength $made] delay cells and diodes, [llength $resized] cells resized or buffers added, $changed nets routed again"
         eco1_route [list -output_drc $drc_report -verbose 1] $drc_report
     }
     set antennas [check_antennas]

@@ -708,9 +708,59 @@ proc eco1_new_names {} {
     lmap inst [eco1_new_cells] { $inst getName }
 }
 
+# The timer's cells of the new cells, one name at a time, since a list of
+# names with escaped brackets reaches get_cells escaped twice
+proc eco1_sta_cells {} {
+    set cells {}
+    foreach name [eco1_new_names] {
+        lappend cells {*}[get_cells $name]
+    }
+    if {[llength $cells] != [llength [eco1_new_names]]} {
+        utl::error FLW 849 "ECO 1: the timer finds [llength $cells] of [llength [eco1_new_names]] new cells"
+    }
+    return $cells
+}
+
+# A net over an antenna ratio after the ECO's route gets a diode beside each
+# gate pin over the ratio, placed as the other new cells are.
+proc eco1_repair_antennas {} {
+    set block [ord::get_db_block]
+    tee -variable ::eco1_antenna_text -quiet { check_antennas -verbose }
+    set net ""
+    set pin ""
+    set pins [dict create]
+    foreach line [split $::eco1_antenna_text "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $pin ne ""} {
+            dict set pins $pin $net
+        }
+    }
+    set made {}
+    set beside [dict create]
+    set index [llength [lsearch -all -regexp [eco1_new_names] {^eco1_diode_}]]
+    dict for {pin name} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [$block findNet $name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            utl::error FLW 850 "ECO 1: no instance or net for the antenna fault at $pin on $name"
+        }
+        set diode [eco1_cell eco1_diode_$index diode_2 [list DIODE $net]]
+        dict set beside [$diode getName] [$inst getLocation]
+        lappend made $diode
+        utl::info FLW 851 "ECO 1: eco1_diode_$index beside $pin on $name"
+        incr index
+    }
+    if {[llength $made]} {
+        eco1_place $made $beside
+    }
+    return $made
+}
+
 proc eco1_repair_hold {margin} {
     set block [ord::get_db_block]
-    set pins [get_pins -of_objects [get_cells [eco1_new_names]]]
+    set pins [get_pins -of_objects [eco1_sta_cells]]
     set endpoints [dict create]
     foreach path [find_timing_paths -through $pins -path_delay min -slack_max $margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
@@ -864,7 +914,7 @@ proc eco1_report {stage} {
             + [sta::max_fanout_violation_count]}]
     }
     unset_case_analysis [get_ports test_mode]
-    set pins [get_pins -of_objects [get_cells [lmap inst [eco1_new_cells] { $inst getName }]]]
+    set pins [get_pins -of_objects [eco1_sta_cells]]
     set ours_setup [get_property [lindex [find_timing_paths -through $pins -path_delay max] 0] slack]
     set ours_hold [get_property [lindex [find_timing_paths -through $pins -path_delay min] 0] slack]
     set ours_setup [expr {$ours_setup eq "" ? "none" : $ours_setup}]
