@@ -39,8 +39,11 @@ endif
 
 # LAYOUT
 # The ECO runs in the flow's fill step. Where the router stops on a pin
-# without access point, the step runs again from the connected database,
-# for at most six attempts (eco/eco1_procs.tcl, eco1_route_once).
+# without access point, the step runs again from release 1.2's database,
+# for at most six attempts (eco/eco1_procs.tcl, eco1_route_once). The new
+# nets must be made after the incremental global route has started in the
+# same session: made in an earlier one, they got no route guide and the
+# router left them without wires, with no violation in its report.
 ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	LPM_BUILD=$(LPM_BUILD) \
@@ -62,11 +65,11 @@ $(ECO1_RESULTS)/6_final.gds: $(LPM_ECO_RESULTS)/6_final.gds $(ECO1_SYNTH) $(ECO1
 	cp -r $(LPM_BUILD)/objects $(ECO1_LAYOUT)/objects
 	cp $(LPM_ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_2_route.odb
 	cp $(LPM_ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_1_grt.sdc
-	from=netlist; for attempt in 1 2 3 4 5 6; do \
-	  $(ORFS_ECO1) ECO1_FROM=$$from do-5_3_fillcell && break; \
+	for attempt in 1 2 3 4 5 6; do \
+	  $(ORFS_ECO1) do-5_3_fillcell && break; \
 	  grep -q 'FLW-0837' $(ECO1_LAYOUT)/logs/5_3_fillcell.log && test $$attempt -lt 6 || exit 1; \
 	  cp $(ECO1_LAYOUT)/logs/5_3_fillcell.log $(ECO1_LAYOUT)/logs/5_3_fillcell_$$attempt.log; \
-	  cp $(ECO1_RESULTS)/eco1_connect.odb $(ECO1_RESULTS)/5_2_route.odb; from=route; \
+	  cp $(LPM_ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_2_route.odb; \
 	done
 	$(ORFS_ECO1) do-5_route do-5_route.sdc
 	$(ORFS_ECO1) do-finish

@@ -643,8 +643,8 @@ proc eco1_detailed_route {} {
 # A router that stopped once does not converge when it is run again in the
 # same session, since it starts from the stopped attempt's wires. The pin
 # is kept in the results folder and the session stops, and make runs the
-# route step again from the connected database, which first takes the wires
-# off around every pin kept so far.
+# ECO again from release 1.2's database, whose route step first takes the
+# wires off around every pin kept so far.
 proc eco1_access_file {} {
     return $::env(RESULTS_DIR)/eco1_access_pins.txt
 }
@@ -675,6 +675,20 @@ proc eco1_route_once {arguments} {
     utl::error FLW 837 "ECO 1: detailed route stopped on $pin_name without access point, kept for the next attempt"
 }
 
+# Every net with two pins or more must have wires after a route: a net
+# without a route guide is left as it is, with no violation reported.
+proc eco1_check_wires {} {
+    set bare {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend bare [$net getName]
+    }
+    if {[llength $bare]} {
+        utl::error FLW 838 "ECO 1: [llength $bare] nets have no wires after the route, among them [lrange $bare 0 4]"
+    }
+}
+
 proc eco1_route {arguments report} {
     eco1_route_once $arguments
     for {set round 1} {$round <= 3} {incr round} {
@@ -696,6 +710,7 @@ proc eco1_route {arguments report} {
     if {$left} {
         utl::error FLW 826 "ECO 1: the router's report still names $left nets"
     }
+    eco1_check_wires
 }
 
 # REPAIR
