@@ -4,6 +4,17 @@ proc eco1_escaped {name} {
     string map {[ \\[ ] \\]} $name
 }
 
+# The timer prints names without the database's escapes, so a name from its
+# reports is looked up both ways
+proc eco1_find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" && [string first "\\" $name] < 0} {
+        set inst [$block findInst [eco1_escaped $name]]
+    }
+    return $inst
+}
+
 proc eco1_inst {name} {
     set inst [[ord::get_db_block] findInst [eco1_escaped $name]]
     if {$inst eq "NULL"} {
@@ -756,7 +767,7 @@ proc eco1_repair_antennas {} {
     set index [llength [lsearch -all -regexp [eco1_new_names] {^eco1_diode_}]]
     dict for {pin name} $pins {
         set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set inst [eco1_find_inst [string range $pin 0 [expr {$split - 1}]]]
         set net [$block findNet $name]
         if {$inst eq "NULL" || $net eq "NULL"} {
             utl::error FLW 850 "ECO 1: no instance or net for the antenna fault at $pin on $name"
@@ -786,7 +797,7 @@ proc eco1_repair_hold {margin} {
     set index [llength [lsearch -all -regexp [eco1_new_names] {^eco1_hold_}]]
     dict for {name slack} $endpoints {
         set split [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        set inst [eco1_find_inst [string range $name 0 [expr {$split - 1}]]]
         set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
         set net [eco1_net eco1_hold_net_$index]
         set old [eco1_move_pin $iterm $net]
@@ -813,7 +824,7 @@ proc eco1_repair_electrical {} {
         foreach line [split $::eco1_check_text "\n"] {
             if {![regexp {^\s*(\S+/\S+)\s.*\(VIOLATED\)} $line -> name]} continue
             set split [string last / $name]
-            set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+            set inst [eco1_find_inst [string range $name 0 [expr {$split - 1}]]]
             if {$inst eq "NULL"} {
                 utl::error FLW 845 "ECO 1: no instance for the violator $name"
             }
