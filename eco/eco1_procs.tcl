@@ -879,7 +879,25 @@ proc eco1_repair_electrical {} {
             }
         }
         if {$bigger eq ""} {
-            utl::error FLW 843 "ECO 1: no larger size of $master for $name"
+            # At its largest size the cell gets a buf_8 beside it for all
+            # its loads.
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output [$iterm getNet]
+                }
+            }
+            set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            set net [eco1_net eco1_split_net_$index]
+            foreach iterm $loads {
+                eco1_move_pin $iterm $net
+            }
+            set buffer [eco1_cell eco1_split_$index buf_8 [list A $output X $net]]
+            dict set beside [$buffer getName] [$inst getLocation]
+            lappend split $buffer
+            utl::info FLW 843 "ECO 1: eco1_split_$index takes [llength $loads] loads off $name at $master, its largest size"
+            incr index
+            continue
         }
         $inst setPlacementStatus NONE
         $inst swapMaster [[ord::get_db] findMaster $bigger]
