@@ -22,7 +22,7 @@ set drc_report $::env(REPORTS_DIR)/eco1_route_drc.rpt
 # or changed net gets a route guide.
 source $::env(FASTROUTE_TCL)
 source flow/global_route.tcl
-global_route -start_incremental
+eco1_grt_start
 
 # NETLIST
 if {[eco1_runs netlist]} {
@@ -60,7 +60,7 @@ if {[eco1_runs route]} {
     set changed [eco1_unroute [eco1_new_cells]]
     utl::info FLW 802 "ECO 1: $changed nets on new cells unrouted"
     eco1_free_access
-    global_route -end_incremental
+    eco1_grt_end
     eco1_route [list -output_drc $drc_report -verbose 1] $drc_report
     eco1_save route
 }
@@ -78,12 +78,12 @@ if {[eco1_runs repair]} {
         eco1_extract
         set faults [eco1_report repair_$round]
         if {$round > 3} break
+        eco1_grt_start
         set made [concat [eco1_repair_hold 0.05] [eco1_repair_antennas]]
         set resized [eco1_repair_electrical]
         if {![llength $made] && ![llength $resized]} break
-        global_route -start_incremental
         set changed [eco1_unroute [concat $made $resized]]
-        global_route -end_incremental
+        eco1_grt_end
         utl::info FLW 805 "ECO 1: repair round $round, [llength $made] delay cells and diodes, [llength $resized] cells resized or buffers added, $changed nets routed again"
         eco1_route [list -output_drc $drc_report -verbose 1] $drc_report
     }

@@ -553,6 +553,23 @@ proc eco1_stitch {flops index limit} {
 }
 
 # ROUTE
+# The incremental global route gives a guide only to nets made or changed
+# after it started, so each change starts it first, unless it runs already.
+set ::eco1_incremental 0
+proc eco1_grt_start {} {
+    if {!$::eco1_incremental} {
+        global_route -start_incremental
+        set ::eco1_incremental 1
+    }
+}
+
+proc eco1_grt_end {} {
+    if {$::eco1_incremental} {
+        global_route -end_incremental
+        set ::eco1_incremental 0
+    }
+}
+
 # A net that loses its wires is also disconnected from one pin and connected
 # again, which marks it for the incremental global route even when it was
 # made in an earlier session.
@@ -705,7 +722,7 @@ proc eco1_route {arguments report} {
     for {set round 1} {$round <= 3} {incr round} {
         set names [eco1_drc_nets $report]
         if {![llength $names]} break
-        global_route -start_incremental
+        eco1_grt_start
         set count 0
         foreach name $names {
             set net [[ord::get_db_block] findNet $name]
@@ -713,7 +730,7 @@ proc eco1_route {arguments report} {
                 incr count [eco1_unroute_net $net]
             }
         }
-        global_route -end_incremental
+        eco1_grt_end
         utl::info FLW 825 "ECO 1: routing round $round, $count of [llength $names] nets in the router's report routed again"
         eco1_route_once $arguments
     }
