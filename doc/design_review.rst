@@ -427,3 +427,129 @@ result from a routed layout.
      - Hold is sign-off's at ff on the final layout.
      - Sign-off ``slack`` (hold at ff).
      - Passed in closing-4; read again in the release run.
+
+ECO 1 review
+------------
+
+ECO 1 (IRQ_STATUS[5:4] and IRQ_ENABLE[5:4], the lock-loss interrupt) was
+reviewed from the interface and specification text, the RTL patch, the
+receiver, snapshot and sequencer RTL, and the gate and layout scripts in
+eco/. Each register rule and each lock-loss case was worked through the RTL
+cycle by cycle, every gate of the plan was read against the patched
+lpm_regs, and the layout steps were read for physical hazards. Cell limits
+are from the kit's ss_100C_1v60 Liberty. No layout of the ECO existed at the
+review, so its rows name the run that reads them. The gate plan computes
+what the patched lpm_regs computes, and the register rules and the
+interface's timing figures hold (the count reaches IRQ_STATUS within
+0.42 us, the link reset comes 1.0 to 1.5 us after the loss).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 27 24 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - The ECO starts from a database that holds fill, and the flow's fill
+       step runs ``filler_placement`` again after eco/eco1.tcl. On a small
+       test block the installed OpenROAD laid 80 of 81 new fill cells over
+       old ones and ``check_placement`` stopped with DPL-0033.
+     - high
+     - eco/eco1.tcl takes out every fill cell after its repair step, and
+       the fill step fills the core again. The frozen check leaves
+       ``FILLER_*`` out, with that reason.
+     - The fill step's ``check_placement`` in ``make eco1``; sign-off
+       ``frozen`` and ``placement``.
+     - Trial on release 1.2's layout: the fill step placed fill in the gaps
+       and ``check_placement`` passed. ``make eco1-fill-check``: 414,116 of
+       414,555 fill cells of release 1.2 in place, the rest only in runs
+       with a new cell.
+   * - The plan's repair step only extracted, reported and stopped, so no
+       delay cell could mend hold on a new Q to SCD link or on a new
+       flop-to-flop path across hclk leaves.
+     - high
+     - The repair step puts a delay cell in front of each endpoint of a
+       path through a new cell with under 50 ps of hold at the fast
+       corner, gives a new cell over a slew or capacitance limit the next
+       size up, and routes what it changed, for up to three rounds. It
+       stops on any fault that is left.
+     - The ECO's report after each round; sign-off ``slack`` at ff in both
+       modes.
+     - Run release-1.3 (see its runs record). The trial's reading had the new
+       nets without wires and does not count.
+   * - Joining each new flop to the nearest flop's SCE and RESET_B nets can
+       put all 36 on one scan-enable buf_4 (273.7 fF of pins against
+       353.4 fF) and up to 118 fF on one reset net.
+     - medium
+     - Each net takes at most eight new loads, and only nets whose pins
+       span at most 400 um are taken, so that no net across the die is
+       routed again.
+     - The ECO's electrical count at ss with test_mode 0 and 1; sign-off
+       ``electrical``.
+     - Trial: three AHB input delay cells (clkdlybuf4s15_1) went over the
+       slew limit with the new read decode on their nets; the repair puts
+       a buf_4 beside each for the new loads. The trial's new nets had no
+       wires, so the new cells' own loads are read in run release-1.3.
+   * - Five nor4_1 gates may drive only 20.2 fF at ss and nothing keeps
+       them near their loads, and each snapshot update flop gains 17 loads
+       (53.7 fF of pins) against sdfrtp_1's 115.4 fF.
+     - medium
+     - The five gates are nor4_2, and a buf_4 drives the 17 new loads of
+       each update. The plan is 146 cells.
+     - Same.
+     - Trial: three AHB input delay cells (clkdlybuf4s15_1) went over the
+       slew limit with the new read decode on their nets; the repair puts
+       a buf_4 beside each for the new loads. The trial's new nets had no
+       wires, so the new cells' own loads are read in run release-1.3.
+   * - Every net on a new cell is routed again whole, among them 21 AHB
+       input nets and the snapshot bits, and no antenna check ran before
+       sign-off.
+     - medium
+     - The repair step reads ``check_antennas`` and stops on any antenna
+       net.
+     - The ECO's antenna count; sign-off ``antenna``.
+     - Trial: after the repair's route three AHB input nets were over the
+       met1 side-area ratio (424.8 against 400) at start gates. The repair
+       now puts a diode beside each such pin, and the next check found
+       none.
+   * - The placement takes fill sites under met1 wires of nets that the
+       ECO does not change, where a new pin may find no free access.
+     - medium
+     - Each net in the router's report loses its wires and is routed
+       again, for up to three rounds, and a stop on a pin without access
+       (DRT-1231) takes the wires off the nets within 10 um of the pin.
+       Every such net counts in ``nets_rerouted``.
+     - The ECO's route step; sign-off ``routing`` and ``frozen``.
+     - Trial: the router stopped once on
+       a flop's RESET_B 148 um from the nearest new cell, on a net that the ECO did not
+       change, and routed on the second attempt, with 89 more nets
+       routed again.
+   * - A lock loss at the PHY stops clk_bcr, so the receiver counts
+       nothing and no bit is set. The interface said such a loss "is seen
+       as a retrain", but no register records a retrain.
+     - medium
+     - The interface states that bits 5:4 report the losses that the
+       receiver counts, and that a PHY loss shows only as ``STATUS.up``
+       low or, if the link fails, in IRQ_STATUS[1:0]. The requested
+       function is the counter's rise, so no aon event was added.
+     - ``test=lock_irq`` case 11: a PHY loss with clk_bcr stopped leaves
+       RX_LOCK_LOSSES and bits 5:4 at 0.
+     - Pass (``signoff run --only lock,design,bench`` on the ECO
+       configuration).
+   * - A count made within four clk_bcr cycles of a clk_bcr stop never
+       reaches a snapshot, and the link reset then clears it.
+     - low
+     - Stated in the interface.
+     - Not tested: the bench keeps clear of the window on purpose.
+     - Listed.
+   * - The link reset is timed from the first of the two lock signals to
+       fall, so a receiver loss counted more than about 0.58 us after
+       ``seq_lock`` fell, or a count less than 0.42 us before a training
+       timeout, ``CMD.retrain``, a fallback or a sleep entry, is cleared
+       before a snapshot takes it.
+     - low
+     - Stated in the interface.
+     - Not tested: the bench keeps clear of the window on purpose.
+     - Listed.

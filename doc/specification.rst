@@ -1209,13 +1209,23 @@ database of its own.
   is routed again, for at most three rounds. The router can also stop on
   a pin without an access point on a net that the ECO did not change. The
   step then keeps the pin and stops, since a second route in the same
-  session starts from the stopped one's wires, and make runs the route
-  step again from the connected database with the wires taken off every
-  net on the cells within 10 um of each pin kept, for at most six attempts.
-- Extraction at the slow and fast corners, the report of the new cells'
-  paths and the whole design's slack and electrical limits, fill, and the
-  GDS. The step stops on any violation, so that nothing the ECO made is
-  left for sign-off to find.
+  session starts from the stopped one's wires, and make runs the ECO again
+  from release 1.2's database, with the wires taken off every net on the
+  cells within 10 um of each pin kept, for at most six attempts. The new
+  nets are made in the same session as the route, after its incremental
+  global route has started, since nets made before it get no route guide
+  and the router leaves them without wires. The step fails on any net
+  without wires after the route.
+- Repair. The layout is extracted at the slow and fast corners, and the
+  whole design's slack and electrical limits and the paths through the new
+  cells are read. A path through a new cell with under 50 ps of hold at the
+  fast corner gets a delay cell in front of its endpoint, a net over an
+  antenna ratio a diode beside the gate pin over it, a new cell over a slew
+  or capacitance limit the next size up, and a start cell over a limit a
+  buf_4 beside it that takes the new loads off its net. Each round's changes
+  are routed, for up to three rounds, and the step stops on any fault left.
+- Fill and GDS. The flow's fill step fills the core again, and its final
+  report and GDS steps follow.
 
 Targets
 ~~~~~~~
@@ -1227,12 +1237,15 @@ its figures are held to these bounds (ECO configuration, goals):
   check by name, because the fill step fills the core again.
 - ``cells_added`` at most 218. The flow's synthesis of the patched RTL has
   41,123 cells against release 1.2's 41,014, so the new logic's synthesized
-  size is 109 cells, and the bound is twice that. The plan's 146 cells leave
-  72 for the repair's delay cells.
-- ``nets_rerouted`` at most 400. The plan makes 146 nets and connects to 114
-  nets of release 1.2, which are routed again whole: 34 snapshot bits and
-  updates, the write index and enable (8), 21 AHB input nets, the old D
-  nets of ``irq_q`` and ``hrdata[5:4]`` (3), 24 hclk leaves, 15 scan_en and
-  8 reset nets, and the chain net at the insertion. That is 260 nets, and
-  the rest of the bound is for nets that the router's report or a pin
-  without access takes apart, and for the repair's nets.
+  size is 109 cells, and the bound is twice that. The plan's 146 cells and
+  the two buffers of the new flops' reset and scan_en leave 70 for the
+  repair's cells.
+- ``nets_rerouted`` at most 400, set before the release run. The plan makes
+  148 nets and connects to about 90 nets of release 1.2, which are routed
+  again whole: 34 snapshot bits and updates, the write index and enable
+  (8), 21 AHB input nets, the old D nets of ``irq_q`` and ``hrdata[5:4]``
+  (3), about 22 hclk leaves, the nets ahead of the two new buffers and the
+  chain net at the insertion. The reset nets of the start flops on those
+  nets come off too, 256 nets in all on the trial's layout. The rest of the
+  bound is for the nets around a pin without access (89 on the trial's
+  layout) and for the repair's nets.

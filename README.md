@@ -24,6 +24,14 @@ per tile (lpm_rtb_routing.png) of the same layout.*
 
 ## Status
 
+Release 1.3 is release 1.2's layout with ECO 1, the lock-loss interrupt
+(IRQ_STATUS[5:4] and IRQ_ENABLE[5:4], interface, Registers), carried as a
+functional ECO on release 1.2's routed database (specification, ECO 1).
+`make signoff` now builds it and signs it off with
+`signoff/lpm_rtb_eco1.toml`. Its release run had not ended at this commit,
+so release 1.2, below, is the signed-off release. The ECO's trials on
+release 1.2's rebuilt layout are in the runs record (eco1-trials).
+
 Release 1.2. `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
 edee48e with build/ empty (run release-1.2) built the flow, the ECO stage
 and the whole sign-off run in one make, with no stop. Sign-off gave SIGNOFF
@@ -278,31 +286,39 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff lock`, the open-net reading's two cases, then `signoff run signoff/lpm_rtb.toml --only
-lock,design,bench,mutants,coverage` beside the flow through placement,
-then `signoff run --early` on the placed database, the floorplan and scan
-check and its bad case side by side. `.ci/run` in a fresh clone of 117e64d
-with the CI change of d20138c
-passed in 19 minutes 32 seconds with an empty HOME, and in 25 minutes 32
-seconds beside a detailed route, against the 20 minutes that CI aims at.
+lock,design,bench,mutants,coverage` and, on ECO 1's patched sources
+(`make eco1-src`), `signoff run signoff/lpm_rtb_eco1.toml --only
+lock,design,bench`, beside the flow through placement, then `signoff run
+--early` on the placed database, the floorplan and scan check and its bad
+case side by side. `.ci/run` in a fresh clone of 117e64d with the CI change
+of d20138c passed in 19 minutes 32 seconds with an empty HOME, and in 25
+minutes 32 seconds beside a detailed route, against the 20 minutes that CI
+aims at. The ECO configuration's three checks took 40 seconds on this
+machine (lock 0 s, design 3 s, bench 36 s), inside the placement's time;
+`.ci/run` has not been run whole since they were added.
 
-`make signoff` builds the flow to GDS, the ECO stage on the routed
-database (`make eco`, in `build/lpm_rtb/eco`), runs the whole `signoff run`
-on the ECO stage's layout, the project's own checks on it and the hand-off
-views with their checks, and fails unless every step passes and the verdict
-is SIGNOFF PASS. In run release-1.2, on 8 threads, the flow took 2 hours
-22 minutes (detailed routing 1 hour 31 minutes), the ECO stage 1 hour 48
-minutes with five detailed routes, and the sign-off run 46 minutes (44 of
-them in DRC), beside the own checks; the timed stop/restart check, which
-starts once sign-off's extraction is written, took about 26 minutes and ended
-15 minutes after sign-off, so the make took 1 hour 2 minutes after the ECO
-stage. The block is flat, so there
-is no hierarchy to time flat.
+`make signoff` signs off release 1.3. It builds release 1.2's layout (the
+flow to GDS and the ECO stage on the routed database, `make eco`, in
+`build/lpm_rtb/eco`), applies ECO 1 to it (`make eco1`, in
+`build/eco1/layout`), runs the whole `signoff run signoff/lpm_rtb_eco1.toml`
+on ECO 1's layout, the project's own checks on it and the hand-off views
+with their checks, and fails unless every step passes and the verdict is
+SIGNOFF PASS. `make signoff-1.2` signs off release 1.2's layout alone with
+`signoff/lpm_rtb.toml` and release 1.2's own checks, as run release-1.2 did;
+release 1.2's sources are unchanged, and `make eco` alone rebuilds its
+layout. In run release-1.2, on 8 threads, the flow took 2 hours 22 minutes
+(detailed routing 1 hour 31 minutes), the ECO stage 1 hour 48 minutes with
+five detailed routes, and the sign-off run 46 minutes (44 of them in DRC),
+beside the own checks; the timed stop/restart check, which starts once
+sign-off's extraction is written, took about 26 minutes and ended 15
+minutes after sign-off, so the make took 1 hour 2 minutes after the ECO
+stage. The block is flat, so there is no hierarchy to time flat.
 
 Other targets:
 
 | target | what |
 |---|---|
-| `make bench` | the eleven bench runs in Verilator |
+| `make bench` | the eleven bench runs of release 1.2 in Verilator (the ECO configuration's twelve, with `test=lock_irq`, run in sign-off's `bench`) |
 | `make bench-depths` | the workload at FIFO depths 8 and 32 |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, one database per stage in `build/lpm_rtb/results` |
@@ -318,6 +334,10 @@ Other targets:
 | `make clock-tree-check`, `make clock-tree-check-bad` | insertion and skew by mode and corner from the final layout with sign-off's extraction of each corner, and the check failing on a delayed macro clock |
 | `make power-activity`, `make idle-power`, `make idle-power-bad` | the bench's activity on the final netlist, idle against full-load standard-cell power at ss_100C_1v60 (the target) and tt_025C_1v80, and the check failing on full-load activity given as idle |
 | `make picture` | the pictures in `runs/` (layout, clock trees, routed wire per tile) from the ECO stage's database |
+| `make eco1-src`, `make eco1-synth`, `make eco1` | ECO 1: the patched sources in `build/eco1/src`, their synthesis by the flow, and the ECO on release 1.2's layout with fill, final report and GDS in `build/eco1/layout/results` |
+| `make eco1-check-floorplan`, `make eco1-fill-check`, `make eco1-fill-check-bad` | the floorplan and scan check on ECO 1's layout, and release 1.2's fill kept outside the runs of sites with a new cell, with its bad case |
+| `make eco1-saturation`, `make eco1-saturation-bad` | the lock-loss count saturated at 0xFFFF on a copy of the ECO bench that sets the counter by a force, and the case failing on an event that rises again |
+| `make eco1-picture` | the ECO's cells and wires on the layout (`build/eco1/pictures/eco1_cells.png`) |
 | `make check-spef-opens` | the ECO stage's open-net reading (flow/spef_opens.py) on a joined and an open hand-written SPEF; CI runs it |
 
 The SDC sets no clock-path transition limit, so no clock-path slew script of
