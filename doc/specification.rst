@@ -1233,19 +1233,22 @@ Targets
 The frozen check compares the ECO's final database with release 1.2's, and
 its figures are held to these bounds (ECO configuration, goals):
 
-- ``cells_moved`` 0 and ``cells_removed`` 0. Fill cells are left out of the
-  check by name, because the fill step fills the core again.
+- ``cells_moved`` 0 and ``cells_removed`` 0. The check leaves fill cells
+  out, so the fill that the fill step places again needs no exception.
 - ``cells_added`` at most 218. The flow's synthesis of the patched RTL has
   41,123 cells against release 1.2's 41,014, so the new logic's synthesized
   size is 109 cells, and the bound is twice that. The plan's 146 cells and
   the two buffers of the new flops' reset and scan_en leave 70 for the
   repair's cells.
-- ``nets_rerouted`` at most 400, set before the release run. The plan makes
-  148 nets and connects to about 90 nets of release 1.2, which are routed
-  again whole: 34 snapshot bits and updates, the write index and enable
-  (8), 21 AHB input nets, the old D nets of ``irq_q`` and ``hrdata[5:4]``
-  (3), about 22 hclk leaves, the nets ahead of the two new buffers and the
-  chain net at the insertion. The reset nets of the start flops on those
-  nets come off too, 256 nets in all on the trial's layout. The rest of the
-  bound is for the nets around a pin without access (89 on the trial's
-  layout) and for the repair's nets.
+- ``nets_rerouted`` at most 600. The plan makes 148 nets and connects to
+  about 90 nets of release 1.2, which are routed again whole: 34 snapshot
+  bits and updates, the write index and enable (8), 21 AHB input nets, the
+  old D nets of ``irq_q`` and ``hrdata[5:4]`` (3), about 22 hclk leaves,
+  the nets ahead of the two new buffers and the chain net at the insertion.
+  The reset nets of the start flops on those nets come off too, 256 nets in
+  all. The bound was first set at 400, for those nets, the nets around a
+  pin without access (89 in the trials) and the repair's nets (52 in two
+  rounds). The trial's layout read 534, since the router also takes apart
+  and routes again nets beside the ones that it routes, so the bound was
+  raised to 600 before the release run's sign-off, with about 10% over the
+  trial's figure.

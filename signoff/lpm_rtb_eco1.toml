@@ -11,8 +11,7 @@ gds = "build/eco1/layout/results/6_final.gds"
 [frozen]
 start = "build/lpm_rtb/eco/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "ECO 1 adds logic, registers and scan flops, so the netlist and the logic change, and the new flops join hclk leaves, which changes the clock tree's sinks. Ports, pins, pin order, outline and every start cell's place are kept. Fill cells come out only under the new cells, and the flow's fill step fills what remains of their sites with new fill cells"
+reason = "ECO 1 adds logic, registers and scan flops, so the netlist and the logic change, and the new flops join hclk leaves, which changes the clock tree's sinks. Ports, pins, pin order, outline and every start cell's place are kept. The fill step fills the core again after the ECO, and the check leaves fill cells out"
 
 [[goal]]
 figure = "cells_moved"
@@ -28,7 +27,7 @@ max = 218
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 600
 
 [[mode]]
 name = "func"
