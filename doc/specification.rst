@@ -1223,7 +1223,7 @@ database of its own.
   antenna ratio a diode beside the gate pin over it, a new cell over a slew
   or capacitance limit the next size up, and a start cell over a limit a
   buf_4 beside it that takes the new loads off its net. Each round's changes
-  are routed, for up to three rounds, and the step stops on any fault left.
+  are routed, for up to five rounds, and the step stops on any fault left.
 - Fill and GDS. The flow's fill step fills the core again, and its final
   report and GDS steps follow.
 

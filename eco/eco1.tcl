@@ -70,14 +70,16 @@ if {[eco1_runs route]} {
 # report does, and the new cells' paths are read with the whole design's
 # slack and electrical limits. Hold at the fast corner is repaired with a
 # margin of 50 ps, which the flow's own hold repair keeps too, an antenna
-# fault with a diode, and each round's changes are routed again. Nothing that the ECO made may be left
+# fault with a diode, and each round's changes are routed again, for up to
+# five rounds: in the release run a diode's route made one more antenna
+# fault after the third. Nothing that the ECO made may be left
 # for sign-off to find, so the step stops on any fault or antenna net once
 # its database is written.
 if {[eco1_runs repair]} {
     for {set round 1} {1} {incr round} {
         eco1_extract
         set faults [eco1_report repair_$round]
-        if {$round > 3} break
+        if {$round > 5} break
         eco1_grt_start
         set made [concat [eco1_repair_hold 0.05] [eco1_repair_antennas]]
         set resized [eco1_repair_electrical]
