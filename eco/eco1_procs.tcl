@@ -765,7 +765,9 @@ proc eco1_sta_cells {} {
 }
 
 # A net over an antenna ratio after the ECO's route gets a diode beside each
-# gate pin over the ratio, placed as the other new cells are.
+# gate pin over the ratio, placed as the other new cells are. On the
+# release run's layout a met3 run of about 600 um kept its fault with three
+# diodes, since each adds little to the ratio allowed.
 proc eco1_repair_antennas {} {
     set block [ord::get_db_block]
     tee -variable ::eco1_antenna_text -quiet { check_antennas -verbose }
@@ -782,12 +784,57 @@ proc eco1_repair_antennas {} {
     set made {}
     set beside [dict create]
     set index [llength [lsearch -all -regexp [eco1_new_names] {^eco1_diode_}]]
+    set repeats [llength [lsearch -all -regexp [eco1_new_names] {^eco1_repeat_}]]
+    set done [dict create]
     dict for {pin name} $pins {
         set split [string last / $pin]
         set inst [eco1_find_inst [string range $pin 0 [expr {$split - 1}]]]
         set net [$block findNet $name]
         if {$inst eq "NULL" || $net eq "NULL"} {
             utl::error FLW 850 "ECO 1: no instance or net for the antenna fault at $pin on $name"
+        }
+        if {[dict exists $done $name]} continue
+        # A net that keeps its fault with a diode of the ECO on it runs too
+        # far on one layer: a buf_4 halfway between its driver and its loads
+        # takes the loads.
+        set diodes 0
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+                if {[string match eco1_diode_* [[$iterm getInst] getName]]} {
+                    incr diodes
+                    lappend loads $iterm
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$diodes && $driver ne ""} {
+            set xs {}
+            set ys {}
+            foreach iterm $loads {
+                if {[string match eco1_diode_* [[$iterm getInst] getName]]} continue
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            lassign [$driver getLocation] dx dy
+            set mx [expr {($dx + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+            set my [expr {($dy + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+            set after [eco1_net eco1_repeat_net_$repeats]
+            foreach iterm $loads {
+                eco1_move_pin $iterm $after
+            }
+            set buffer [eco1_cell eco1_repeat_$repeats buf_4 [list A $net X $after]]
+            dict set beside [$buffer getName] [list $mx $my]
+            lappend made $buffer
+            dict set done $name 1
+            utl::info FLW 852 "ECO 1: eco1_repeat_$repeats halfway along $name for [llength $loads] loads"
+            incr repeats
+            continue
         }
         set diode [eco1_cell eco1_diode_$index diode_2 [list DIODE $net]]
         dict set beside [$diode getName] [$inst getLocation]
