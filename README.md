@@ -27,10 +27,13 @@ per tile (lpm_rtb_routing.png) of the same layout.*
 Release 1.3 is release 1.2's layout with ECO 1, the lock-loss interrupt
 (IRQ_STATUS[5:4] and IRQ_ENABLE[5:4], interface, Registers), carried as a
 functional ECO on release 1.2's routed database (specification, ECO 1).
-`make signoff` now builds it and signs it off with
-`signoff/lpm_rtb_eco1.toml`. Its release run had not ended at this commit,
-so release 1.2, below, is the signed-off release. The ECO's trials on
-release 1.2's rebuilt layout are in the runs record (eco1-trials).
+`make signoff` builds it and signs it off with `signoff/lpm_rtb_eco1.toml`;
+its figures are under Release 1.3 below, from run release-1.3. That run
+was not one make from an empty build: release 1.2's layout came from
+`make eco` at b8a1275 in the same clone, and the ECO's last repair rounds
+were resumed by hand after the make had stopped on an antenna fault (runs
+record release-1.3). That miss is the row of signoff/pending. The table
+below gives release 1.2's figures, on which the ECO's start rests.
 
 Release 1.2. `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
 edee48e with build/ empty (run release-1.2) built the flow, the ECO stage
