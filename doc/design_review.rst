@@ -462,10 +462,9 @@ interface's timing figures hold (the count reaches IRQ_STATUS within
        ``FILLER_*`` out, with that reason.
      - The fill step's ``check_placement`` in ``make eco1``; sign-off
        ``frozen`` and ``placement``.
-     - Trial on release 1.2's layout: the fill step placed fill in the gaps
-       and ``check_placement`` passed. ``make eco1-fill-check``: 414,116 of
-       414,555 fill cells of release 1.2 in place, the rest only in runs
-       with a new cell.
+     - Run release-1.3: the fill step's ``check_placement`` passed, sign-off
+       ``frozen`` (cells_moved 0, cells_removed 0) and ``placement``
+       passed, and ``make eco1-fill-check`` passed.
    * - The plan's repair step only extracted, reported and stopped, so no
        delay cell could mend hold on a new Q to SCD link or on a new
        flop-to-flop path across hclk leaves.
@@ -477,8 +476,9 @@ interface's timing figures hold (the count reaches IRQ_STATUS within
        stops on any fault that is left.
      - The ECO's report after each round; sign-off ``slack`` at ff in both
        modes.
-     - Run release-1.3 (see its runs record). The trial's reading had the new
-       nets without wires and does not count.
+     - Run release-1.3: the repair found no hold path to mend (+1.663 ns
+       through the new cells at the ECO's extraction); sign-off ``slack``
+       passed in both modes, hold +0.062 ns at ff.
    * - Joining each new flop to the nearest flop's SCE and RESET_B nets can
        put all 36 on one scan-enable buf_4 (273.7 fF of pins against
        353.4 fF) and up to 118 fF on one reset net.
@@ -488,10 +488,10 @@ interface's timing figures hold (the count reaches IRQ_STATUS within
        routed again.
      - The ECO's electrical count at ss with test_mode 0 and 1; sign-off
        ``electrical``.
-     - Trial: three AHB input delay cells (clkdlybuf4s15_1) went over the
-       slew limit with the new read decode on their nets; the repair puts
-       a buf_4 beside each for the new loads. The trial's new nets had no
-       wires, so the new cells' own loads are read in run release-1.3.
+     - Run release-1.3: the first extraction read 132 pins over a limit (the
+       new cells' long wires, the scan_en buf_4 and four AHB input delay
+       cells); seven new cells went up a size and four buffers took the new
+       loads off the delay cells, and sign-off ``electrical`` passed.
    * - Five nor4_1 gates may drive only 20.2 fF at ss and nothing keeps
        them near their loads, and each snapshot update flop gains 17 loads
        (53.7 fF of pins) against sdfrtp_1's 115.4 fF.
@@ -499,10 +499,10 @@ interface's timing figures hold (the count reaches IRQ_STATUS within
      - The five gates are nor4_2, and a buf_4 drives the 17 new loads of
        each update. The plan is 146 cells.
      - Same.
-     - Trial: three AHB input delay cells (clkdlybuf4s15_1) went over the
-       slew limit with the new read decode on their nets; the repair puts
-       a buf_4 beside each for the new loads. The trial's new nets had no
-       wires, so the new cells' own loads are read in run release-1.3.
+     - Run release-1.3: the first extraction read 132 pins over a limit (the
+       new cells' long wires, the scan_en buf_4 and four AHB input delay
+       cells); seven new cells went up a size and four buffers took the new
+       loads off the delay cells, and sign-off ``electrical`` passed.
    * - Every net on a new cell is routed again whole, among them 21 AHB
        input nets and the snapshot bits, and no antenna check ran before
        sign-off.
@@ -510,10 +510,8 @@ interface's timing figures hold (the count reaches IRQ_STATUS within
      - The repair step reads ``check_antennas`` and stops on any antenna
        net.
      - The ECO's antenna count; sign-off ``antenna``.
-     - Trial: after the repair's route three AHB input nets were over the
-       met1 side-area ratio (424.8 against 400) at start gates. The repair
-       now puts a diode beside each such pin, and the next check found
-       none.
+     - Run release-1.3: 16 diodes, and a buf_4 halfway along one 600 um met3
+       run that three diodes did not clear; sign-off ``antenna`` passed.
    * - The placement takes fill sites under met1 wires of nets that the
        ECO does not change, where a new pin may find no free access.
      - medium
@@ -522,10 +520,11 @@ interface's timing figures hold (the count reaches IRQ_STATUS within
        (DRT-1231) takes the wires off the nets within 10 um of the pin.
        Every such net counts in ``nets_rerouted``.
      - The ECO's route step; sign-off ``routing`` and ``frozen``.
-     - Trial: the router stopped once on
-       a flop's RESET_B 148 um from the nearest new cell, on a net that the ECO did not
-       change, and routed on the second attempt, with 89 more nets
-       routed again.
+     - Run release-1.3: the router stopped once on the RESET_B of a flop
+       148 um from the nearest new cell, on a net that the ECO did not
+       change, and routed on its second attempt with 89 more nets routed
+       again; no net was left in the router's report, sign-off ``routing``
+       passed and ``nets_rerouted`` read 585 against 600.
    * - A lock loss at the PHY stops clk_bcr, so the receiver counts
        nothing and no bit is set. The interface said such a loss "is seen
        as a retrain", but no register records a retrain.
@@ -536,8 +535,8 @@ interface's timing figures hold (the count reaches IRQ_STATUS within
        function is the counter's rise, so no aon event was added.
      - ``test=lock_irq`` case 11: a PHY loss with clk_bcr stopped leaves
        RX_LOCK_LOSSES and bits 5:4 at 0.
-     - Pass (``signoff run --only lock,design,bench`` on the ECO
-       configuration).
+     - Pass in run release-1.3 (sign-off ``bench`` 20 of 20, ``gatesim``
+       24 of 24).
    * - A count made within four clk_bcr cycles of a clk_bcr stop never
        reaches a snapshot, and the link reset then clears it.
      - low

@@ -14,3 +14,18 @@ lpm_rtb,setup_slack_ns,0.370233
 lpm_rtb,synth_cells,41014
 lpm_rtb,timed_endpoints,57329
 lpm_rtb,wire_length_um,3.64091e+06
+lpm_rtb_eco1,bench_idle_latency_ns,149.62
+lpm_rtb_eco1,bench_ingress_words_per_kcycle,900
+lpm_rtb_eco1,cell_area_um2,606465
+lpm_rtb_eco1,core_area_um2,6.40071e+06
+lpm_rtb_eco1,die_area_um2,6.51316e+06
+lpm_rtb_eco1,excepted_endpoints,13016
+lpm_rtb_eco1,exceptions,14
+lpm_rtb_eco1,hold_slack_ns,0.061963
+lpm_rtb_eco1,max_delays_ns,955.333
+lpm_rtb_eco1,period_ns,12
+lpm_rtb_eco1,power_mw,154.324
+lpm_rtb_eco1,setup_slack_ns,0.31266
+lpm_rtb_eco1,synth_cells,41123
+lpm_rtb_eco1,timed_endpoints,57545
+lpm_rtb_eco1,wire_length_um,3.66464e+06
