@@ -189,8 +189,6 @@ release-1.2-a's to the byte.
 - In run release-1.3 sign-off's lock check was not applicable, since the
   clone stood where no lock folder is beside it; `signoff lock` passes in
   the checkout, and CI runs it.
-- CI with ECO 1's source checks has not been run whole with `.ci/run`; the
-  three checks took 40 seconds beside the placement.
 - The worst setup path of release 1.3 is the ECO's read path, haddr[2] to
   hrdata[4], at +0.313 ns (ss, func).
 - clk_ftx's spread is 0.542 ns at ss on sign-off's extraction of run
@@ -276,7 +274,7 @@ the ECO configuration (specification, ECO 1, Targets):
 | cells_moved | 0 | 0 |
 | cells_removed | 0 | 0 |
 | cells_resized | (not bound) | 0 |
-| cells_added | <= 218 (twice the 109 cells of the new logic's synthesis) | 153 |
+| cells_added | <= 218 (twice the 109 cells of the new logic's synthesis) | 153 (the 169 new cells less the 16 diodes) |
 | nets_rerouted | <= 600 (400 from the plan, raised after the trial read 534) | 585 |
 
 Release 1.2 (run release-1.2) against release 1.3 (run release-1.3), sign-off's figures unless named:
@@ -396,9 +394,10 @@ lock,design,bench`, beside the flow through placement, then `signoff run
 case side by side. `.ci/run` in a fresh clone of 117e64d with the CI change
 of d20138c passed in 19 minutes 32 seconds with an empty HOME, and in 25
 minutes 32 seconds beside a detailed route, against the 20 minutes that CI
-aims at. The ECO configuration's three checks took 40 seconds on this
-machine (lock 0 s, design 3 s, bench 36 s), inside the placement's time;
-`.ci/run` has not been run whole since they were added.
+aims at. With ECO 1's checks, `.ci/run` in a fresh clone of 364dbf0 with
+an empty HOME passed in 11 minutes 49 seconds on this session's machine;
+the ECO configuration's three checks took 25 seconds of it, beside the
+placement.
 
 `make signoff` signs off release 1.3. It builds release 1.2's layout (the
 flow to GDS and the ECO stage on the routed database, `make eco`, in
