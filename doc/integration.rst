@@ -19,8 +19,10 @@ and IRQ_ENABLE[5:4]: bit 4 + L reports a lock loss that link L's receiver
 counted (interface, Registers). Ports, pins, outline, clocks, modes and
 every other register are as in release 1.2. Software that writes ones to
 the reserved bits of IRQ_ENABLE now also enables the lock-loss interrupts.
-Its views are built by ``make views`` with the ECO's variables, as ``make
-signoff`` builds them, into ``build/eco1/views``.
+Its views are built into ``build/eco1/views`` by ``make signoff``, or alone
+by ``make views VIEWS_DB=build/eco1/layout/results/6_final.odb
+VIEWS_DIR=build/eco1/views`` once ``make eco1`` has run. In run release-1.3
+they were built and their checks passed on the ECO's layout.
 
 Views
 -----
