@@ -249,8 +249,8 @@ release-1.2-a's to the byte.
 
 ## Release 1.3
 
-Release 1.3 is release 1.2's layout (run release-1.2's ECO stage,
-rebuilt byte for byte in its figures) with ECO 1, made by the scripts of
+Release 1.3 is release 1.2's layout (rebuilt by `make eco` at b8a1275, whose ECO
+stage read figure for figure as run release-1.2's) with ECO 1, made by the scripts of
 727c236 and signed off in run release-1.3. The patches of eco/ apply to a
 copy of release 1.2's sources in `build/eco1/src`; rtl/, tb/, model/,
 constraints/ and flow/ are release 1.2's, and `make eco` still builds
