@@ -97,7 +97,8 @@
       "+test=training",
       "+test=errors",
       "+test=space",
-      "+test=settings"
+      "+test=settings",
+      "+test=lock_irq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,6 +45,9 @@ package lpm_ref_pkg;
   localparam int IRQ_FAILED = 0;
   localparam int IRQ_EXHAUSTED = 2;
   localparam int IRQ_ERROR = 3;
+  localparam int IRQ_LOCK_LOSS = 4;               // bit 4 + link
+  localparam int IRQ_BITS = 6;
+  localparam logic [31:0] IRQ_MASK = 32'h0000_003F;
 
   // REGISTER TABLE
   typedef enum int {ACCESS_RO, ACCESS_RW, ACCESS_WO, ACCESS_RW1C} access_t;
@@ -74,8 +77,8 @@ package lpm_ref_pkg;
       6: entry = '{REG_STREAM_MAP, ACCESS_RW, 32'h0000_00F0, 32'h0000_00FF, 1'b0};
       7: entry = '{REG_LINK_CFG, ACCESS_RW, 32'h0000_0441, 32'h0000_0FF1, 1'b0};
       8: entry = '{REG_STATUS, ACCESS_RO, 32'h0, 32'h0000_FF3F, 1'b1};
-      9: entry = '{REG_IRQ_STATUS, ACCESS_RW1C, 32'h0, 32'h0000_000F, 1'b1};
-      10: entry = '{REG_IRQ_ENABLE, ACCESS_RW, 32'h0, 32'h0000_000F, 1'b0};
+      9: entry = '{REG_IRQ_STATUS, ACCESS_RW1C, 32'h0, IRQ_MASK, 1'b1};
+      10: entry = '{REG_IRQ_ENABLE, ACCESS_RW, 32'h0, IRQ_MASK, 1'b0};
       default: begin
         if (index < 27) begin
           link = (index - 11) / 8;
@@ -130,6 +133,30 @@ package lpm_ref_pkg;
 
   function automatic logic [11:0] link_register(logic [11:0] base, int link);
     return base + LINK_STRIDE * 12'(link);
+  endfunction
+
+  // INTERRUPT EVENTS
+  // A counter snapshot raises its bit when it differs from the snapshot
+  // before it and is not zero. A counter that a link reset takes back to 0,
+  // or that stays at 0xFFFF, raises nothing.
+  function automatic bit counter_rise(logic [15:0] previous, logic [15:0] snapshot);
+    return snapshot != previous && snapshot != 16'd0;
+  endfunction
+
+  function automatic int lock_loss_bit(int link);
+    return IRQ_LOCK_LOSS + link;
+  endfunction
+
+  // One hclk cycle of IRQ_STATUS. An event wins over a clear written in the
+  // same cycle.
+  function automatic logic [IRQ_BITS-1:0] irq_status_next(logic [IRQ_BITS-1:0] status, logic [IRQ_BITS-1:0] clear,
+                                                          logic [IRQ_BITS-1:0] events);
+    return (status & ~clear) | events;
+  endfunction
+
+  // Level of irq one hclk edge after status and enable take these values.
+  function automatic bit irq_level(logic [IRQ_BITS-1:0] status, logic [IRQ_BITS-1:0] enable);
+    return |(status & enable);
   endfunction
 
   // 8B/10B CODE GROUPS SEEN BY THE MONITORS
