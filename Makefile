@@ -14,15 +14,13 @@ include model/protocol/Makefile.inc
 include tests/Makefile.inc
 include scripts/Makefile.inc
 include views/Makefile.inc
-include eco/Makefile.inc
 include scripts/latency.mk
 include scripts/pictures.mk
 include scripts/tree_trial.mk
 include scripts/clock_offset.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, of release 1.2 and of ECO 1's patched sources,
-# the flow through placement (scan is stitched before the resizer, so the
+# Sign-off's source checks, the flow through placement (scan is stitched before the resizer, so the
 # chains exist only from 3_place on), the early constraint check on the
 # placed database and the floorplan and scan check. The flow through
 # placement runs beside the source checks, which need no layout, so that CI
@@ -36,13 +34,10 @@ ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory place > build/ci_place.log 2>&1 & place=$$!; \
 	nice -n 10 signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci; checks=$$?; \
-	$(MAKE) --no-print-directory eco1-src && \
-	nice -n 10 signoff run signoff/lpm_rtb_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1; eco1=$$?; \
 	wait $$place; placed=$$?; \
 	tail -n 5 build/ci_place.log; \
 	if [ $$placed != 0 ]; then tail -n 40 build/ci_place.log; echo "make place failed"; fi; \
-	test $$eco1 = 0 || echo "ECO 1 source checks failed"; \
-	test $$checks = 0 && test $$eco1 = 0 && test $$placed = 0
+	test $$checks = 0 && test $$placed = 0
 	@$(MAKE) --no-print-directory check-floorplan > build/ci_floorplan.log 2>&1 & floorplan=$$!; \
 	$(MAKE) --no-print-directory check-floorplan-bad > build/ci_floorplan_bad.log 2>&1 & bad=$$!; \
 	signoff run $(CONFIG) --early $(LPM_RESULTS)/3_place.odb --out build/signoff/early; early=$$?; \
@@ -56,47 +51,34 @@ ci:
 	test $$early = 0 && test $$floorplanned = 0 && test $$refused = 0
 
 # SIGN-OFF
-# make signoff signs off release 1.3: release 1.2's flow and ECO stage, ECO 1
-# on their layout, the sign-off command in both modes on ECO 1's layout, the
-# project's own checks on it, and the hand-off views with their checks. make
-# signoff-1.2 signs off release 1.2's layout alone, as its release run did.
-# The own checks that read no sign-off result run beside the sign-off
-# command, each with its log in the run's folder; the clock-tree, idle-power
-# and timed stop/restart checks read sign-off's extraction and start as soon
-# as it is written.
+# make signoff runs the flow and its ECO stage, the sign-off command in both
+# modes on the ECO stage's layout, the project's own checks on it, and the
+# hand-off views with their checks. The own checks that read no sign-off
+# result run beside the sign-off command, each with its log in the run's
+# folder; the clock-tree, idle-power and timed stop/restart checks read
+# sign-off's extraction and start as soon as it is written.
 # Every step runs, and the target fails at the end if any of them failed, or
 # if the verdict is not SIGNOFF PASS. The block is flat, so there is no
 # hierarchy to time flat.
 OWN_CHECKS_BESIDE = check-floorplan scan-shift stop-restart stop-restart-netlist xstate-netlist \
-	power-activity views check-views
+	lock-loss-saturation lock-loss-saturation-bad power-activity views check-views
 OWN_CHECKS_AFTER = clock-tree-check idle-power stop-restart-sdf
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
-ECO1_CHECKS_BESIDE = eco1-saturation eco1-saturation-bad eco1-check-floorplan eco1-fill-check eco1-fill-check-bad scan-shift stop-restart-netlist xstate-netlist \
-	power-activity views check-views
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with this run's figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-.PHONY: signoff-1.2
-signoff: SIGNOFF_CONFIG = signoff/lpm_rtb_eco1.toml
-signoff: SIGNOFF_NAME = lpm_rtb_eco1
-signoff: SIGNOFF_BESIDE = $(ECO1_CHECKS_BESIDE)
-signoff: SIGNOFF_VARS = $(ECO1_OWN_VARS)
-signoff-1.2: SIGNOFF_CONFIG = $(CONFIG)
-signoff-1.2: SIGNOFF_NAME = lpm_rtb
-signoff-1.2: SIGNOFF_BESIDE = $(OWN_CHECKS_BESIDE)
-signoff-1.2: SIGNOFF_VARS =
+SIGNOFF_NAME = lpm_rtb
 
 # The checks after sign-off start once its extraction of every corner is
 # written, while its DRC and the rest still run. A partial SPEF would leave
 # nets unannotated, which those checks fail on.
-define signoff_recipe
+signoff: eco
 	@mkdir -p build/signoff; failed=""; log=build/signoff/$(SIGNOFF_NAME).log; \
 	parasitics=build/signoff/$(SIGNOFF_NAME)/parasitics; own=build/signoff/$(SIGNOFF_NAME)_own; \
 	rm -rf $$own; mkdir -p $$own; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) > $$log 2>&1 & run=$$!; \
-	for check in $(SIGNOFF_BESIDE); do \
-		$(MAKE) --no-print-directory $(SIGNOFF_VARS) $$check > $$own/$$check.log 2>&1 \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) > $$log 2>&1 & run=$$!; \
+	for check in $(OWN_CHECKS_BESIDE); do \
+		$(MAKE) --no-print-directory $$check > $$own/$$check.log 2>&1 \
 		&& echo "$$check: pass" || { echo "$$check: FAIL ($$own/$$check.log)"; failed="$$failed $$check"; }; \
 	done; \
 	while kill -0 $$run 2>/dev/null && ! ( for corner in $(SIGNOFF_CORNERS); do \
@@ -104,20 +86,13 @@ define signoff_recipe
 		test -s $$parasitics/$$corner.spef && test ! -e $$parasitics/$$corner.raw || exit 1; \
 	done ); do sleep 30; done; \
 	for check in $(OWN_CHECKS_AFTER); do \
-		$(MAKE) --no-print-directory -j2 $(SIGNOFF_VARS) $$check > $$own/$$check.log 2>&1 \
+		$(MAKE) --no-print-directory -j2 $$check > $$own/$$check.log 2>&1 \
 		&& echo "$$check: pass" || { echo "$$check: FAIL ($$own/$$check.log)"; failed="$$failed $$check"; }; \
 	done; \
 	wait $$run; cat $$log; \
 	tail -n 1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make $@ failed:$$failed"; exit 1; fi; \
 	echo "make $@: every step passed"
-endef
-
-signoff: eco1
-	$(signoff_recipe)
-
-signoff-1.2: eco
-	$(signoff_recipe)
 
 # PROTOCOL MODELS (outside CI)
 .PHONY: rumur

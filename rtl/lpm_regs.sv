@@ -367,8 +367,8 @@ module lpm_regs
   // INTERRUPT EVENTS
   // Each snapshot is compared with the one before it. An error counter
   // rises when it differs and is not zero, which also catches errors
-  // counted again after a link reset cleared the counter. ECO 1 adds the
-  // lock-loss counter of each link by the same rule (IRQ_STATUS[5:4]).
+  // counted again after a link reset cleared the counter. The lock-loss
+  // counter of each link follows the same rule (IRQ_STATUS[5:4]).
   logic [STREAMS-1:0]          exhausted;
   logic [LINKS-1:0]            failed_previous_q;
   logic [STREAMS-1:0]          exhausted_previous_q;
