@@ -318,7 +318,7 @@ edge:
      - power-on reset, low active, asynchronous assertion
    * - ``seq_wake``
      - in
-     - wake request, a rising edge or a high level wakes the block
+     - wake request, a high level held for at least 1 us wakes the block
    * - ``seq_lock[1:0]``
      - in
      - PHY lock of each link
@@ -335,7 +335,7 @@ edge:
 Power-up:
 
 - ``por_n`` is held low for at least 1,000 ns (two clk_aon periods), with
-  the clocks running, so that every synchronizer sees two edges of its clock.
+  clk_core, hclk and clk_aon running (clk_ftx and clk_bcr may be stopped).
 - After ``por_n`` rises, the ahb domain leaves reset after two hclk edges and
   the aon domain after two clk_aon edges.
 - The sequencer then runs the wake sequence: it opens the core gate, raises
@@ -355,6 +355,10 @@ sequencer lowers ``seq_asleep``, opens the core gate, raises
 ``seq_lane_en``, releases the link resets, opens the ftx gates and trains.
 A wake source that fires before the ftx gates close aborts the entry (the
 *Collisions* section of the interface document gives the other cases).
+
+The chip may stop clk_core while ``seq_asleep`` is high, and the PHY may stop
+clk_ftx while both lanes are off. Each must run again within 5 us of
+``seq_asleep`` falling or a lane turning on.
 
 After a wake both links train at full rate first. When no link has trained
 after ``TRAIN_CFG.full_tries`` attempts, or a far end cannot take full rate,

@@ -155,7 +155,7 @@ registers.
      - asynchronous
      - east
      - 250 ns in
-     - wake request, a rising edge or a high level wakes the block
+     - wake request, a high level held for at least 1 us wakes the block
    * - seq_lock
      - in
      - 2
@@ -233,7 +233,8 @@ Back-channel port
 -----------------
 
 ``bcrN_sym`` is sampled on each rising edge of clk_bcrN. The far end sends
-K28.5 between frames.
+K28.5 between frames. Frames may also follow each other with no K28.5
+between them.
 
 Registers
 ---------
@@ -242,8 +243,10 @@ The AHB-Lite slave answers every access with zero wait states. It supports
 32-bit accesses (``hsize`` = 2) to the addresses below. An access with
 another size, or to an address that has no register, gets the two-cycle
 ERROR response and changes nothing. A write to a read-only register is
-ignored with an OKAY response. Reset values are in brackets. Addresses are
-byte offsets.
+ignored with an OKAY response. Bits outside the listed fields read 0 and
+ignore writes. TRAIN_CFG fields, REPLAY_CFG.timeout, LINK_CFG.lock_count and
+LINK_CFG.loss_count must not be written 0. Reset values are in brackets.
+Addresses are byte offsets.
 
 .. list-table::
    :header-rows: 1
@@ -297,11 +300,11 @@ byte offsets.
      - [1:0] link failed; [2] a stream exhausted; [3] an error counted in
        RX_CRC_ERRORS, RX_CODE_ERRORS, RX_DISPARITY_ERRORS, DROPPED_MESSAGES
        or the format errors of INGRESS_DROPS; [5:4] link lost lock, a lock
-       loss counted in RX_LOCK_LOSSES of link 0 and 1 (ECO 1)
+       loss counted in RX_LOCK_LOSSES of link 0 and 1
    * - 0x028
      - IRQ_ENABLE
      - RW
-     - same bits as IRQ_STATUS, [5:4] from ECO 1 [0]
+     - same bits as IRQ_STATUS [0]
    * - 0x040 + 0x20*L
      - RX_CRC_ERRORS
      - RO
@@ -329,7 +332,8 @@ byte offsets.
    * - 0x058 + 0x20*L
      - TIMEOUTS
      - RO
-     - link L, retransmit timer expiries
+     - link L, retransmit timer expiries, including one that exhausts its
+       stream
    * - 0x05C + 0x20*L
      - DROPPED_MESSAGES
      - RO
@@ -365,8 +369,7 @@ stopped, so an event is seen with the first snapshot after the domain runs
 again. ``irq`` is a flop output, the OR of the enabled status bits, and changes
 at the same hclk edge as the two registers.
 
-IRQ_STATUS[5:4] and IRQ_ENABLE[5:4] are present from ECO 1 (release 1.3) on.
-Before ECO 1 both bits read 0 and writes to them are ignored. Bit 4 + L is
+Bit 4 + L of IRQ_STATUS is
 set by a rise of RX_LOCK_LOSSES of link L, by the rule above, so it reports
 the losses that link L's receiver counts. A receiver that leaves lock while
 its link is up makes the sequencer retrain the link, and the retrain resets
@@ -436,6 +439,11 @@ Collisions
        completes and the wake follows at once
    * - ``CMD.wake`` while awake
      - no effect
+   * - ``CTRL.sleep_enable`` written 0 during a sleep entry
+     - the entry goes on
+   * - lock loss during a sleep entry
+     - the entry aborts and the link retrains at once, or it completes and
+       the link trains after the wake
    * - sleep request against a packet arriving in the same aon cycle
      - ingress accepts the whole packet (the hold acts at a packet
        boundary), and the core answers abort because the packet is not

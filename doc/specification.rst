@@ -139,8 +139,9 @@ Ingress takes ``pkt_stream`` and ``pkt_sop`` from the first word of a
 packet only. A first word without ``pkt_sop`` is taken as a first word all
 the same and counted as a format error. A word with ``pkt_eop`` ends the packet if it is the second
 word or later. An ``pkt_eop`` on the first word is ignored and counted as a
-format error. The 64th word always ends the packet, and a packet that is cut
-there is counted as a format error.
+format error. A first word that breaks both rules counts one format error.
+The 64th word always ends the packet, and a packet that is cut there is
+counted as a format error.
 
 Ingress and space
 -----------------
@@ -154,7 +155,8 @@ when ``pkt_valid`` and ``pkt_ready`` are both high.
 offers a packet's first word only for a stream whose ``pkt_space`` bit is
 high in that cycle. Space is reserved for a whole packet (64 words and one
 descriptor) when the first word is accepted, and the unused words are
-returned at the last word, so ingress never stalls inside a packet for lack
+returned at the last word and show in ``pkt_space[s]`` from the second cycle
+after it, so ingress never stalls inside a packet for lack
 of space. ``pkt_space[s]`` is low in the cycle after a first word of stream
 ``s`` is accepted unless room for a further whole packet remains.
 
@@ -162,7 +164,7 @@ A first word offered for a stream whose ``pkt_space`` bit is low is still
 transferred, since ``pkt_ready`` cannot depend on ``pkt_stream`` within the
 cycle, but ingress drops that packet up to its last word and counts it as a
 space drop. Nothing of it reaches the buffer, and its stream's sequence
-number does not advance.
+number does not advance. Its format errors are counted.
 
 Ingress stamps the header with the stream's next sequence number, computes
 the CRC as the words pass, writes each word to the buffer one cycle after it
@@ -220,7 +222,8 @@ timeout is dropped. The timeout must be longer than the longest round trip of
 a frame and its answer.
 A stream whose retry count would pass ``REPLAY_CFG.retries`` is
 exhausted instead: it sends nothing more, keeps every packet, and raises
-``STATUS.exhausted[s]``. Any ACK or NAK that advances O clears the retry
+``STATUS.exhausted[s]``. The expiry or NAK that exhausts a stream is
+counted and sets N as usual. Any ACK or NAK that advances O clears the retry
 count. An exhausted stream still takes ACK and NAK messages, which free its
 space, but it stays exhausted until the next link-up of its link.
 
@@ -236,8 +239,8 @@ start of that packet. Freed space is taken back into the stream's
 ``pkt_space`` accounting in the next cycle.
 
 At each link-up (after a wake, a retrain or the retrain command) every
-stream of that link with unacknowledged packets is rewound to O, its retry
-count is cleared and its exhausted flag is cleared.
+stream of that link is rewound to O and has its retry count and exhausted
+flag cleared.
 
 The scoreboard handles at most one event per core cycle. Events are ACK and
 NAK messages from either link, timer expiries and link-up rewinds, and the
@@ -262,7 +265,8 @@ Stream-to-link map
 ``STREAM_MAP`` bit ``s`` is the link of stream ``s``. Its reset value 0xF0
 puts streams 0 to 3 on link 0 and 4 to 7 on link 1. Software may change the
 bit of a stream only while that stream has no unacknowledged packet and no
-packet in ingress, otherwise the outcome is undefined.
+packet in ingress, otherwise the outcome is undefined. A new value applies to
+packets whose first word comes at least 0.5 us after the write.
 
 Scheduling
 ----------
@@ -363,10 +367,9 @@ Data bytes pass an additive scrambler. The scrambler is a 16-bit Galois LFSR
 with polynomial x^16 + x^5 + x^4 + x^3 + 1. For each byte, eight steps are
 made, each step taking the output bit o = s[15] and then setting
 s = (s << 1) ^ (o ? 0x0039 : 0). The eight output bits, the first in bit 0,
-form the byte that is XORed into a data byte. The LFSR steps for every byte of
-every link word in data mode, K codes included, and K codes are sent
-unscrambled. It is loaded with 0xFFFF at the first link word after training,
-which is always an idle word. ``LINK_CFG.scramble`` = 0 turns scrambling
+form the byte that is XORed into a data byte. K codes step the LFSR and are
+sent unscrambled. It holds 0xFFFF for byte 0 of the idle word that follows
+training and steps for every byte from there on. ``LINK_CFG.scramble`` = 0 turns scrambling
 off (the LFSR still steps). The transmitter takes ``LINK_CFG.scramble`` at
 the end of each training, as the far end does, so a change takes effect at the
 link's next training.
@@ -380,7 +383,7 @@ Back channel
 
 The back channel carries one 10-bit symbol per clk_bcr cycle on
 ``bcrN_sym``, with the same bit order. Between frames the far end sends
-K28.5. A frame is seven symbols: K27.7, type, stream, sequence, CRC high,
+K28.5. Frames may also follow each other with no K28.5 between them. A frame is seven symbols: K27.7, type, stream, sequence, CRC high,
 CRC low, K29.7. Types are 0x01 ACK, 0x02 NAK and 0x03 training reply. For a
 training reply the stream byte carries the far end's rate capability (bit 0
 is 1 when the far end can take full rate) and the sequence byte is zero. The
@@ -557,7 +560,8 @@ The sequencer runs on clk_aon and counts idle time. Ingress is idle when
 ``pkt_valid`` (synchronized into aon) is low and the core reports no
 accepted word since the last aon cycle. When ingress has been idle for
 ``IDLE_TIME`` aon cycles and ``CTRL.sleep_enable`` is 1, the sequencer asks
-the core to enter sleep.
+the core to enter sleep. The sequencer asks only while both links are up or
+failed.
 
 The core then holds ``pkt_ready`` low at the next packet boundary and
 answers, on clk_core, go or abort. It answers go when every stored packet is
@@ -586,14 +590,20 @@ a training reply has arrived, and ``seq_lock`` for that link is high. The
 sequencer then ends training, the transmitter sends one idle word and
 enters data mode, and the core marks the link up.
 
-After a wake or the retrain command both links train at full rate. An
-attempt lasts ``TRAIN_CFG.timeout`` aon cycles. When no link has trained
+After a wake or the retrain command both links train at full rate. Every
+far end answers training at full rate, with bit 0 of its capability clear if
+it cannot take full-rate data. An attempt lasts ``TRAIN_CFG.timeout`` aon
+cycles. Attempts are separated by a link reset of LINK_RESET_CYCLES and two
+aon cycles. When no link has trained
 after ``TRAIN_CFG.full_tries`` attempts, or a link that trained reports
 that its far end cannot take full rate, the sequencer closes both ftx gates,
 resets both links, sets ``seq_half_rate``, waits ``TRAIN_CFG.settle`` aon
 cycles for the PHY to change clk_ftx, and trains both links at half rate.
+The fallback follows at once, and a link whose far end cannot take full rate
+is never marked up at full rate.
 A link that has not trained after ``TRAIN_CFG.link_tries`` further attempts
-at the chosen rate stays down, with ``STATUS.failed`` and an interrupt,
+at the chosen rate, counted from the attempt in progress when the rate is
+chosen, stays down, with ``STATUS.failed`` and an interrupt,
 until the next wake or the retrain command. The other link goes on.
 
 No link training starts while a sleep entry is open. A link that is up
