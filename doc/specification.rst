@@ -593,7 +593,7 @@ enters data mode, and the core marks the link up.
 After a wake or the retrain command both links train at full rate. Every
 far end answers training at full rate, with bit 0 of its capability clear if
 it cannot take full-rate data. An attempt lasts ``TRAIN_CFG.timeout`` aon
-cycles. Attempts are separated by a link reset of LINK_RESET_CYCLES and two
+cycles. Attempts are separated by a link reset of ``LINK_RESET_CYCLES`` and two
 aon cycles. When no link has trained
 after ``TRAIN_CFG.full_tries`` attempts, or a link that trained reports
 that its far end cannot take full rate, the sequencer closes both ftx gates,
