@@ -98,7 +98,9 @@
       "+test=errors",
       "+test=space",
       "+test=settings",
-      "+test=lock_irq"
+      "+test=lock_irq",
+      "+test=rate_late",
+      "+test=rate_skew"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,6 +35,7 @@ module lpm_far_end #(
   // - repeat_naks [0]: 1 schedules a NAK for every gap or bad frame, 0 only the first per expected number
   // - message_gap [1]: K28.5 symbols after each ACK or NAK frame
   // - reply_gap [16]: K28.5 symbols after each training reply
+  // - reply_delay_ns [0]: training words seen for this long before the first reply of a training
   // Queues and counters:
   // - received, delivered (frame_t), errors, frames, idle_words, pad_words, training_words,
   //   crc_errors, acks_sent, naks_sent, replies_sent, messages_lost, in_data_mode, training_seen
@@ -47,6 +48,7 @@ module lpm_far_end #(
   bit          repeat_naks = 1'b0;
   int unsigned message_gap = 1;
   int unsigned reply_gap = 16;
+  realtime     reply_delay_ns = 0.0;
 
   frame_t      received[$];
   frame_t      delivered[$];
@@ -63,6 +65,7 @@ module lpm_far_end #(
   int unsigned messages_lost = 0;
   bit          in_data_mode = 1'b0;
   bit          training_seen = 1'b0;         // four clean training words in a row
+  realtime     training_since = 0.0;
 
   // KNOB STATE
   int unsigned drop_remaining = 0;
@@ -413,6 +416,8 @@ module lpm_far_end #(
     if (forward_state != FORWARD_TRAIN)
       rate_checked = 1'b0;
     in_data_mode = forward_state == FORWARD_DATA;
+    if (!training_seen && forward_state == FORWARD_TRAIN)
+      training_since = $realtime;
     training_seen = forward_state == FORWARD_TRAIN;
   end
 
@@ -492,7 +497,7 @@ module lpm_far_end #(
         acks_sent++;
       else if (frame_bytes[1] == MESSAGE_NAK)
         naks_sent++;
-    end else if (training_seen && replies) begin
+    end else if (training_seen && replies && $realtime - training_since >= reply_delay_ns) begin
       load_frame('{kind: MESSAGE_TRAIN, stream: {7'b0, full_rate_capable}, seq: 8'h00}, reply_gap);
       replies_sent++;
     end else if (in_data_mode && !ack_hold && next_pending(message)) begin

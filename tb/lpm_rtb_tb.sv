@@ -2998,12 +2998,194 @@ module lpm_rtb_tb;
     check_irq($sformatf("PHY lock loss of link %0d with clk_bcr stopped", link));
   endtask
 
+  // TEST: RATE NEGOTIATION
+  task automatic far_rate(int link, bit capable, bit replies_at_full, real delay_ns);
+    if (link == 0) begin
+      u_far0.full_rate_capable = capable;
+      u_far0.reply_at_full_rate = replies_at_full;
+      u_far0.reply_delay_ns = delay_ns;
+    end else begin
+      u_far1.full_rate_capable = capable;
+      u_far1.reply_at_full_rate = replies_at_full;
+      u_far1.reply_delay_ns = delay_ns;
+    end
+  endtask
+
+  // Waits until both links are up or one has failed, then compares
+  // STATUS[4:0] and seq_half_rate, and again after a full attempt.
+  task automatic expect_rate(logic [4:0] expected, string what);
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    do begin
+      wait_ns(2_000.0);
+      reg_read(REG_STATUS, data);
+    end while (data[1:0] != 2'b11 && data[3:2] == 2'b00 && $realtime - start < 600_000.0);
+    note($sformatf("%s: STATUS[4:0] %05b after %0.1f us", what, data[4:0], ($realtime - start) / 1000.0));
+    if (data[4:0] !== expected) begin
+      fail($sformatf("%s: STATUS[4:0] reads %05b, expected %05b", what, data[4:0], expected));
+    end
+    if (seq_half_rate !== expected[STATUS_HALF_RATE]) begin
+      fail($sformatf("%s: seq_half_rate %b, expected %b", what, seq_half_rate, expected[STATUS_HALF_RATE]));
+    end
+    link_reset_expected = '{1'b0, 1'b0};
+    wait_ns(40_000.0);
+    reg_read(REG_STATUS, data);
+    if (data[4:0] !== expected) begin
+      fail($sformatf("%s: STATUS[4:0] reads %05b 40 us later, expected %05b", what, data[4:0], expected));
+    end
+  endtask
+
+  task automatic expect_training_starts(int first[2], int link0, int link1, string what);
+    int expected[2];
+    expected = '{link0, link1};
+    for (int link = 0; link < LINKS; link++) begin
+      if (training_starts[link] - first[link] != expected[link]) begin
+        fail($sformatf("%s: link %0d trained %0d times, expected %0d", what, link,
+                       training_starts[link] - first[link], expected[link]));
+      end
+    end
+  endtask
+
+  task automatic sleep_and_wake();
+    reg_write(REG_IDLE_TIME, 32'd8);
+    far_announce(0);
+    far_announce(1);
+    wait_asleep(100_000.0);
+    reg_write(REG_IDLE_TIME, 32'd2000);
+    reg_write(REG_CMD, CMD_WAKE);
+  endtask
+
+  task automatic rate_traffic();
+    auto_streams = 8'hFF;
+    auto_idle_percent = 30;
+    auto_traffic = 1'b1;
+    wait_core(3_000);
+    drain(200_000.0);
+    expect_settled(50_000.0);
+  endtask
+
+  // The rate stays open until each link has trained or used its full-rate
+  // attempts, so a late answer without full rate still brings half rate.
+  task automatic test_rate_late();
+    int first[2];
+    start_block();
+    expect_register(REG_STATUS, 32'h1F, 32'h03, 0.0);
+
+    // Far end 0 without full rate answers 15 us into the first attempt
+    far_rate(0, 1'b0, 1'b1, 15_000.0);
+    first = training_starts;
+    retrain_command();
+    expect_rate(5'h13, "retrain, far end 0 without full rate and 15 us late");
+    expect_training_starts(first, 2, 2, "retrain, far end 0 late");
+    rate_traffic();
+
+    first = training_starts;
+    sleep_and_wake();
+    expect_rate(5'h13, "wake, far end 0 without full rate and 15 us late");
+    expect_training_starts(first, 2, 2, "wake, far end 0 late");
+
+    // The same on link 1
+    far_rate(0, 1'b1, 1'b1, 0.0);
+    far_rate(1, 1'b0, 1'b1, 25_000.0);
+    first = training_starts;
+    retrain_command();
+    expect_rate(5'h13, "retrain, far end 1 without full rate and 25 us late");
+    expect_training_starts(first, 2, 2, "retrain, far end 1 late");
+
+    // A late answer with full rate keeps full rate
+    far_rate(1, 1'b1, 1'b1, 25_000.0);
+    first = training_starts;
+    retrain_command();
+    expect_rate(5'h03, "retrain, far end 1 with full rate and 25 us late");
+    expect_training_starts(first, 1, 1, "retrain, far end 1 late at full rate");
+
+    // A link that never answers at full rate, beside one that trains at
+    // once, has full_tries attempts in the negotiation and link_tries more
+    // at full rate, and then stays down
+    reg_write(REG_TRAIN_CFG, 32'h0008_3320);
+    far_rate(1, 1'b1, 1'b1, 0.0);
+    far_rate(0, 1'b1, 1'b0, 0.0);
+    first = training_starts;
+    retrain_command();
+    expect_rate(5'h06, "retrain, far end 0 silent at full rate");
+    expect_training_starts(first, 6, 1, "retrain, far end 0 silent at full rate");
+    far_rate(0, 1'b1, 1'b1, 0.0);
+    reg_write(REG_TRAIN_CFG, 32'h0008_3340);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    first = training_starts;
+    retrain_command();
+    expect_rate(5'h03, "retrain, both far ends with full rate");
+    expect_training_starts(first, 1, 1, "retrain, both far ends with full rate");
+    rate_traffic();
+  endtask
+
+  // A first synchronizer stage that resolves a cycle late: the capability
+  // bit of a link takes its old value again just after the aon edge at
+  // which the trained bit, set on the same clk_bcr edge, was taken.
+  bit [1:0] skew_armed = 2'b00;
+  int       skew_applied [2] = '{0, 0};
+  int       skew_cycles [2] = '{0, 0};        // trained seen ahead of the capability
+
+  always @(posedge clk_aon) begin
+    #1.0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (skew_armed[link] && dut.u_sequencer.u_sync_link.meta_q[2 + link] === 1'b1
+          && dut.u_sequencer.u_sync_link.sync_q[2 + link] === 1'b0
+          && dut.u_sequencer.u_sync_link.meta_q[link] === 1'b1) begin
+        dut.u_sequencer.u_sync_link.meta_q[link] = 1'b0;
+        skew_armed[link] = 1'b0;
+        skew_applied[link]++;
+      end
+      if (dut.u_sequencer.rx_trained_s[link] === 1'b1 && dut.u_sequencer.rx_full_rate_s[link] === 1'b0) begin
+        skew_cycles[link]++;
+      end
+    end
+  end
+
+  task automatic skew_case(logic [1:0] links, bit by_wake, string what);
+    int first[2];
+    first = training_starts;
+    skew_applied = '{0, 0};
+    if (by_wake) begin
+      reg_write(REG_IDLE_TIME, 32'd8);
+      far_announce(0);
+      far_announce(1);
+      wait_asleep(100_000.0);
+      reg_write(REG_IDLE_TIME, 32'd2000);
+      skew_cycles = '{0, 0};
+      skew_armed = links;
+      reg_write(REG_CMD, CMD_WAKE);
+    end else begin
+      skew_cycles = '{0, 0};
+      skew_armed = links;
+      retrain_command();
+    end
+    expect_rate(5'h03, what);
+    skew_armed = 2'b00;
+    for (int link = 0; link < LINKS; link++) begin
+      if (!links[link]) continue;
+      if (skew_applied[link] != 1) fail($sformatf("%s: capability bit of link %0d made late %0d times", what, link, skew_applied[link]));
+      if (skew_cycles[link] == 0) fail($sformatf("%s: trained and capability of link %0d reached the sequencer together", what, link));
+    end
+    expect_training_starts(first, 1, 1, what);
+  endtask
+
+  task automatic test_rate_skew();
+    start_block();
+    expect_register(REG_STATUS, 32'h1F, 32'h03, 0.0);
+    skew_case(2'b01, 1'b0, "retrain, capability of link 0 one aon cycle late");
+    skew_case(2'b10, 1'b0, "retrain, capability of link 1 one aon cycle late");
+    skew_case(2'b11, 1'b1, "wake, capability of both links one aon cycle late");
+    rate_traffic();
+  endtask
+
   // RUN SELECTION
   // Each run has its own process, which keeps the generated code of one run
   // apart from the others.
   initial begin
     #0.5;
-    if (!(test_name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors", "space", "settings", "lock_irq"})) begin
+    if (!(test_name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors", "space", "settings", "lock_irq", "rate_late", "rate_skew"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3101,6 +3283,22 @@ module lpm_rtb_tb;
     #0.5;
     if (test_name == "lock_irq") begin
       test_lock_irq();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "rate_late") begin
+      test_rate_late();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "rate_skew") begin
+      test_rate_skew();
       finish_run();
     end
   end
