@@ -3056,6 +3056,21 @@ module lpm_rtb_tb;
     reg_write(REG_CMD, CMD_WAKE);
   endtask
 
+  // The link that trains first is up until the fallback resets it, which
+  // its far end must then expect again.
+  task automatic announce_after_data_mode(int link);
+    realtime start;
+    start = $realtime;
+    while (!(link == 0 ? u_far0.in_data_mode : u_far1.in_data_mode)) begin
+      if ($realtime - start > 40_000.0) begin
+        fail($sformatf("link %0d did not enter data mode", link));
+        break;
+      end
+      wait_ns(100.0);
+    end
+    far_announce(link);
+  endtask
+
   task automatic rate_traffic();
     auto_streams = 8'hFF;
     auto_idle_percent = 30;
@@ -3076,12 +3091,14 @@ module lpm_rtb_tb;
     far_rate(0, 1'b0, 1'b1, 15_000.0);
     first = training_starts;
     retrain_command();
+    announce_after_data_mode(1);
     expect_rate(5'h13, "retrain, far end 0 without full rate and 15 us late");
     expect_training_starts(first, 2, 2, "retrain, far end 0 late");
     rate_traffic();
 
     first = training_starts;
     sleep_and_wake();
+    announce_after_data_mode(1);
     expect_rate(5'h13, "wake, far end 0 without full rate and 15 us late");
     expect_training_starts(first, 2, 2, "wake, far end 0 late");
 
@@ -3090,6 +3107,7 @@ module lpm_rtb_tb;
     far_rate(1, 1'b0, 1'b1, 25_000.0);
     first = training_starts;
     retrain_command();
+    announce_after_data_mode(0);
     expect_rate(5'h13, "retrain, far end 1 without full rate and 25 us late");
     expect_training_starts(first, 2, 2, "retrain, far end 1 late");
 
