@@ -592,6 +592,10 @@ after ``TRAIN_CFG.full_tries`` attempts, or a link that trained reports
 that its far end cannot take full rate, the sequencer closes both ftx gates,
 resets both links, sets ``seq_half_rate``, waits ``TRAIN_CFG.settle`` aon
 cycles for the PHY to change clk_ftx, and trains both links at half rate.
+The rate stays open until each link has trained or used its
+``TRAIN_CFG.full_tries`` attempts, and full rate is then kept if at least
+one link trained. A link that trains first is up at full rate meanwhile,
+and a later fallback resets it.
 A link that has not trained after ``TRAIN_CFG.link_tries`` further attempts
 at the chosen rate stays down, with ``STATUS.failed`` and an interrupt,
 until the next wake or the retrain command. The other link goes on.

@@ -151,6 +151,7 @@ module lpm_sequencer
   logic [LINKS-1:0]      attempt_over;
   logic [LINKS-1:0]      out_of_tries;
   logic [LINKS-1:0]      settled;
+  logic [LINKS-1:0]      up_state;
   logic [LINKS-1:0][4:0] tries_next;
   logic [LINKS-1:0][3:0] tries_count;
   logic [3:0]            tries_limit;
@@ -167,7 +168,8 @@ module lpm_sequencer
     assign tries_count[l] = tries_next[l][3:0];
     assign out_of_tries[l] = training[l] && !trained[l] && attempt_over[l]
                           && (tries_next[l] >= {1'b0, tries_limit});
-    assign settled[l] = (link_state_q[l] == LINK_UP) || (link_state_q[l] == LINK_FAILED);
+    assign up_state[l] = link_state_q[l] == LINK_UP;
+    assign settled[l] = up_state[l] || (link_state_q[l] == LINK_FAILED);
   end
 
   // RATE AND RESTART DECISIONS
@@ -181,10 +183,19 @@ module lpm_sequencer
   logic halt_links;
   logic clear_failed;
 
+  // The rate stays open until every link has trained or used its full-rate
+  // attempts, so that a far end without full rate that answers after the
+  // other link has trained still causes the fallback.
+  logic [LINKS-1:0] rate_trained;       // trained in this negotiation
+  logic [LINKS-1:0] rate_settled;
+
+  assign rate_trained = trained_now | up_state;
+  assign rate_settled = rate_trained | out_of_tries;
+
   assign run = power_q == RUN;
   assign fallback = run && negotiating_q
-                 && ((|(trained_now & ~rx_full_rate_s)) || ((|out_of_tries) && !(|trained_now)));
-  assign choose_full = run && negotiating_q && (|trained_now) && !fallback;
+                 && ((|(trained_now & ~rx_full_rate_s)) || ((|out_of_tries) && !(|rate_trained)));
+  assign choose_full = run && negotiating_q && (|rate_trained) && (&rate_settled) && !fallback;
   assign retrain_start = run && (retrain_event || retrain_pending_q);
   assign idle_expired = idle_count_q >= settings.idle_time;
   assign request_sleep = run && !retrain_start && !fallback && settings.sleep_enable && idle_expired
@@ -432,9 +443,6 @@ module lpm_sequencer
                 end
               end else begin
                 link_timer_q[l] <= link_timer_q[l] + 8'd1;
-                if (choose_full) begin
-                  link_tries_q[l] <= '0;
-                end
               end
             end
 
