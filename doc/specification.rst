@@ -402,8 +402,9 @@ disparity in ``RX_DISPARITY_ERRORS`` (never both), and a frame that holds
 such a symbol is dropped. A frame of the wrong length or of an unknown type
 is dropped without a count of its own. Good ACK and NAK frames enter the ACK
 FIFO. The FIFO can be full only while its corelink side is held in reset,
-and a message that finds it full is dropped. A training reply sets
-the link's trained flag and capability bit for the sequencer.
+and a message that finds it full is dropped. The first training reply after
+the bcr domain leaves reset sets the link's trained flag and capability bit
+for the sequencer, and both hold until the next reset.
 
 Clocks
 ------
@@ -584,7 +585,10 @@ Training and rate
 A link trains by sending training words until its receiver reports lock and
 a training reply has arrived, and ``seq_lock`` for that link is high. The
 sequencer then ends training, the transmitter sends one idle word and
-enters data mode, and the core marks the link up.
+enters data mode, and the core marks the link up. The trained flag and the
+capability bit cross into clk_aon on separate synchronizer bits, so the
+sequencer takes the flag only after it has been high for two aon cycles,
+when the capability bit has settled too.
 
 After a wake or the retrain command both links train at full rate. An
 attempt lasts ``TRAIN_CFG.timeout`` aon cycles. When no link has trained

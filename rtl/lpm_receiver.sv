@@ -150,11 +150,13 @@ module lpm_receiver
   assign ack_write = message && !ack_full;
   assign ack_data = {kind_q == MSG_NAK[1:0], stream_q, sequence_q};
 
+  // Only the first training reply after a reset is taken, so both flags
+  // change once and together, and hold while the sequencer reads them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trained <= 1'b0;
       full_rate <= 1'b0;
-    end else if (frame_done && crc_good && (kind_q == MSG_TRAIN[1:0])) begin
+    end else if (frame_done && crc_good && (kind_q == MSG_TRAIN[1:0]) && !trained) begin
       trained <= 1'b1;
       full_rate <= stream_q[0];
     end

@@ -94,6 +94,20 @@ module lpm_sequencer
     .q     ({seq_lock_s, rx_locked_s, rx_trained_s, rx_full_rate_s})
   );
 
+  // The trained and capability bits change on one clk_bcr edge but cross
+  // on separate synchronizer bits, so either can arrive an aon cycle after
+  // the other. A link counts as trained only after its trained bit has been
+  // high for two cycles, by when the capability bit has settled.
+  logic [LINKS-1:0] rx_trained_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_trained_q <= '0;
+    end else begin
+      rx_trained_q <= rx_trained_s;
+    end
+  end
+
   lpm_sync #(.WIDTH(2)) u_sync_answer (
     .clk   (clk),
     .rst_n (rst_n),
@@ -159,7 +173,7 @@ module lpm_sequencer
   assign tries_limit = negotiating_q ? settings.full_tries : settings.link_tries;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link_condition
-    assign trained[l] = rx_trained_s[l] && rx_locked_s[l] && seq_lock_s[l];
+    assign trained[l] = rx_trained_s[l] && rx_trained_q[l] && rx_locked_s[l] && seq_lock_s[l];
     assign in_lock[l] = rx_locked_s[l] && seq_lock_s[l];
     assign training[l] = link_state_q[l] == LINK_TRAIN;
     assign trained_now[l] = training[l] && trained[l];
