@@ -405,8 +405,9 @@ disparity in ``RX_DISPARITY_ERRORS`` (never both), and a frame that holds
 such a symbol is dropped. A frame of the wrong length or of an unknown type
 is dropped without a count of its own. Good ACK and NAK frames enter the ACK
 FIFO. The FIFO can be full only while its corelink side is held in reset,
-and a message that finds it full is dropped. A training reply sets
-the link's trained flag and capability bit for the sequencer.
+and a message that finds it full is dropped. The first training reply after
+the bcr domain leaves reset sets the link's trained flag and capability bit
+for the sequencer, and both hold until the next reset.
 
 Clocks
 ------
@@ -588,7 +589,10 @@ Training and rate
 A link trains by sending training words until its receiver reports lock and
 a training reply has arrived, and ``seq_lock`` for that link is high. The
 sequencer then ends training, the transmitter sends one idle word and
-enters data mode, and the core marks the link up.
+enters data mode, and the core marks the link up. The trained flag and the
+capability bit cross into clk_aon on separate synchronizer bits, so the
+sequencer takes the flag only after it has been high for two aon cycles,
+when the capability bit has settled too.
 
 After a wake or the retrain command both links train at full rate. Every
 far end answers training at full rate, with bit 0 of its capability clear if
@@ -599,8 +603,11 @@ after ``TRAIN_CFG.full_tries`` attempts, or a link that trained reports
 that its far end cannot take full rate, the sequencer closes both ftx gates,
 resets both links, sets ``seq_half_rate``, waits ``TRAIN_CFG.settle`` aon
 cycles for the PHY to change clk_ftx, and trains both links at half rate.
-The fallback follows at once, and a link whose far end cannot take full rate
-is never marked up at full rate.
+The rate stays open until each link has trained or used its
+``TRAIN_CFG.full_tries`` attempts, and full rate is then kept if at least
+one link trained. A link that trains first is up at full rate meanwhile,
+and a later fallback resets it. The fallback follows at once, and a link
+whose far end cannot take full rate is never marked up at full rate.
 A link that has not trained after ``TRAIN_CFG.link_tries`` further attempts
 at the chosen rate, counted from the attempt in progress when the rate is
 chosen, stays down, with ``STATUS.failed`` and an interrupt,

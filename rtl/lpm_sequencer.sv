@@ -94,6 +94,20 @@ module lpm_sequencer
     .q     ({seq_lock_s, rx_locked_s, rx_trained_s, rx_full_rate_s})
   );
 
+  // The trained and capability bits change on one clk_bcr edge but cross
+  // on separate synchronizer bits, so either can arrive an aon cycle after
+  // the other. A link counts as trained only after its trained bit has been
+  // high for two cycles, by when the capability bit has settled.
+  logic [LINKS-1:0] rx_trained_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_trained_q <= '0;
+    end else begin
+      rx_trained_q <= rx_trained_s;
+    end
+  end
+
   lpm_sync #(.WIDTH(2)) u_sync_answer (
     .clk   (clk),
     .rst_n (rst_n),
@@ -151,6 +165,7 @@ module lpm_sequencer
   logic [LINKS-1:0]      attempt_over;
   logic [LINKS-1:0]      out_of_tries;
   logic [LINKS-1:0]      settled;
+  logic [LINKS-1:0]      up_state;
   logic [LINKS-1:0][4:0] tries_next;
   logic [LINKS-1:0][3:0] tries_count;
   logic [3:0]            tries_limit;
@@ -158,7 +173,7 @@ module lpm_sequencer
   assign tries_limit = negotiating_q ? settings.full_tries : settings.link_tries;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link_condition
-    assign trained[l] = rx_trained_s[l] && rx_locked_s[l] && seq_lock_s[l];
+    assign trained[l] = rx_trained_s[l] && rx_trained_q[l] && rx_locked_s[l] && seq_lock_s[l];
     assign in_lock[l] = rx_locked_s[l] && seq_lock_s[l];
     assign training[l] = link_state_q[l] == LINK_TRAIN;
     assign trained_now[l] = training[l] && trained[l];
@@ -167,7 +182,8 @@ module lpm_sequencer
     assign tries_count[l] = tries_next[l][3:0];
     assign out_of_tries[l] = training[l] && !trained[l] && attempt_over[l]
                           && (tries_next[l] >= {1'b0, tries_limit});
-    assign settled[l] = (link_state_q[l] == LINK_UP) || (link_state_q[l] == LINK_FAILED);
+    assign up_state[l] = link_state_q[l] == LINK_UP;
+    assign settled[l] = up_state[l] || (link_state_q[l] == LINK_FAILED);
   end
 
   // RATE AND RESTART DECISIONS
@@ -181,10 +197,19 @@ module lpm_sequencer
   logic halt_links;
   logic clear_failed;
 
+  // The rate stays open until every link has trained or used its full-rate
+  // attempts, so that a far end without full rate that answers after the
+  // other link has trained still causes the fallback.
+  logic [LINKS-1:0] rate_trained;       // trained in this negotiation
+  logic [LINKS-1:0] rate_settled;
+
+  assign rate_trained = trained_now | up_state;
+  assign rate_settled = rate_trained | out_of_tries;
+
   assign run = power_q == RUN;
   assign fallback = run && negotiating_q
-                 && ((|(trained_now & ~rx_full_rate_s)) || ((|out_of_tries) && !(|trained_now)));
-  assign choose_full = run && negotiating_q && (|trained_now) && !fallback;
+                 && ((|(trained_now & ~rx_full_rate_s)) || ((|out_of_tries) && !(|rate_trained)));
+  assign choose_full = run && negotiating_q && (|rate_trained) && (&rate_settled) && !fallback;
   assign retrain_start = run && (retrain_event || retrain_pending_q);
   assign idle_expired = idle_count_q >= settings.idle_time;
   assign request_sleep = run && !retrain_start && !fallback && settings.sleep_enable && idle_expired
@@ -432,9 +457,6 @@ module lpm_sequencer
                 end
               end else begin
                 link_timer_q[l] <= link_timer_q[l] + 8'd1;
-                if (choose_full) begin
-                  link_tries_q[l] <= '0;
-                end
               end
             end
 
