@@ -98,7 +98,9 @@
       "+test=errors",
       "+test=space",
       "+test=settings",
-      "+test=lock_irq"
+      "+test=lock_irq",
+      "+test=idle_count",
+      "+test=command_pairs"
     ]
   },
   "spec": "doc/specification.rst",

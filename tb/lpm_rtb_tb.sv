@@ -2998,12 +2998,238 @@ module lpm_rtb_tb;
     check_irq($sformatf("PHY lock loss of link %0d with clk_bcr stopped", link));
   endtask
 
+  // TEST: IDLE_COUNT
+  // Short packets at a steady rate, with gaps well below IDLE_TIME, must
+  // never let the idle count expire. A sleep request shows at the port as a
+  // fall of pkt_ready outside a reset, even when the core answers abort.
+  bit      idle_watch = 1'b0;
+  string   steady_case = "";                   // fail at once on a request in this case
+  realtime steady_start = 0.0;
+  int      ready_falls = 0;
+  realtime first_fall_time = 0.0;
+  realtime ready_fall_time = 0.0;
+  realtime last_word_time = 0.0;
+  longint  words_counted = 0;
+
+  always @(negedge clk_core) begin
+    if (words_accepted != words_counted) begin
+      words_counted = words_accepted;
+      last_word_time = $realtime;
+    end
+  end
+
+  always @(negedge pkt_ready) begin
+    if (idle_watch && por_n === 1'b1) begin
+      if (ready_falls == 0) first_fall_time = $realtime;
+      ready_falls++;
+      ready_fall_time = $realtime;
+      if (steady_case != "" && ready_falls == 1) begin
+        fail($sformatf("%s: sleep request %0.0f ns after the start and %0.0f ns after the last word, although ingress was never idle for IDLE_TIME",
+                       steady_case, $realtime - steady_start, $realtime - last_word_time));
+      end
+    end
+  end
+
+  // Offers a packet every period_ns for span_ns, rotating over the streams
+  // of stream_mask, and sets CTRL.sleep_enable after the third packet.
+  // Sleep is turned off again before the last gap, so that no entry follows
+  // the case.
+  task automatic steady_packets(string what, logic [7:0] stream_mask, int words, real period_ns, real span_ns,
+                                bit ignore_space);
+    offer_t  offer;
+    realtime start;
+    int      stream;
+    int      count;
+    start = $realtime;
+    stream = 0;
+    count = 0;
+    ready_falls = 0;
+    steady_case = what;
+    steady_start = start;
+    idle_watch = 1'b1;
+    while ($realtime - start < span_ns) begin
+      while (!stream_mask[stream]) stream = (stream + 1) % STREAMS;
+      offer = make_offer(stream, words);
+      offer.ignore_space = ignore_space;
+      offers.push_back(offer);
+      stream = (stream + 1) % STREAMS;
+      count++;
+      if (count == 3) reg_write(REG_CTRL, 32'h1);
+      if ($realtime - start + period_ns >= span_ns) reg_write(REG_CTRL, 32'h0);
+      wait_ns(start + real'(count) * period_ns - $realtime);
+    end
+    wait_offers_taken(20_000.0);
+    idle_watch = 1'b0;
+    steady_case = "";
+    note($sformatf("%s: %0d packets, %0d sleep requests", what, count, ready_falls));
+    if (ready_falls > 1) fail($sformatf("%s: %0d sleep requests in %0.0f ns", what, ready_falls, span_ns));
+    if (seq_asleep !== 1'b0) fail($sformatf("%s: asleep under steady traffic", what));
+  endtask
+
+  task automatic test_idle_count();
+    int          stream;
+    int          accepted;
+    int          idle_time;
+    realtime     enabled;
+    real         delay;
+
+    start_block();
+    set_replay(60_000, 8);
+    reg_write(REG_CTRL, 32'h0);
+
+    // Two-word packets every 2 us at IDLE_TIME 12 (6 us)
+    reg_write(REG_IDLE_TIME, 32'd12);
+    steady_packets("2-word packets every 2 us, IDLE_TIME 12", 8'hFF, 2, 2_000.0, 100_000.0, 1'b0);
+    wait_delivered(50_000.0);
+
+    // Two-word packets every microsecond at IDLE_TIME 16
+    reg_write(REG_IDLE_TIME, 32'd16);
+    steady_packets("2-word packets every 1 us, IDLE_TIME 16", 8'hFF, 2, 1_000.0, 40_000.0, 1'b0);
+    wait_delivered(50_000.0);
+
+    // Packets dropped for space: stream 4 is filled with its ACKs held
+    stream = 4;
+    far_ack_hold(1, 1'b1);
+    accepted = 0;
+    while (pkt_space[stream] === 1'b1 && accepted < 10) begin
+      offers.push_back(make_offer(stream, 64));
+      wait_offers_taken(20_000.0);
+      wait_core(3);
+      accepted++;
+    end
+    if (pkt_space[stream] !== 1'b0) fail("stream 4 still has space after ten 64-word packets");
+    reg_write(REG_IDLE_TIME, 32'd12);
+    steady_packets("2-word packets dropped for space every 2 us, IDLE_TIME 12", 8'h10, 2, 2_000.0, 40_000.0, 1'b1);
+    expect_ingress_counters(5_000.0);
+    far_ack_hold(1, 1'b0);
+    wait_delivered(50_000.0);
+    expect_settled(20_000.0);
+
+    // Sleep enabled right after the last of many short packets: the count
+    // must start at that word and not before it
+    idle_time = 40;
+    reg_write(REG_IDLE_TIME, 32'(idle_time));
+    for (int i = 0; i < 15; i++) begin
+      offers.push_back(make_offer(i % STREAMS, 2));
+      wait_ns(2_000.0);
+    end
+    wait_offers_taken(20_000.0);
+    wait_delivered(20_000.0);
+    far_announce(0);
+    far_announce(1);
+    ready_falls = 0;
+    idle_watch = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
+    enabled = $realtime;
+    while (ready_falls == 0 && $realtime - enabled < 100_000.0) wait_ns(50.0);
+    idle_watch = 1'b0;
+    delay = ready_fall_time - last_word_time;
+    if (ready_falls == 0) begin
+      fail($sformatf("no sleep request within 100 us of setting CTRL.sleep_enable, IDLE_TIME %0d", idle_time));
+    end else begin
+      note($sformatf("sleep request %0.0f ns after the last word, IDLE_TIME %0d", delay, idle_time));
+      if (delay < real'(idle_time - 1) * aon_period) begin
+        fail($sformatf("sleep request %0.0f ns after the last word, %0.2f of IDLE_TIME %0d (%0.0f ns)", delay,
+                       delay / (real'(idle_time) * aon_period), idle_time, real'(idle_time) * aon_period));
+      end
+    end
+    wait_asleep(100_000.0);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CMD, CMD_WAKE);
+    wait_links_up(2'b11, 200_000.0);
+
+    drain(100_000.0);
+    expect_settled(20_000.0);
+    expect_ingress_counters(10_000.0);
+  endtask
+
+  // TEST: COMMAND_PAIRS
+  // Two writes of one CMD bit with 0 to 31 reads of ID between them, so
+  // 1 to 32 hclk cycles apart. Each write starts its command, so the pair
+  // retrains both links while awake and wakes the block while asleep.
+  localparam int COMMAND_SPACINGS = 32;
+  localparam real COMMAND_WAIT_NS = 40_000.0;
+
+  task automatic command_pair(logic [31:0] command, int reads);
+    logic [11:0] addresses[$];
+    bit          writes[$];
+    logic [31:0] wdata[$];
+    logic [31:0] rdata[$];
+    addresses.push_back(REG_CMD);
+    writes.push_back(1'b1);
+    wdata.push_back(command);
+    repeat (reads) begin
+      addresses.push_back(REG_ID);
+      writes.push_back(1'b0);
+      wdata.push_back(32'h0);
+    end
+    addresses.push_back(REG_CMD);
+    writes.push_back(1'b1);
+    wdata.push_back(command);
+    ahb_pipeline(addresses, writes, wdata, rdata);
+  endtask
+
+  task automatic test_command_pairs();
+    realtime start;
+    bit      trained;
+    start_block();
+    reg_write(REG_CTRL, 32'h0);
+
+    // CMD.retrain twice while awake
+    for (int reads = 0; reads < COMMAND_SPACINGS; reads++) begin
+      far_announce(0);
+      far_announce(1);
+      mark_training();
+      wait_ns(real'($urandom_range(1_000, 0)));
+      command_pair(CMD_RETRAIN, reads);
+      start = $realtime;
+      trained = 1'b0;
+      while (!trained && $realtime - start < COMMAND_WAIT_NS) begin
+        wait_ns(100.0);
+        trained = training_starts[0] != training_mark[0] && training_starts[1] != training_mark[1];
+      end
+      if (!trained) begin
+        fail($sformatf("CMD.retrain written twice %0d hclk cycles apart: training started on links %b within %0.0f ns, expected 11",
+                       reads + 1, {training_starts[1] != training_mark[1], training_starts[0] != training_mark[0]},
+                       COMMAND_WAIT_NS));
+      end
+      wait_links_up(2'b11, 200_000.0);
+    end
+
+    // CMD.wake twice while asleep
+    reg_write(REG_IDLE_TIME, 32'd4);
+    for (int reads = 0; reads < COMMAND_SPACINGS; reads++) begin
+      far_announce(0);
+      far_announce(1);
+      reg_write(REG_CTRL, 32'h1);
+      wait_asleep(100_000.0);
+      reg_write(REG_CTRL, 32'h0);
+      wait_ns(real'($urandom_range(2_000, 200)));
+      command_pair(CMD_WAKE, reads);
+      start = $realtime;
+      while (seq_asleep === 1'b1 && $realtime - start < COMMAND_WAIT_NS) wait_ns(100.0);
+      if (seq_asleep !== 1'b0) begin
+        fail($sformatf("CMD.wake written twice %0d hclk cycles apart: still asleep %0.0f ns later", reads + 1,
+                       COMMAND_WAIT_NS));
+        seq_wake = 1'b1;
+        wait_ns(1_200.0);
+        seq_wake = 1'b0;
+      end
+      wait_links_up(2'b11, 200_000.0);
+    end
+
+    send_packets(3, 4, 2, 64);
+    wait_delivered(50_000.0);
+    expect_settled(20_000.0);
+  endtask
+
   // RUN SELECTION
   // Each run has its own process, which keeps the generated code of one run
   // apart from the others.
   initial begin
     #0.5;
-    if (!(test_name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors", "space", "settings", "lock_irq"})) begin
+    if (!(test_name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors", "space", "settings", "lock_irq",
+                             "idle_count", "command_pairs"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3101,6 +3327,25 @@ module lpm_rtb_tb;
     #0.5;
     if (test_name == "lock_irq") begin
       test_lock_irq();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "idle_count") begin
+      test_idle_count();
+      finish_run();
+    end
+  end
+
+  // Sixty-four sleep and retrain cycles take longer than the usual watchdog,
+  // which reads its time at 1 ns.
+  initial begin
+    #0.5;
+    if (test_name == "command_pairs") begin
+      watchdog_ns = 5_000_000.0;
+      test_command_pairs();
       finish_run();
     end
   end
