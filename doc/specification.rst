@@ -553,11 +553,18 @@ as its last snapshot.
 Power states and the sequencer
 ------------------------------
 
-The sequencer runs on clk_aon and counts idle time. Ingress is idle when
-``pkt_valid`` (synchronized into aon) is low and the core reports no
-accepted word since the last aon cycle. When ingress has been idle for
-``IDLE_TIME`` aon cycles and ``CTRL.sleep_enable`` is 1, the sequencer asks
-the core to enter sleep.
+The sequencer runs on clk_aon and counts idle time. The core keeps every
+word that transfers, including the words of a packet dropped for space,
+until a report has carried it to the aon domain. A report says whether a
+word was accepted or a packet was open since the report before it. It
+passes through a request and acknowledge handshake that completes every
+three aon cycles, so a word reaches the idle count within six aon
+cycles of its acceptance. Ingress is idle in an aon cycle when ``pkt_valid``
+(synchronized into aon) is low and the last report holds no word and no
+open packet. When ingress has been idle for ``IDLE_TIME`` aon cycles and
+``CTRL.sleep_enable`` is 1, the sequencer asks the core to enter sleep. With
+sleep enabled and no traffic after a word, the request therefore follows
+that word after ``IDLE_TIME`` + 5 to ``IDLE_TIME`` + 9 aon cycles.
 
 The core then holds ``pkt_ready`` low at the next packet boundary and
 answers, on clk_core, go or abort. It answers go when every stored packet is

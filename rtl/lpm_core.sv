@@ -34,7 +34,9 @@ module lpm_core
   input  logic [LINKS-1:0]       tx_between_frames_async,
   output logic                   sleep_go,
   output logic                   sleep_abort,
-  output logic                   ingress_busy,
+  output logic                   activity_request,
+  output logic                   activity_report,
+  input  logic                   activity_acknowledge_async,
 
   // SETTINGS AND STATUS
   input  core_settings_t         settings,
@@ -137,7 +139,9 @@ module lpm_core
     .pkt_space           (pkt_space),
     .sleep_request       (sleep_request_sync),
     .held                (ingress_held),
-    .busy                (ingress_busy),
+    .activity_request    (activity_request),
+    .activity_report     (activity_report),
+    .activity_acknowledge_async (activity_acknowledge_async),
     .write_valid         (write_valid),
     .write_address       (write_address),
     .write_data          (write_data),

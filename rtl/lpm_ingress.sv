@@ -17,7 +17,11 @@ module lpm_ingress
   // SLEEP HOLD
   input  logic                      sleep_request,
   output logic                      held,             // ingress held at a packet boundary
-  output logic                      busy,
+
+  // ACTIVITY REPORT TO THE SEQUENCER
+  output logic                      activity_request, // toggles with each new report
+  output logic                      activity_report,  // a word taken or a packet open since the last report
+  input  logic                      activity_acknowledge_async,
 
   // BUFFER AND DESCRIPTOR WRITES (registered by their stores)
   output logic                      write_valid,
@@ -368,7 +372,6 @@ module lpm_ingress
   // READY, SPACE AND HOLD
   logic hold_q;
   logic hold_next;
-  logic busy_q;
 
   assign hold_next = sleep_request && (hold_q || boundary_after);
 
@@ -378,18 +381,52 @@ module lpm_ingress
       pkt_space <= '0;
       space_seen_q <= '0;
       hold_q <= 1'b0;
-      busy_q <= 1'b0;
     end else begin
       pkt_ready <= !hold_next;
       pkt_space <= space_next;
       space_seen_q <= pkt_space;
       hold_q <= hold_next;
-      busy_q <= accept || in_valid_q || !boundary_after;
     end
   end
 
   assign held = hold_q && !in_valid_q && !write_q && at_boundary_q;
-  assign busy = busy_q;
+
+  // ACTIVITY REPORT
+  // A short packet can start and end between two clk_aon edges, so each
+  // word taken is kept until a report has carried it to the sequencer. The
+  // report register changes only after the previous report is acknowledged,
+  // so the sequencer reads it as qualified data.
+  logic activity_q;                     // words taken since the last report
+  logic activity_request_q;
+  logic activity_report_q;
+  logic activity_acknowledge;
+  logic activity_load;
+
+  lpm_sync u_sync_activity (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (activity_acknowledge_async),
+    .q     (activity_acknowledge)
+  );
+
+  assign activity_load = activity_request_q == activity_acknowledge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      activity_q <= 1'b0;
+      activity_request_q <= 1'b0;
+      activity_report_q <= 1'b0;
+    end else if (activity_load) begin
+      activity_q <= 1'b0;
+      activity_request_q <= !activity_request_q;
+      activity_report_q <= activity_q || accept || !boundary_after;
+    end else if (accept) begin
+      activity_q <= 1'b1;
+    end
+  end
+
+  assign activity_request = activity_request_q;
+  assign activity_report = activity_report_q;
 
   // FOLLOW INFORMATION
   always_ff @(posedge clk or negedge rst_n) begin

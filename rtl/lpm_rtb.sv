@@ -75,7 +75,9 @@ module lpm_rtb
   logic [1:0] corelink_reset;
   logic       sleep_go;
   logic       sleep_abort;
-  logic       ingress_busy;
+  logic       activity_request;
+  logic       activity_report;
+  logic       activity_acknowledge;
 
   // LINK STATUS
   logic [1:0] tx_between_frames;
@@ -160,7 +162,9 @@ module lpm_rtb
     .tx_between_frames_async (tx_between_frames),
     .sleep_go          (sleep_go),
     .sleep_abort       (sleep_abort),
-    .ingress_busy      (ingress_busy),
+    .activity_request  (activity_request),
+    .activity_report   (activity_report),
+    .activity_acknowledge_async (activity_acknowledge),
     .settings          (core_settings),
     .status            (core_status)
   );
@@ -201,7 +205,9 @@ module lpm_rtb
     .rst_n             (rst_aon_n),
     .test_mode         (test_mode),
     .pkt_valid_async   (pkt_valid),
-    .ingress_busy_async (ingress_busy),
+    .activity_request_async (activity_request),
+    .activity_report_async (activity_report),
+    .activity_acknowledge (activity_acknowledge),
     .seq_wake_async    (seq_wake),
     .seq_lock_async    (seq_lock),
     .rx_locked_async   (rx_locked),

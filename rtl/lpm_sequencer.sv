@@ -8,7 +8,8 @@ module lpm_sequencer
 
   // ASYNCHRONOUS INPUTS
   input  logic             pkt_valid_async,
-  input  logic             ingress_busy_async,
+  input  logic             activity_request_async,
+  input  logic             activity_report_async,  // qualified by the request
   input  logic             seq_wake_async,
   input  logic [LINKS-1:0] seq_lock_async,
   input  logic [LINKS-1:0] rx_locked_async,
@@ -18,6 +19,10 @@ module lpm_sequencer
   input  logic             sleep_abort_async,
   input  logic             command_wake,         // hclk toggle
   input  logic             command_retrain,      // hclk toggle
+
+
+  // ACKNOWLEDGES
+  output logic             activity_acknowledge,
 
   // SETTINGS AND STATUS
   input  aon_settings_t    settings,
@@ -69,7 +74,7 @@ module lpm_sequencer
 
   // SYNCHRONIZED INPUTS
   logic             pkt_valid_s;
-  logic             ingress_busy_s;
+  logic             activity_request_s;
   logic             seq_wake_s;
   logic [LINKS-1:0] seq_lock_s;
   logic [LINKS-1:0] rx_locked_s;
@@ -83,8 +88,8 @@ module lpm_sequencer
   lpm_sync #(.WIDTH(3)) u_sync_ingress (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({pkt_valid_async, ingress_busy_async, seq_wake_async}),
-    .q     ({pkt_valid_s, ingress_busy_s, seq_wake_s})
+    .d     ({pkt_valid_async, activity_request_async, seq_wake_async}),
+    .q     ({pkt_valid_s, activity_request_s, seq_wake_s})
   );
 
   lpm_sync #(.WIDTH(4 * LINKS)) u_sync_link (
@@ -107,6 +112,27 @@ module lpm_sequencer
     .d     ({command_wake, command_retrain}),
     .q     ({command_wake_s, command_retrain_s})
   );
+
+  // INGRESS ACTIVITY
+  logic activity_acknowledge_q;
+  logic activity_seen_q;                         // the last report had a word or an open packet
+  logic activity_capture;
+  logic active;
+
+  assign activity_capture = activity_request_s != activity_acknowledge_q;
+  assign active = activity_capture ? activity_report_async : activity_seen_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      activity_acknowledge_q <= 1'b0;
+      activity_seen_q <= 1'b1;
+    end else if (activity_capture) begin
+      activity_acknowledge_q <= activity_request_s;
+      activity_seen_q <= activity_report_async;
+    end
+  end
+
+  assign activity_acknowledge = activity_acknowledge_q;
 
   // REGISTERS
   power_t                 power_q;
@@ -186,7 +212,7 @@ module lpm_sequencer
                  && ((|(trained_now & ~rx_full_rate_s)) || ((|out_of_tries) && !(|trained_now)));
   assign choose_full = run && negotiating_q && (|trained_now) && !fallback;
   assign retrain_start = run && (retrain_event || retrain_pending_q);
-  assign idle_expired = idle_count_q >= settings.idle_time;
+  assign idle_expired = !active && idle_count_q >= settings.idle_time;
   assign request_sleep = run && !retrain_start && !fallback && settings.sleep_enable && idle_expired
                       && (&settled) && !seq_wake_s && !sleep_go_s && !sleep_abort_s;
   assign answer_timeout = timer_q >= 8'(ANSWER_CYCLES - 1);
@@ -353,7 +379,7 @@ module lpm_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count_q <= '0;
-    end else if (!run || pkt_valid_s || ingress_busy_s) begin
+    end else if (!run || pkt_valid_s || active) begin
       idle_count_q <= '0;
     end else if (idle_count_q != '1) begin
       idle_count_q <= idle_count_q + 16'd1;
