@@ -3072,6 +3072,9 @@ module lpm_rtb_tb;
     int          idle_time;
     realtime     enabled;
     real         delay;
+    real         period;
+    real         earliest;
+    real         latest;
 
     start_block();
     set_replay(60_000, 8);
@@ -3105,38 +3108,45 @@ module lpm_rtb_tb;
     wait_delivered(50_000.0);
     expect_settled(20_000.0);
 
-    // Sleep enabled right after the last of many short packets: the count
-    // must start at that word and not before it
+    // Sleep enabled right after the last of many short packets: the
+    // request must follow that word after IDLE_TIME + 5 to IDLE_TIME + 9
+    // aon cycles, whatever the count was before
     idle_time = 40;
     reg_write(REG_IDLE_TIME, 32'(idle_time));
-    for (int i = 0; i < 15; i++) begin
-      offers.push_back(make_offer(i % STREAMS, 2));
-      wait_ns(2_000.0);
-    end
-    wait_offers_taken(20_000.0);
-    wait_delivered(20_000.0);
-    far_announce(0);
-    far_announce(1);
-    ready_falls = 0;
-    idle_watch = 1'b1;
-    reg_write(REG_CTRL, 32'h1);
-    enabled = $realtime;
-    while (ready_falls == 0 && $realtime - enabled < 100_000.0) wait_ns(50.0);
-    idle_watch = 1'b0;
-    delay = ready_fall_time - last_word_time;
-    if (ready_falls == 0) begin
-      fail($sformatf("no sleep request within 100 us of setting CTRL.sleep_enable, IDLE_TIME %0d", idle_time));
-    end else begin
-      note($sformatf("sleep request %0.0f ns after the last word, IDLE_TIME %0d", delay, idle_time));
-      if (delay < real'(idle_time - 1) * aon_period) begin
-        fail($sformatf("sleep request %0.0f ns after the last word, %0.2f of IDLE_TIME %0d (%0.0f ns)", delay,
-                       delay / (real'(idle_time) * aon_period), idle_time, real'(idle_time) * aon_period));
+    earliest = real'(idle_time + 5) * aon_period - 50.0;
+    latest = real'(idle_time + 9) * aon_period + 100.0;
+    for (int round = 0; round < 4; round++) begin
+      period = 2_000.0 + real'($urandom_range(499, 0));
+      for (int i = 0; i < 15; i++) begin
+        offers.push_back(make_offer(i % STREAMS, 2));
+        wait_ns(period);
       end
+      wait_offers_taken(20_000.0);
+      wait_delivered(20_000.0);
+      far_announce(0);
+      far_announce(1);
+      ready_falls = 0;
+      idle_watch = 1'b1;
+      reg_write(REG_CTRL, 32'h1);
+      enabled = $realtime;
+      while (ready_falls == 0 && $realtime - enabled < 100_000.0) wait_ns(50.0);
+      idle_watch = 1'b0;
+      delay = ready_fall_time - last_word_time;
+      if (ready_falls == 0) begin
+        fail($sformatf("no sleep request within 100 us of setting CTRL.sleep_enable, IDLE_TIME %0d", idle_time));
+      end else begin
+        note($sformatf("sleep request %0.0f ns after the last word, IDLE_TIME %0d", delay, idle_time));
+        if (delay < earliest || delay > latest) begin
+          fail($sformatf("sleep request %0.0f ns after the last word, %0.2f of IDLE_TIME %0d (%0.0f ns), expected %0.0f to %0.0f ns",
+                         delay, delay / (real'(idle_time) * aon_period), idle_time, real'(idle_time) * aon_period,
+                         earliest, latest));
+        end
+      end
+      wait_asleep(100_000.0);
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_CMD, CMD_WAKE);
+      wait_links_up(2'b11, 200_000.0);
     end
-    wait_asleep(100_000.0);
-    reg_write(REG_CTRL, 32'h0);
-    reg_write(REG_CMD, CMD_WAKE);
-    wait_links_up(2'b11, 200_000.0);
 
     drain(100_000.0);
     expect_settled(20_000.0);
