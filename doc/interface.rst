@@ -263,7 +263,10 @@ byte offsets.
    * - 0x008
      - CMD
      - WO, reads 0
-     - [0] wake, [1] retrain; each 1 written starts one command
+     - [0] wake, [1] retrain; each 1 written starts one command. While a
+       command is in transfer to the sequencer (about three clk_aon cycles)
+       one more of its kind waits behind it, and a further 1 written then
+       merges with the waiting one.
    * - 0x00C
      - IDLE_TIME
      - RW

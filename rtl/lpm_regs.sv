@@ -32,6 +32,8 @@ module lpm_regs
   input  aon_status_t                  aon_status,
   output logic                         command_wake,
   output logic                         command_retrain,
+  input  logic                         command_wake_acknowledge,
+  input  logic                         command_retrain_acknowledge,
 
   // TRANSMITTERS
   input  logic [LINKS-1:0]             clk_ftx,
@@ -199,8 +201,6 @@ module lpm_regs
       loss_count_q <= 4'd4;
       irq_enable_q <= '0;
       irq_status_q <= '0;
-      command_wake_q <= 1'b0;
-      command_retrain_q <= 1'b0;
       irq_q <= 1'b0;
     end else begin
       sleep_enable_q <= sleep_enable_next;
@@ -218,14 +218,57 @@ module lpm_regs
       irq_enable_q <= irq_enable_next;
       irq_status_q <= irq_status_next;
       irq_q <= |(irq_status_next & irq_enable_next);
-      if (write_cmd) begin
-        command_wake_q <= command_wake_q ^ hwdata[0];
-        command_retrain_q <= command_retrain_q ^ hwdata[1];
-      end
     end
   end
 
   assign irq = irq_q;
+
+  // COMMAND HANDSHAKES
+  // A request toggles only when the sequencer has acknowledged the one
+  // before, so no two toggles can meet between clk_aon edges. A command
+  // written meanwhile waits in its pending bit, and further writes of it
+  // merge with the waiting one.
+  logic command_wake_pending_q;
+  logic command_retrain_pending_q;
+  logic command_wake_acknowledge_s;
+  logic command_retrain_acknowledge_s;
+  logic wake_written;
+  logic retrain_written;
+
+  lpm_sync #(.WIDTH(2)) u_sync_command (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     ({command_wake_acknowledge, command_retrain_acknowledge}),
+    .q     ({command_wake_acknowledge_s, command_retrain_acknowledge_s})
+  );
+
+  assign wake_written = write_cmd && hwdata[0];
+  assign retrain_written = write_cmd && hwdata[1];
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_wake_q <= 1'b0;
+      command_wake_pending_q <= 1'b0;
+    end else if (command_wake_q == command_wake_acknowledge_s) begin
+      command_wake_q <= command_wake_q ^ (wake_written || command_wake_pending_q);
+      command_wake_pending_q <= wake_written && command_wake_pending_q;
+    end else if (wake_written) begin
+      command_wake_pending_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_retrain_q <= 1'b0;
+      command_retrain_pending_q <= 1'b0;
+    end else if (command_retrain_q == command_retrain_acknowledge_s) begin
+      command_retrain_q <= command_retrain_q ^ (retrain_written || command_retrain_pending_q);
+      command_retrain_pending_q <= retrain_written && command_retrain_pending_q;
+    end else if (retrain_written) begin
+      command_retrain_pending_q <= 1'b1;
+    end
+  end
+
   assign command_wake = command_wake_q;
   assign command_retrain = command_retrain_q;
 

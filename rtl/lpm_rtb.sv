@@ -101,6 +101,8 @@ module lpm_rtb
   aon_status_t       aon_status;
   logic              command_wake;
   logic              command_retrain;
+  logic              command_wake_acknowledge;
+  logic              command_retrain_acknowledge;
   logic [1:0]        ftx_scramble;
   logic [1:0][3:0]   bcr_lock_count;
   logic [1:0][3:0]   bcr_loss_count;
@@ -217,6 +219,8 @@ module lpm_rtb
     .sleep_abort_async (sleep_abort),
     .command_wake      (command_wake),
     .command_retrain   (command_retrain),
+    .command_wake_acknowledge (command_wake_acknowledge),
+    .command_retrain_acknowledge (command_retrain_acknowledge),
     .settings          (aon_settings),
     .status            (aon_status),
     .core_clock_en     (core_clock_en),
@@ -255,6 +259,8 @@ module lpm_rtb
     .aon_status        (aon_status),
     .command_wake      (command_wake),
     .command_retrain   (command_retrain),
+    .command_wake_acknowledge (command_wake_acknowledge),
+    .command_retrain_acknowledge (command_retrain_acknowledge),
     .clk_ftx           (clk_ftx_g),
     .rst_ftx_n         (rst_ftx_n),
     .ftx_scramble      (ftx_scramble),

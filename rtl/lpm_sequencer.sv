@@ -17,12 +17,14 @@ module lpm_sequencer
   input  logic [LINKS-1:0] rx_full_rate_async,
   input  logic             sleep_go_async,
   input  logic             sleep_abort_async,
-  input  logic             command_wake,         // hclk toggle
-  input  logic             command_retrain,      // hclk toggle
+  input  logic             command_wake,         // hclk request toggle
+  input  logic             command_retrain,      // hclk request toggle
 
 
   // ACKNOWLEDGES
   output logic             activity_acknowledge,
+  output logic             command_wake_acknowledge,
+  output logic             command_retrain_acknowledge,
 
   // SETTINGS AND STATUS
   input  aon_settings_t    settings,
@@ -374,6 +376,9 @@ module lpm_sequencer
       end
     end
   end
+
+  assign command_wake_acknowledge = command_wake_q;
+  assign command_retrain_acknowledge = command_retrain_q;
 
   // IDLE COUNT
   always_ff @(posedge clk or negedge rst_n) begin
