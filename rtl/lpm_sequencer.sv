@@ -20,7 +20,6 @@ module lpm_sequencer
   input  logic             command_wake,         // hclk request toggle
   input  logic             command_retrain,      // hclk request toggle
 
-
   // ACKNOWLEDGES
   output logic             activity_acknowledge,
   output logic             command_wake_acknowledge,
