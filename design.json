@@ -100,7 +100,9 @@
       "+test=settings",
       "+test=lock_irq",
       "+test=rate_late",
-      "+test=rate_skew"
+      "+test=rate_skew",
+      "+test=idle_count",
+      "+test=command_pairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,9 @@ module lpm_rtb
   logic [1:0] corelink_reset;
   logic       sleep_go;
   logic       sleep_abort;
-  logic       ingress_busy;
+  logic       activity_request;
+  logic       activity_report;
+  logic       activity_acknowledge;
 
   // LINK STATUS
   logic [1:0] tx_between_frames;
@@ -99,6 +101,8 @@ module lpm_rtb
   aon_status_t       aon_status;
   logic              command_wake;
   logic              command_retrain;
+  logic              command_wake_acknowledge;
+  logic              command_retrain_acknowledge;
   logic [1:0]        ftx_scramble;
   logic [1:0][3:0]   bcr_lock_count;
   logic [1:0][3:0]   bcr_loss_count;
@@ -160,7 +164,9 @@ module lpm_rtb
     .tx_between_frames_async (tx_between_frames),
     .sleep_go          (sleep_go),
     .sleep_abort       (sleep_abort),
-    .ingress_busy      (ingress_busy),
+    .activity_request  (activity_request),
+    .activity_report   (activity_report),
+    .activity_acknowledge_async (activity_acknowledge),
     .settings          (core_settings),
     .status            (core_status)
   );
@@ -201,7 +207,9 @@ module lpm_rtb
     .rst_n             (rst_aon_n),
     .test_mode         (test_mode),
     .pkt_valid_async   (pkt_valid),
-    .ingress_busy_async (ingress_busy),
+    .activity_request_async (activity_request),
+    .activity_report_async (activity_report),
+    .activity_acknowledge (activity_acknowledge),
     .seq_wake_async    (seq_wake),
     .seq_lock_async    (seq_lock),
     .rx_locked_async   (rx_locked),
@@ -211,6 +219,8 @@ module lpm_rtb
     .sleep_abort_async (sleep_abort),
     .command_wake      (command_wake),
     .command_retrain   (command_retrain),
+    .command_wake_acknowledge (command_wake_acknowledge),
+    .command_retrain_acknowledge (command_retrain_acknowledge),
     .settings          (aon_settings),
     .status            (aon_status),
     .core_clock_en     (core_clock_en),
@@ -249,6 +259,8 @@ module lpm_rtb
     .aon_status        (aon_status),
     .command_wake      (command_wake),
     .command_retrain   (command_retrain),
+    .command_wake_acknowledge (command_wake_acknowledge),
+    .command_retrain_acknowledge (command_retrain_acknowledge),
     .clk_ftx           (clk_ftx_g),
     .rst_ftx_n         (rst_ftx_n),
     .ftx_scramble      (ftx_scramble),
