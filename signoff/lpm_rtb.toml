@@ -56,8 +56,25 @@ reason = "Gray-coded pointers of the transmit and ACK FIFOs"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_link[*].u_link.u_receiver.full_rate", "g_link[*].u_link.u_receiver.locked", "g_link[*].u_link.u_receiver.trained", "g_link[*].u_link.u_transmitter.between_frames", "u_core.u_ingress.busy", "u_core.u_sleep_answer.sleep_abort", "u_core.u_sleep_answer.sleep_go", "u_regs.command_retrain", "u_regs.command_wake", "u_sequencer.core_clock_en_q", "u_sequencer.ftx_clock_en_q", "u_sequencer.half_rate", "u_sequencer.link_reset_q", "u_sequencer.link_train", "u_sequencer.link_up", "u_sequencer.sleep_request_q"]
+from = ["g_link[*].u_link.u_transmitter.between_frames", "u_core.u_sleep_answer.sleep_abort", "u_core.u_sleep_answer.sleep_go", "u_sequencer.core_clock_en_q", "u_sequencer.ftx_clock_en_q", "u_sequencer.half_rate", "u_sequencer.link_reset_q", "u_sequencer.link_train", "u_sequencer.link_up", "u_sequencer.sleep_request_q"]
 reason = "status and control levels that change at most once per handshake of the sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_link.u_receiver.locked"]
+to = ["u_sequencer.u_sync_link.meta_q"]
+reason = "the receiver's lock flag, read alone by the sequencer; a loss that relocks within one clk_aon cycle may go unseen, as the interface states"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_link.u_receiver.trained", "g_link[*].u_link.u_receiver.full_rate"]
+to = ["u_sequencer.u_sync_link.meta_q"]
+reason = "set together by the first training reply after the bcr reset and held until the next; the sequencer reads them only after trained has been high for two aon cycles (u_sequencer.rx_trained_q), by when both bits have settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.command_wake", "u_regs.command_retrain", "u_sequencer.command_wake_q", "u_sequencer.command_retrain_q", "u_core.u_ingress.activity_request_q", "u_sequencer.activity_acknowledge_q"]
+reason = "request and acknowledge toggles of the command and ingress activity handshakes; a request toggles again only after its synchronized acknowledge has returned"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,6 +96,11 @@ reason = "a setting is held in the ahb domain until the far end's synchronized r
 scheme = "qualified"
 from = ["u_regs.u_core_snapshot.hold_q", "u_regs.u_aon_snapshot.hold_q", "u_regs.g_link_snapshot[*].u_ftx_snapshot.hold_q", "u_regs.g_link_snapshot[*].u_bcr_snapshot.hold_q"]
 reason = "a snapshot is held in its domain until the ahb end's synchronized request takes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ingress.activity_report_q"]
+reason = "the activity report is held in the core domain from its request toggle until the acknowledge returns, and the sequencer takes it only in the cycle in which its synchronized request changes"
 
 [[crossing]]
 scheme = "qualified"
