@@ -98,7 +98,9 @@
       "+test=errors",
       "+test=space",
       "+test=settings",
-      "+test=lock_irq"
+      "+test=lock_irq",
+      "+test=reset_ack",
+      "+test=replay_timer"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2998,12 +2998,238 @@ module lpm_rtb_tb;
     check_irq($sformatf("PHY lock loss of link %0d with clk_bcr stopped", link));
   endtask
 
+  // TEST: RESET_ACK
+  // A message that meets a link reset is taken as sent or lost, never
+  // changed. Each retrain command is written just after a clk_aon edge, so
+  // the sequencer raises both link resets four clk_aon edges later, and an
+  // ACK(O-1) on each link is timed to enter its ACK FIFO 20 to 40 ns before
+  // that. The aim only makes the hazard likely, and the check is on the
+  // stream table and the counters.
+  localparam int RESET_ACK_ROUNDS = 16;
+  localparam int RESET_ACK_EDGES = 4;               // CMD write to link reset, clk_aon edges
+
+  realtime bcr_rise [2] = '{0.0, 0.0};
+
+  always @(posedge clk_bcr0) bcr_rise[0] = $realtime;
+  always @(posedge clk_bcr1) bcr_rise[1] = $realtime;
+
+  // Rising clk_bcr edge at which the ACK FIFO takes a frame whose end code
+  // is sampled one edge earlier, the latest one at least 20 ns before the
+  // given time.
+  function automatic realtime fifo_write_edge(int link, realtime limit);
+    return bcr_rise[link] + 80.0 * $floor((limit - 20.0 - bcr_rise[link]) / 80.0);
+  endfunction
+
+  task automatic test_reset_ack();
+    int          acked_stream [2] = '{1, 5};
+    logic [7:0]  oldest [STREAMS];
+    int          dropped_before [2];
+    int          naks_before [2];
+    int          count;
+    realtime     reset_time;
+    realtime     write_edge [2];
+    realtime     lead [2];
+    int          first;
+    int          aimed;
+    stream_window_t window;
+    start_block();
+    set_replay(60_000, 8);
+
+    // Streams 1 and 5 acknowledged up to 2, stream 0 with 0 and 1 unanswered
+    send_packets(1, 3, 2, 16);
+    send_packets(5, 3, 2, 16);
+    wait_delivered(50_000.0);
+    expect_settled(20_000.0);
+    far_ack_hold(0, 1'b1);
+    far_ack_hold(1, 1'b1);
+    send_packets(0, 2, 2, 16);
+    wait_delivered(50_000.0);
+    wait_ns(2_000.0);
+    for (int s = 0; s < STREAMS; s++) begin
+      read_stream(s, window);
+      oldest[s] = window.oldest;
+    end
+    if (oldest[0] != 8'h00) fail($sformatf("stream 0 starts at O %02x, expected 00", oldest[0]));
+    for (int link = 0; link < LINKS; link++) begin
+      read_counter(REG_DROPPED_MESSAGES, link, dropped_before[link]);
+      read_counter(REG_NAKS, link, naks_before[link]);
+    end
+
+    aimed = 0;
+    for (int round = 0; round < RESET_ACK_ROUNDS; round++) begin
+      // clk_bcr moves 20 ns against clk_aon each clk_aon period, so one
+      // edge in four gives a lead of 20 to 40 ns on link 0.
+      do begin
+        @(posedge clk_aon);
+        reset_time = $realtime + RESET_ACK_EDGES * aon_period;
+        write_edge[0] = fifo_write_edge(0, reset_time);
+      end while (reset_time - write_edge[0] >= 40.0);
+      write_edge[1] = fifo_write_edge(1, reset_time);
+      foreach (lead[link]) lead[link] = reset_time - write_edge[link];
+
+      far_announce(0);
+      far_announce(1);
+      mark_training();
+      reg_write(REG_CMD, CMD_RETRAIN);
+
+      // The far end starts a frame at the first falling clk_bcr edge after
+      // the message is queued, and its end code is sampled 520 ns later.
+      first = write_edge[1] < write_edge[0] ? 1 : 0;
+      for (int step = 0; step < LINKS; step++) begin
+        int link;
+        link = step == 0 ? first : 1 - first;
+        wait_ns(write_edge[link] - 620.0 - $realtime);
+        far_send(link, MESSAGE_ACK, acked_stream[link], oldest[acked_stream[link]] - 8'd1);
+      end
+      wait_ns(RESET_ACK_EDGES * aon_period + 100.0);
+      if (back_end_time[0].size() > 0 && reset_time - back_end_time[0][$] - 80.0 >= 20.0
+          && reset_time - back_end_time[0][$] - 80.0 < 40.0) aimed++;
+
+      wait_retrained(2'b11, 50_000.0);
+      wait_links_up(2'b11, 150_000.0);
+      wait_ns(2_000.0);
+
+      for (int s = 0; s < STREAMS; s++) begin
+        read_stream(s, window);
+        if (window.oldest != oldest[s]) begin
+          fail($sformatf("round %0d: STREAM_STATUS[%0d] reads O %02x after a retrain, expected %02x (ACK(%0d, %02x) entered link 0's ACK FIFO %0.1f ns before the link reset, ACK(%0d, %02x) link 1's %0.1f ns before)",
+                         round, s, window.oldest, oldest[s], acked_stream[0], oldest[acked_stream[0]] - 8'd1, lead[0],
+                         acked_stream[1], oldest[acked_stream[1]] - 8'd1, lead[1]));
+          oldest[s] = window.oldest;
+        end
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        read_counter(REG_DROPPED_MESSAGES, link, count);
+        if (count != dropped_before[link]) begin
+          fail($sformatf("round %0d: DROPPED_MESSAGES[%0d] reads %0d after a retrain, expected %0d (ACK entered %0.1f ns before the link reset)",
+                         round, link, count, dropped_before[link], lead[link]));
+          dropped_before[link] = count;
+        end
+        read_counter(REG_NAKS, link, count);
+        if (count != naks_before[link]) begin
+          fail($sformatf("round %0d: NAKS[%0d] reads %0d after a retrain, expected %0d", round, link, count, naks_before[link]));
+          naks_before[link] = count;
+        end
+      end
+    end
+    note($sformatf("%0d of %0d ACKs on link 0 entered the ACK FIFO 20 to 40 ns before the link reset", aimed, RESET_ACK_ROUNDS));
+    if (aimed < RESET_ACK_ROUNDS / 2) fail($sformatf("only %0d of %0d ACKs were placed before the link reset", aimed, RESET_ACK_ROUNDS));
+
+    far_ack_hold(0, 1'b0);
+    far_ack_hold(1, 1'b0);
+    drain(50_000.0);
+    expect_settled(20_000.0);
+  endtask
+
+  // TEST: REPLAY_TIMER
+  // The retransmit timer counts only while the scheduler is outside a
+  // packet of its stream and restarts when the scheduler finishes one, so
+  // no replay starts earlier than the timeout after the scheduler's last
+  // read. That read comes before the end code of the frame by at most a
+  // full transmit FIFO and the read pipeline, taken at the largest accepted
+  // depth. The far end takes every frame and answers none.
+  localparam real TIMER_FIFO_SPAN_NS = 960.0;      // 36 words of 26.67 ns at full rate
+  localparam real TIMER_REPLAY_LATE_NS = 1_000.0;
+
+  realtime end_code_time [2][$];
+
+  always @(negedge clk_ftx) begin
+    if (por_n === 1'b1) begin
+      if (is_k29_7(ftx0_data[39:30])) end_code_time[0].push_back(last_ftx_edge);
+      if (is_k29_7(ftx1_data[39:30])) end_code_time[1].push_back(last_ftx_edge);
+      if (end_code_time[0].size() > 64) void'(end_code_time[0].pop_front());
+      if (end_code_time[1].size() > 64) void'(end_code_time[1].pop_front());
+    end
+  end
+
+  task automatic timer_case(int link, int stream, int timeout_cycles, int lengths[$]);
+    logic [7:0] base;
+    logic [7:0] seqs[$];
+    string      seen;
+    realtime    mark;
+    realtime    start;
+    realtime    replay_start;
+    realtime    last_end;
+    real        timeout_ns;
+    real        gap;
+    int         timeouts_before;
+    int         count;
+    string      label;
+    label = $sformatf("timeout %0d cycles, packets of %0d", timeout_cycles, lengths[0]);
+    for (int i = 1; i < lengths.size(); i++) label = {label, $sformatf(", %0d", lengths[i])};
+    label = {label, " words"};
+    timeout_ns = real'(timeout_cycles) * core_period;
+
+    set_replay(timeout_cycles, 15);
+    read_counter(REG_TIMEOUTS, link, timeouts_before);
+    far_ack_hold(link, 1'b1);
+    base = model.next_seq[stream];
+    mark = $realtime;
+    end_code_time[link].delete();
+    foreach (lengths[i]) offers.push_back(make_offer(stream, lengths[i]));
+
+    // The first frame after the originals is the replay of O
+    start = $realtime;
+    seen = frames_after(link, stream, mark, seqs);
+    while (seqs.size() <= lengths.size()) begin
+      if ($realtime - start > 100_000.0) begin
+        fail($sformatf("%s: no replay, frames%s", label, seen));
+        break;
+      end
+      wait_ns(50.0);
+      seen = frames_after(link, stream, mark, seqs);
+    end
+    if (seqs.size() > lengths.size()) begin
+      replay_start = 0.0;
+      count = 0;
+      foreach (frame_log[link][i]) begin
+        if (frame_log[link][i].stream == stream && frame_log[link][i].start_time > mark) begin
+          if (count == lengths.size()) replay_start = frame_log[link][i].start_time;
+          count++;
+        end
+      end
+      last_end = 0.0;
+      foreach (end_code_time[link][i]) begin
+        if (end_code_time[link][i] < replay_start) last_end = end_code_time[link][i];
+      end
+      gap = replay_start - last_end;
+      note($sformatf("%s: replay of %02x starts %0.1f ns after the end code of the last frame", label, seqs[lengths.size()], gap));
+      if (seqs[lengths.size()] != base) begin
+        fail($sformatf("%s: frames%s, the replay must start at %02x", label, seen, base));
+      end
+      if (gap < timeout_ns - TIMER_FIFO_SPAN_NS) begin
+        fail($sformatf("%s: replay of %02x started %0.1f ns after the end code of the last frame, earlier than the timeout of %0.1f ns less %0.1f ns of transmit FIFO",
+                       label, base, gap, timeout_ns, TIMER_FIFO_SPAN_NS));
+      end
+      if (gap > timeout_ns + TIMER_REPLAY_LATE_NS) begin
+        fail($sformatf("%s: replay of %02x started %0.1f ns after the end code of the last frame, later than the timeout of %0.1f ns and %0.1f ns",
+                       label, base, gap, timeout_ns, TIMER_REPLAY_LATE_NS));
+      end
+    end
+    expect_register(link_register(REG_TIMEOUTS, link), 32'hFFFF, 32'(timeouts_before + 1), 2_000.0);
+
+    far_ack_hold(link, 1'b0);
+    wait_delivered(50_000.0);
+    expect_settled(20_000.0);
+    set_replay(60_000, 8);
+    wait_ns(2_000.0);
+  endtask
+
+  task automatic test_replay_timer();
+    start_block();
+    timer_case(0, 3, 300, '{64});
+    timer_case(0, 3, 300, '{64, 64, 2});
+    timer_case(1, 6, 900, '{64});
+    timer_case(1, 6, 900, '{64, 64, 2});
+    timer_case(0, 2, 520, '{2, 64});
+  endtask
+
   // RUN SELECTION
   // Each run has its own process, which keeps the generated code of one run
   // apart from the others.
   initial begin
     #0.5;
-    if (!(test_name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors", "space", "settings", "lock_irq"})) begin
+    if (!(test_name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors", "space", "settings", "lock_irq", "reset_ack", "replay_timer"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3101,6 +3327,22 @@ module lpm_rtb_tb;
     #0.5;
     if (test_name == "lock_irq") begin
       test_lock_irq();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "reset_ack") begin
+      test_reset_ack();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "replay_timer") begin
+      test_replay_timer();
       finish_run();
     end
   end
