@@ -496,6 +496,14 @@ then masks the link's ACK FIFO output to the scoreboard and its requests to
 the bank arbiters, and only after that does a clk_core register assert the
 corelink reset. Only ``por_n`` asserts the corelink reset asynchronously.
 
+A link reset asserts the ftx and bcr resets asynchronously, so for a few
+clk_core cycles the core can still read the ACK FIFO through a write pointer
+that it took before the reset. The entries of both FIFOs and the snapshot
+hold registers therefore have no reset, and a reset of one side never
+changes a word that the other side may still read. A message that the core
+takes before the mask is one that the far end sent, and it is applied like
+any other.
+
 While a domain is in reset or its clock is stopped, its ports accept
 nothing: ``pkt_ready`` is low, the transmit FIFO is full as seen by its
 scheduler and empty as seen by its transmitter, and the ACK FIFO is empty.

@@ -40,16 +40,21 @@ module lpm_ack_fifo #(
       write_pointer_q <= '0;
       write_gray_q <= '0;
       write_ready_q <= 1'b0;
-      for (int entry = 0; entry < 4; entry++) begin
-        storage_q[entry] <= '0;
-      end
     end else begin
       write_ready_q <= 1'b1;
       if (write) begin
-        storage_q[write_pointer_q[1:0]] <= write_data;
         write_pointer_q <= write_pointer_next;
         write_gray_q <= write_pointer_next ^ (write_pointer_next >> 1);
       end
+    end
+  end
+
+  // Entries have no reset. A bcr reset asserts asynchronously while the
+  // core may still see an entry as written through the old pointer, and a
+  // cleared entry would be read as ACK(stream 0, 0).
+  always_ff @(posedge write_clk) begin
+    if (write) begin
+      storage_q[write_pointer_q[1:0]] <= write_data;
     end
   end
 
