@@ -340,6 +340,33 @@ module lpm_scoreboard
 
   assign link_run = run_q;
 
+  // PACKET ENDS
+  // A scheduler has finished a packet when it stops reading or moves on
+  // to another packet, which it may do in the same cycle.
+  logic [LINKS-1:0]      was_reading_q;
+  logic [LINKS-1:0][2:0] was_stream_q;
+  logic [LINKS-1:0][7:0] was_seq_q;
+  logic [LINKS-1:0]      packet_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      was_reading_q <= '0;
+      was_stream_q <= '0;
+      was_seq_q <= '0;
+    end else begin
+      was_reading_q <= reading;
+      was_stream_q <= reading_stream;
+      was_seq_q <= reading_seq;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LINKS; l++) begin
+      packet_end[l] = was_reading_q[l]
+                   && (!reading[l] || reading_stream[l] != was_stream_q[l] || reading_seq[l] != was_seq_q[l]);
+    end
+  end
+
   // TABLE WRITES
   // A link-up rewind comes first, then the write stage, then the take of
   // a scheduler. A take moves N only if N still names the packet taken.
@@ -347,6 +374,8 @@ module lpm_scoreboard
   logic [STREAMS-1:0]      written;
   logic [STREAMS-1:0]      taken;
   logic [STREAMS-1:0][7:0] taken_seq;
+  logic [STREAMS-1:0]      in_packet;  // its scheduler reads one of its packets
+  logic [STREAMS-1:0]      finished;   // its scheduler ended one of its packets
   logic [STREAMS-1:0]      restart;
   logic [STREAMS-1:0]      running;
 
@@ -356,8 +385,10 @@ module lpm_scoreboard
       written[s] = write_valid_q && write_stream_q == 3'(s);
       taken[s] = take_valid[stream_map[s]] && take_stream[stream_map[s]] == 3'(s);
       taken_seq[s] = take_seq[stream_map[s]];
-      restart[s] = rewind[s] || (written[s] && restart_timer) || (taken[s] && taken_seq[s] == oldest_q[s]);
-      running[s] = oldest_q[s] != end_q[s] && link_run[stream_map[s]]
+      in_packet[s] = reading[stream_map[s]] && reading_stream[stream_map[s]] == 3'(s);
+      finished[s] = packet_end[stream_map[s]] && was_stream_q[stream_map[s]] == 3'(s);
+      restart[s] = rewind[s] || (written[s] && restart_timer) || finished[s];
+      running[s] = oldest_q[s] != end_q[s] && link_run[stream_map[s]] && !in_packet[s]
                 && !exhausted_q[s] && !replay_wait_q[s] && !expired_q[s];
     end
   end
