@@ -3004,14 +3004,22 @@ module lpm_rtb_tb;
   // the sequencer raises both link resets four clk_aon edges later, and an
   // ACK(O-1) on each link is timed to enter its ACK FIFO 20 to 40 ns before
   // that. The aim only makes the hazard likely, and the check is on the
-  // stream table and the counters.
+  // stream table and the counters. The first round confirms the aim: a
+  // frame of stream 3 is cut by the reset, and ftx0_data drops to idle at
+  // the reset itself.
   localparam int RESET_ACK_ROUNDS = 16;
   localparam int RESET_ACK_EDGES = 4;               // CMD write to link reset, clk_aon edges
 
   realtime bcr_rise [2] = '{0.0, 0.0};
+  realtime ftx0_changes [$];
 
   always @(posedge clk_bcr0) bcr_rise[0] = $realtime;
   always @(posedge clk_bcr1) bcr_rise[1] = $realtime;
+
+  always @(ftx0_data) begin
+    ftx0_changes.push_back($realtime);
+    if (ftx0_changes.size() > 16) void'(ftx0_changes.pop_front());
+  end
 
   // Rising clk_bcr edge at which the ACK FIFO takes a frame whose end code
   // is sampled one edge earlier, the latest one at least 20 ns before the
@@ -3067,6 +3075,7 @@ module lpm_rtb_tb;
       write_edge[1] = fifo_write_edge(1, reset_time);
       foreach (lead[link]) lead[link] = reset_time - write_edge[link];
 
+      if (round == 0) offers.push_back(make_offer(3, 64));
       far_announce(0);
       far_announce(1);
       mark_training();
@@ -3081,9 +3090,12 @@ module lpm_rtb_tb;
         wait_ns(write_edge[link] - 620.0 - $realtime);
         far_send(link, MESSAGE_ACK, acked_stream[link], oldest[acked_stream[link]] - 8'd1);
       end
-      wait_ns(RESET_ACK_EDGES * aon_period + 100.0);
+      wait_ns(reset_time + 1.0 - $realtime);
       if (back_end_time[0].size() > 0 && reset_time - back_end_time[0][$] - 80.0 >= 20.0
           && reset_time - back_end_time[0][$] - 80.0 < 40.0) aimed++;
+      if (round == 0 && !(ftx0_changes.size() > 0 && ftx0_changes[$] == reset_time)) begin
+        fail($sformatf("link 0 was not reset %0d clk_aon edges after the CMD write, the aim of this run is off", RESET_ACK_EDGES));
+      end
 
       wait_retrained(2'b11, 50_000.0);
       wait_links_up(2'b11, 150_000.0);
@@ -3128,7 +3140,7 @@ module lpm_rtb_tb;
   // read. That read comes before the end code of the frame by at most a
   // full transmit FIFO and the read pipeline, taken at the largest accepted
   // depth. The far end takes every frame and answers none.
-  localparam real TIMER_FIFO_SPAN_NS = 960.0;      // 36 words of 26.67 ns at full rate
+  localparam real TIMER_FIFO_SPAN_NS = 960.0;      // depth 32 and the read pipeline, 36 words of 26.67 ns
   localparam real TIMER_REPLAY_LATE_NS = 1_000.0;
 
   realtime end_code_time [2][$];
