@@ -102,7 +102,9 @@
       "+test=rate_late",
       "+test=rate_skew",
       "+test=idle_count",
-      "+test=command_pairs"
+      "+test=command_pairs",
+      "+test=reset_ack",
+      "+test=replay_timer"
     ]
   },
   "spec": "doc/specification.rst",

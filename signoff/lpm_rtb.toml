@@ -85,7 +85,7 @@ reason = "request and acknowledge levels of the setting and snapshot handshakes"
 scheme = "reset"
 modes = ["func"]
 from = ["por_n", "u_clocks.u_rst_sync_aon.sync_q", "u_clocks.u_rst_sync_bcr0.sync_q", "u_clocks.u_rst_sync_bcr1.sync_q", "u_clocks.u_rst_sync_core.sync_q", "u_clocks.u_rst_sync_ftx0.sync_q", "u_clocks.u_rst_sync_ftx1.sync_q", "u_sequencer.link_reset_q", "g_link[*].u_link.u_ack_fifo.write_ready_q", "g_link[*].u_link.u_tx_fifo.read_ready_q"]
-reason = "power-on reset and the domain resets, which assert asynchronously and leave each domain through its own reset synchronizer"
+reason = "por_n asserts every domain together; a link reset asserts its ftx and bcr resets asynchronously, and what those domains send out is then a level or Gray pointer taken by a two-flop synchronizer, a FIFO pointer used only behind its synchronized ready flag, or FIFO entries and snapshot holds, which have no reset; the corelink resets assert from clk_core registers after the core has masked the link, and each reset deasserts through its own domain's reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
