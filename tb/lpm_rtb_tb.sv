@@ -3671,13 +3671,112 @@ module lpm_rtb_tb;
     timer_case(0, 2, 520, '{2, 64});
   endtask
 
+  // TEST: RATE_LOCK_LOSS
+  // Far end 1 never answers at full rate, far end 0 trains at once. Link 0
+  // then loses seq_lock across the end of link 1's last full-rate attempt.
+  // Link 0 has trained in this negotiation, so full rate must be kept and
+  // link 1 must end failed after its link_tries further attempts.
+  task automatic test_rate_lock_loss();
+    realtime start;
+    start_block();
+    expect_register(REG_STATUS, 32'h1F, 32'h03, 0.0);
+    reg_write(REG_TRAIN_CFG, 32'h0008_3320);
+    far_rate(0, 1'b1, 1'b1, 0.0);
+    far_rate(1, 1'b1, 1'b0, 0.0);
+    retrain_command();
+    start = $realtime;
+    while (dut.u_sequencer.link_state_q[0] != 3'd4 && $realtime - start < 30_000.0) wait_ns(100.0);
+    note($sformatf("link 0 up at full rate %0.1f us into the negotiation", ($realtime - start) / 1000.0));
+    wait_ns(3_000.0);
+    far_announce(0);
+    u_phy.lose_lock(0, 70_000.0);
+    expect_rate(5'h09, "link 0 trained, then lost lock while link 1 used its full-rate attempts");
+  endtask
+
+  always @(posedge clk_aon) begin
+    if ((test_name == "rate_lock_loss" || test_name == "rate_late_capability") && dut.u_sequencer.fallback === 1'b1) begin
+      note($sformatf("fallback: link states %0d %0d, out_of_tries %b, trained_now %b, full_rate %b",
+                     dut.u_sequencer.link_state_q[0], dut.u_sequencer.link_state_q[1], dut.u_sequencer.out_of_tries,
+                     dut.u_sequencer.trained_now, dut.u_sequencer.rx_full_rate_s));
+    end
+  end
+
+  // TEST: RATE_LATE_CAPABILITY
+  // Far end 1 cannot take full rate and stays silent for the full-rate
+  // attempts of the negotiation, then answers in the next attempt. A link
+  // whose far end cannot take full rate must never be up at full rate.
+  bit late_capability_watch = 1'b0;
+
+  always @(posedge clk_aon) begin
+    if (late_capability_watch && dut.u_sequencer.link_up_q[1] === 1'b1 && seq_half_rate === 1'b0
+        && u_far1.full_rate_capable == 1'b0) begin
+      fail("link 1 is up at full rate although its far end cannot take full rate");
+      late_capability_watch = 1'b0;
+    end
+  end
+
+  task automatic test_rate_late_capability();
+    int      first[2];
+    realtime start;
+    start_block();
+    expect_register(REG_STATUS, 32'h1F, 32'h03, 0.0);
+    reg_write(REG_TRAIN_CFG, 32'h0008_3320);
+    far_rate(0, 1'b1, 1'b1, 0.0);
+    far_rate(1, 1'b0, 1'b0, 0.0);
+    first = training_starts;
+    retrain_command();
+    late_capability_watch = 1'b1;
+    start = $realtime;
+    while (training_starts[1] - first[1] < 4 && $realtime - start < 200_000.0) wait_ns(100.0);
+    note($sformatf("link 1 attempt %0d at full rate, half rate %b; far end 1 answers from now on, without full rate",
+                   training_starts[1] - first[1], seq_half_rate));
+    far_rate(1, 1'b0, 1'b1, 0.0);
+    wait_ns(60_000.0);
+    note($sformatf("STATUS after the late answer: up %b, half rate %b", dut.u_sequencer.link_up_q, seq_half_rate));
+    late_capability_watch = 1'b0;
+  endtask
+
+  // TEST: COMMAND_COUNT
+  // Each 1 written to CMD.retrain starts one command, and one more waits
+  // behind a command in transfer, so a pair written 1 to 32 hclk cycles
+  // apart resets each link twice. A second reset that comes before
+  // training starts shows as one training start only.
+  int link_resets [2] = '{0, 0};
+
+  always @(posedge dut.u_sequencer.link_reset_q[0]) link_resets[0]++;
+  always @(posedge dut.u_sequencer.link_reset_q[1]) link_resets[1]++;
+
+  task automatic test_command_count();
+    int first[2];
+    start_block();
+    reg_write(REG_CTRL, 32'h0);
+    for (int reads = 0; reads < 32; reads += 7) begin
+      far_announce(0);
+      far_announce(1);
+      mark_training();
+      first = link_resets;
+      command_pair(CMD_RETRAIN, reads);
+      wait_retrained(2'b11, 50_000.0);
+      wait_links_up(2'b11, 200_000.0);
+      wait_ns(20_000.0);
+      wait_links_up(2'b11, 200_000.0);
+      for (int link = 0; link < LINKS; link++) begin
+        if (link_resets[link] - first[link] != 2) begin
+          fail($sformatf("CMD.retrain written twice %0d hclk cycles apart: link %0d reset %0d times, expected 2",
+                         reads + 1, link, link_resets[link] - first[link]));
+        end
+      end
+    end
+  endtask
+
   // RUN SELECTION
   // Each run has its own process, which keeps the generated code of one run
   // apart from the others.
   initial begin
     #0.5;
     if (!(test_name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors", "space", "settings", "lock_irq",
-                             "rate_late", "rate_skew", "idle_count", "command_pairs", "reset_ack", "replay_timer"})) begin
+                             "rate_late", "rate_skew", "idle_count", "command_pairs", "reset_ack", "replay_timer",
+                             "rate_lock_loss", "rate_late_capability", "command_count"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3826,6 +3925,30 @@ module lpm_rtb_tb;
     #0.5;
     if (test_name == "replay_timer") begin
       test_replay_timer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "rate_lock_loss") begin
+      test_rate_lock_loss();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "rate_late_capability") begin
+      test_rate_late_capability();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "command_count") begin
+      test_command_count();
       finish_run();
     end
   end
