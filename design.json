@@ -104,7 +104,10 @@
       "+test=idle_count",
       "+test=command_pairs",
       "+test=reset_ack",
-      "+test=replay_timer"
+      "+test=replay_timer",
+      "+test=rate_lock_loss",
+      "+test=rate_late_capability",
+      "+test=command_count"
     ]
   },
   "spec": "doc/specification.rst",

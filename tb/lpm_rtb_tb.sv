@@ -3691,6 +3691,8 @@ module lpm_rtb_tb;
     far_announce(0);
     u_phy.lose_lock(0, 70_000.0);
     expect_rate(5'h09, "link 0 trained, then lost lock while link 1 used its full-rate attempts");
+    expect_register(REG_IRQ_STATUS, 32'h3, 32'h2, 0.0);
+    reg_write(REG_IRQ_STATUS, 32'h3);
   endtask
 
   always @(posedge clk_aon) begin
@@ -3704,7 +3706,9 @@ module lpm_rtb_tb;
   // TEST: RATE_LATE_CAPABILITY
   // Far end 1 cannot take full rate and stays silent for the full-rate
   // attempts of the negotiation, then answers in the next attempt. A link
-  // whose far end cannot take full rate must never be up at full rate.
+  // whose far end cannot take full rate must never be up at full rate, so
+  // link 1 fails after its link_tries attempts and link 0 stays up. The
+  // same holds when link 1 retrains alone at full rate after a lock loss.
   bit late_capability_watch = 1'b0;
 
   always @(posedge clk_aon) begin
@@ -3731,8 +3735,24 @@ module lpm_rtb_tb;
     note($sformatf("link 1 attempt %0d at full rate, half rate %b; far end 1 answers from now on, without full rate",
                    training_starts[1] - first[1], seq_half_rate));
     far_rate(1, 1'b0, 1'b1, 0.0);
-    wait_ns(60_000.0);
-    note($sformatf("STATUS after the late answer: up %b, half rate %b", dut.u_sequencer.link_up_q, seq_half_rate));
+    expect_rate(5'h09, "far end 1 without full rate answers after the rate closed at full");
+    expect_training_starts(first, 1, 6, "far end 1 without full rate answers after the rate closed at full");
+    expect_register(REG_IRQ_STATUS, 32'h3, 32'h2, 0.0);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+
+    // Both links up at full rate, then far end 1 loses full rate and link 1
+    // retrains alone
+    far_rate(1, 1'b1, 1'b1, 0.0);
+    retrain_command();
+    expect_rate(5'h03, "both far ends with full rate");
+    far_rate(1, 1'b0, 1'b1, 0.0);
+    far_announce(1);
+    first = training_starts;
+    u_phy.lose_lock(1, 3_000.0);
+    expect_rate(5'h09, "link 1 retrains alone at full rate against a far end without full rate");
+    expect_training_starts(first, 0, 3, "link 1 retrains alone against a far end without full rate");
+    expect_register(REG_IRQ_STATUS, 32'h3, 32'h2, 0.0);
+    reg_write(REG_IRQ_STATUS, 32'h3);
     late_capability_watch = 1'b0;
   endtask
 
