@@ -3740,15 +3740,16 @@ module lpm_rtb_tb;
     expect_register(REG_IRQ_STATUS, 32'h3, 32'h2, 0.0);
     reg_write(REG_IRQ_STATUS, 32'h3);
 
-    // Both links up at full rate, then far end 1 loses full rate and link 1
-    // retrains alone
+    // Both links up at full rate, then far end 1 loses full rate while
+    // link 1 is down and retrains alone
     far_rate(1, 1'b1, 1'b1, 0.0);
     retrain_command();
     expect_rate(5'h03, "both far ends with full rate");
-    far_rate(1, 1'b0, 1'b1, 0.0);
     far_announce(1);
     first = training_starts;
     u_phy.lose_lock(1, 3_000.0);
+    while (dut.u_sequencer.link_up_q[1] !== 1'b0) wait_ns(100.0);
+    far_rate(1, 1'b0, 1'b1, 0.0);
     expect_rate(5'h09, "link 1 retrains alone at full rate against a far end without full rate");
     expect_training_starts(first, 0, 3, "link 1 retrains alone against a far end without full rate");
     expect_register(REG_IRQ_STATUS, 32'h3, 32'h2, 0.0);
