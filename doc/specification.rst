@@ -620,9 +620,12 @@ resets both links, sets ``seq_half_rate``, waits ``TRAIN_CFG.settle`` aon
 cycles for the PHY to change clk_ftx, and trains both links at half rate.
 The rate stays open until each link has trained or used its
 ``TRAIN_CFG.full_tries`` attempts, and full rate is then kept if at least
-one link trained. A link that trains first is up at full rate meanwhile,
+one link trained, even if that link has lost lock and is training again.
+A link that trains first is up at full rate meanwhile,
 and a later fallback resets it. The fallback follows at once, and a link
 whose far end cannot take full rate is never marked up at full rate.
+Once full rate is chosen, an attempt in which such a far end trains counts
+as a failed attempt of that link alone.
 A link that has not trained after ``TRAIN_CFG.link_tries`` further attempts
 at the chosen rate, counted from the attempt in progress when the rate is
 chosen, stays down, with ``STATUS.failed`` and an interrupt,

@@ -171,6 +171,7 @@ module lpm_sequencer
   logic [LINKS-1:0]       link_train_q;
   logic [LINKS-1:0]       link_up_q;
   logic [LINKS-1:0]       failed_q;
+  logic [LINKS-1:0]       full_trained_q;       // trained at full rate in this negotiation
 
   // EVENTS
   logic wake_event;
@@ -189,6 +190,7 @@ module lpm_sequencer
   logic [LINKS-1:0]      in_lock;
   logic [LINKS-1:0]      training;
   logic [LINKS-1:0]      trained_now;
+  logic [LINKS-1:0]      accepted;
   logic [LINKS-1:0]      attempt_over;
   logic [LINKS-1:0]      out_of_tries;
   logic [LINKS-1:0]      settled;
@@ -204,10 +206,11 @@ module lpm_sequencer
     assign in_lock[l] = rx_locked_s[l] && seq_lock_s[l];
     assign training[l] = link_state_q[l] == LINK_TRAIN;
     assign trained_now[l] = training[l] && trained[l];
+    assign accepted[l] = trained[l] && (rx_full_rate_s[l] || half_rate_q);
     assign attempt_over[l] = ({1'b0, link_timer_q[l]} + 9'd1) >= {1'b0, settings.train_timeout};
     assign tries_next[l] = {1'b0, link_tries_q[l]} + 5'd1;
     assign tries_count[l] = tries_next[l][3:0];
-    assign out_of_tries[l] = training[l] && !trained[l] && attempt_over[l]
+    assign out_of_tries[l] = training[l] && !accepted[l] && attempt_over[l]
                           && (tries_next[l] >= {1'b0, tries_limit});
     assign up_state[l] = link_state_q[l] == LINK_UP;
     assign settled[l] = up_state[l] || (link_state_q[l] == LINK_FAILED);
@@ -226,11 +229,12 @@ module lpm_sequencer
 
   // The rate stays open until every link has trained or used its full-rate
   // attempts, so that a far end without full rate that answers after the
-  // other link has trained still causes the fallback.
+  // other link has trained still causes the fallback. A link that trained
+  // keeps full rate even if it has since lost lock and is training again.
   logic [LINKS-1:0] rate_trained;       // trained in this negotiation
   logic [LINKS-1:0] rate_settled;
 
-  assign rate_trained = trained_now | up_state;
+  assign rate_trained = trained_now | full_trained_q;
   assign rate_settled = rate_trained | out_of_tries;
 
   assign run = power_q == RUN;
@@ -427,10 +431,14 @@ module lpm_sequencer
       link_train_q <= '0;
       link_up_q <= '0;
       failed_q <= '0;
+      full_trained_q <= '0;
     end else begin
       for (int l = 0; l < LINKS; l++) begin
         if (clear_failed) begin
           failed_q[l] <= 1'b0;
+          full_trained_q[l] <= 1'b0;
+        end else if (trained_now[l] && rx_full_rate_s[l]) begin
+          full_trained_q[l] <= 1'b1;
         end
 
         if (halt_links) begin
@@ -470,8 +478,11 @@ module lpm_sequencer
               end
             end
 
+            // A far end without full rate that trains while the rate is
+            // full gives a failed attempt, so the link is never up at a
+            // rate that its far end cannot take.
             LINK_TRAIN: begin
-              if (trained[l]) begin
+              if (accepted[l]) begin
                 link_state_q[l] <= LINK_UP;
                 link_train_q[l] <= 1'b0;
               end else if (attempt_over[l]) begin
@@ -483,7 +494,7 @@ module lpm_sequencer
                   failed_q[l] <= 1'b1;
                 end else begin
                   link_state_q[l] <= LINK_RESET;
-                  link_tries_q[l] <= choose_full ? 4'd0 : tries_count[l];
+                  link_tries_q[l] <= tries_count[l];
                 end
               end else begin
                 link_timer_q[l] <= link_timer_q[l] + 8'd1;
@@ -505,6 +516,13 @@ module lpm_sequencer
             default: begin
             end
           endcase
+        end
+
+        // Every link that is still training when the rate is chosen gets
+        // its link_tries attempts from the one in progress, including a
+        // link that trained and has lost lock since.
+        if (choose_full) begin
+          link_tries_q[l] <= '0;
         end
       end
     end
