@@ -1049,6 +1049,8 @@ module lpm_rtb_tb;
     $display("FIGURE ingress_words_per_kcycle %0d", figure);
     if (figure < 900) fail($sformatf("ingress throughput %0d words per 1,000 cycles, below 900", figure));
 
+    two_word_workload();
+
     // Short packets at full load make both schedulers fetch descriptors
     // every few cycles, so that they often meet on the descriptor port
     // while the wait bound is checked.
@@ -1066,6 +1068,89 @@ module lpm_rtb_tb;
       expect_register(link_register(REG_RX_CODE_ERRORS, link), 32'hFFFF, 32'h0, 2_000.0);
       expect_register(link_register(REG_RX_DISPARITY_ERRORS, link), 32'hFFFF, 32'h0, 2_000.0);
     end
+  endtask
+
+  // TWO-WORD PACKETS AT FULL LOAD
+  // A 2-word frame lasts 4 clk_ftx cycles, so each link needs a new packet
+  // about every 4.4 core cycles. A link must send no idle or pad word while
+  // a packet of one of its streams has been committed for WAIT_LIMIT_NS and
+  // has not started. Every committed packet is sent once in the workload, so
+  // a link's packets wait while its ripe commits outnumber its start codes.
+  // The limit is twice the idle-link latency of 10 core and 8 clk_ftx cycles.
+  localparam real WAIT_LIMIT_NS = 500.0;
+
+  bit         send_check_on = 1'b0;
+  logic [7:0] commit_seen [STREAMS] = '{default: 8'd0};
+  realtime    commit_queue [2][$];
+  longint     commits_ripe [2] = '{0, 0};
+  longint     starts_seen [2] = '{0, 0};
+  longint     waiting_gaps [2] = '{0, 0};
+
+  always @(negedge clk_core) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      while (commit_seen[s] != model.next_seq[s]) begin
+        commit_queue[stream_map_now[s]].push_back($realtime);
+        commit_seen[s]++;
+      end
+    end
+  end
+
+  function automatic void check_link_gap(int link, logic [39:0] word);
+    word_kind_t kind;
+    kind = word_kind(word);
+    while (commit_queue[link].size() > 0 && commit_queue[link][0] + WAIT_LIMIT_NS <= last_ftx_edge) begin
+      void'(commit_queue[link].pop_front());
+      commits_ripe[link]++;
+    end
+    if (kind == WORD_START) starts_seen[link]++;
+    if (send_check_on && (kind == WORD_IDLE || kind == WORD_PAD) && commits_ripe[link] > starts_seen[link]) begin
+      waiting_gaps[link]++;
+      if (waiting_gaps[link] <= 3) begin
+        fail($sformatf("link %0d sent an %s word while %0d packets of its streams waited", link,
+                       kind == WORD_IDLE ? "idle" : "pad", commits_ripe[link] - starts_seen[link]));
+      end
+    end
+  endfunction
+
+  always @(negedge clk_ftx) begin
+    if (por_n === 1'b1 && monitors_on) begin
+      check_link_gap(0, ftx0_data);
+      check_link_gap(1, ftx1_data);
+    end
+  end
+
+  task automatic two_word_workload();
+    longint words_start;
+    longint cycles_start;
+    longint backlog_start;
+    longint idle_start [2];
+    int figure;
+    int window = 12_000;
+
+    // The longer packets of the last phase leave the rings first.
+    auto_min_words = 2;
+    auto_max_words = 2;
+    wait_core(8_000);
+
+    idle_start[0] = idle_words[0] + pad_words[0];
+    idle_start[1] = idle_words[1] + pad_words[1];
+    words_start = words_accepted;
+    cycles_start = core_cycles;
+    backlog_start = backlog();
+    send_check_on = 1'b1;
+    wait_core(window);
+    while (core_cycles - cycles_start < 3 * window && (backlog() > backlog_start + 2 || backlog() < backlog_start - 2)) begin
+      wait_core(1);
+    end
+    send_check_on = 1'b0;
+
+    figure = int'((real'(words_accepted - words_start) * 1000.0) / real'(core_cycles - cycles_start));
+    note($sformatf("2-word packets: accepted %0d words in %0d core cycles, %0d and %0d idle or pad words, %0d and %0d while packets waited",
+                   words_accepted - words_start, core_cycles - cycles_start, idle_words[0] + pad_words[0] - idle_start[0],
+                   idle_words[1] + pad_words[1] - idle_start[1], waiting_gaps[0], waiting_gaps[1]));
+    $display("FIGURE two_word_words_per_kcycle %0d", figure);
+    if (figure < 900) fail($sformatf("2-word packets: ingress throughput %0d words per 1,000 cycles, below 900", figure));
+    if (starts_seen[0] == 0 || starts_seen[1] == 0) fail("2-word packets: no frame started on a link");
   endtask
 
   // TEST: LATENCY
