@@ -721,7 +721,7 @@ module lpm_rtb_tb;
   // stream's previous frame and starts FAIR_LAG_NS after the commit. The
   // workload turns the check on, since it replays no frame.
   localparam real FAIR_READY_NS = 120.0;          // commit to the scheduler's request, 10 core cycles
-  localparam real FAIR_LAG_NS = 2_000.0;          // take to start code, above 32 entries of 26.7 ns
+  localparam real FAIR_LAG_NS = 1_200.0;          // take to start code, 32 entries of 26.7 ns and the pipelines
 
   bit         fairness_on = 1'b0;
   logic [7:0] first_sends [STREAMS] = '{default: 8'd0};
@@ -1049,7 +1049,7 @@ module lpm_rtb_tb;
     $display("FIGURE ingress_words_per_kcycle %0d", figure);
     if (figure < 900) fail($sformatf("ingress throughput %0d words per 1,000 cycles, below 900", figure));
 
-    two_word_workload();
+    scheduler_queue_cases();
 
     // Short packets at full load make both schedulers fetch descriptors
     // every few cycles, so that they often meet on the descriptor port
@@ -1151,6 +1151,31 @@ module lpm_rtb_tb;
     $display("FIGURE two_word_words_per_kcycle %0d", figure);
     if (figure < 900) fail($sformatf("2-word packets: ingress throughput %0d words per 1,000 cycles, below 900", figure));
     if (starts_seen[0] == 0 || starts_seen[1] == 0) fail("2-word packets: no frame started on a link");
+  endtask
+
+  // One stream of long packets and one of short packets on a link. The
+  // long stream keeps about three packets committed, so the scheduler holds
+  // two of them, chosen while no other stream of the link was ready, when
+  // each short packet is committed. The wait bound lets only one of them
+  // go ahead of the short packet.
+  task automatic passed_over_wait(int long_stream, int short_stream);
+    int checked;
+    checked = fairness_checked;
+    for (int round = 0; round < 10; round++) begin
+      send_packets(long_stream, 3, 64, 64);
+      send_packets(short_stream, 1, 2, 2);
+    end
+    wait_delivered(200_000.0);
+    note($sformatf("wait bound checked on %0d frames of streams %0d and %0d", fairness_checked - checked,
+                   long_stream, short_stream));
+  endtask
+
+  task automatic scheduler_queue_cases();
+    two_word_workload();
+    drain(200_000.0);
+    passed_over_wait(0, 1);
+    passed_over_wait(5, 4);
+    auto_traffic = 1'b1;
   endtask
 
   // TEST: LATENCY
