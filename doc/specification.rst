@@ -269,16 +269,53 @@ Scheduling
 
 Each link's scheduler sends whole packets. It chooses, round robin over the
 streams of its link, a stream that is not exhausted and has N before A, reads
-the descriptor of packet N, then reads the packet's words from the buffer in
-order and writes them to the transmit FIFO. Each FIFO entry is the 64-bit
-word with a start flag on the first word and an end flag on the last. When
-it takes a packet the scheduler sets N to N+1 and, when N equalled E, E to
-E+1.
+the descriptor of the stream's next packet, then reads the packet's words
+from the buffer in order and writes them to the transmit FIFO. Each FIFO
+entry is the 64-bit word with a start flag on the first word and an end flag
+on the last. When it takes a packet the scheduler sets N to N+1 and, when N
+equalled E, E to E+1.
+
+A 2-word packet fills its link for 4 clk_ftx cycles, about 4.4 core cycles,
+so a link that carries only 2-word packets needs a take at least that often.
+From the choice to the take the scheduler needs five core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - c
+     - round-robin choice of the stream and of the packet to fetch
+   * - c+1
+     - descriptor request and port 1 arbitration, queue entry allocated
+   * - c+2
+     - the macro registers the descriptor address
+   * - c+3
+     - descriptor captured
+   * - c+4
+     - descriptor written to the queue entry
+   * - c+5
+     - earliest take
+
+The queue holds two descriptors besides the packet being read, and a freed
+entry is chosen again in the cycle after the take, which sustains a take
+every three core cycles. We therefore fetch ahead of N. For each stream the
+scheduler keeps a front, one past the last packet whose descriptor it
+fetched, while the queue holds a packet of the stream or its take is still
+to reach the stream table, and after that for as long as N equals the
+front. It fetches from the front instead of from N. Only committed packets are
+fetched. At the take the packet must still be packet N of a stream that is
+not exhausted, otherwise its descriptor is dropped and the stream is fetched
+from N again. A packet is taken at the earliest in the third cycle after the
+previous take of its stream, once N has moved.
 
 The order among streams that are ready in the same cycle is free, but the
 wait is bounded: once a stream's previous packet has been taken and its next
-packet is committed, the scheduler takes at most one packet of each other
-stream of its link ahead of it (three with the reset stream map). The
+packet has been committed for two core cycles, the scheduler takes at most
+one packet of each other stream of its link ahead of it (three with the
+reset stream map). A packet that was chosen before the previous take is
+cancelled at that take if a stream that comes between the two in
+round-robin order has become ready, and the choice is made again. The
 testbench checks this bound in its workload test.
 
 On an idle link (no packet of its streams is waiting and the scheduler is

@@ -55,12 +55,18 @@ module lpm_scheduler
 );
 
   // STREAMS OF THIS LINK WITH COMMITTED PACKETS TO SEND
-  // A followed packet puts N one past the commit index until its last word
-  // is written, so N is compared with the commit index in window order. A
-  // plain inequality fetches the next descriptor before ingress writes it.
-  logic [STREAMS-1:0] mine;
-  logic [STREAMS-1:0] waiting_q;
-  logic [STREAMS-1:0] sendable;
+  // A stream's base is the next packet to fetch: N, or one past the last
+  // descriptor fetched while that stream still has a fetched packet in
+  // flight, so that its next descriptor is fetched before N moves. The
+  // packet at the base must be committed, compared in window order, since
+  // a followed packet puts N one past the commit index until its last word
+  // is written.
+  logic [STREAMS-1:0]      mine;
+  logic [STREAMS-1:0]      ahead_q;               // base is front_q
+  logic [STREAMS-1:0][7:0] front_q;
+  logic [STREAMS-1:0][7:0] base;
+  logic [STREAMS-1:0]      sendable_q;            // packet at the base committed
+  logic [STREAMS-1:0]      base_moved_q;          // base moved at the last edge
 
   assign mine = LINK[0] ? stream_map : ~stream_map;
 
@@ -72,30 +78,42 @@ module lpm_scheduler
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      sendable[s] = committed_after(committed[s], next_to_send[s]);
+      base[s] = ahead_q[s] ? front_q[s] : next_to_send[s];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting_q <= '0;
+      sendable_q <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        waiting_q[s] <= mine[s] && !exhausted[s] && sendable[s];
+        sendable_q[s] <= mine[s] && !exhausted[s] && committed_after(committed[s], base[s]);
       end
     end
   end
 
-  // STATE
-  logic       pick_valid_q;             // stream chosen, descriptor requested
+  // PICK STAGE
+  logic       pick_valid_q;             // stream and sequence chosen, fetch requested
   logic [2:0] pick_stream_q;
+  logic [7:0] pick_seq_q;
   logic [2:0] last_pick_q;              // round-robin position
-  logic       fetch_wait_q;             // descriptor read in flight
-  logic       next_valid_q;             // descriptor of the next packet held
-  logic [2:0] next_stream_q;
-  logic [7:0] next_seq_q;
-  logic [7:0] next_start_q;
-  logic [6:0] next_length_q;
+
+  // DESCRIPTOR QUEUE
+  // Two entries, filled in fetch order. An entry is allocated at the fetch
+  // grant and its length and start arrive three cycles later.
+  localparam int ENTRIES = 2;
+
+  logic [ENTRIES-1:0]      entry_valid_q;
+  logic [ENTRIES-1:0]      entry_ready_q;         // descriptor arrived
+  logic [ENTRIES-1:0][2:0] entry_stream_q;
+  logic [ENTRIES-1:0][7:0] entry_seq_q;
+  logic [ENTRIES-1:0][7:0] entry_start_q;
+  logic [ENTRIES-1:0][6:0] entry_length_q;
+  logic [ENTRIES-1:0]      entry_match_q;         // N still names the packet
+  logic [ENTRIES-1:0]      entry_cancel_q;        // dropped when its descriptor arrives
+  logic                    head_q;
+  logic                    tail_q;
+  logic                    fill_q;
 
   logic       current_valid_q;          // packet being read
   logic [2:0] current_stream_q;
@@ -105,103 +123,176 @@ module lpm_scheduler
   logic [6:0] current_length_q;
   logic       current_follow_q;         // length not known yet, words come from ingress
 
-  // STREAM CHOICE
-  logic       pick;
-  logic       pick_any;
-  logic [2:0] pick_stream;
-
-  // The stream taken in the previous cycle is left out, because its N
-  // moves only at the end of this cycle.
-  logic [STREAMS-1:0] taking;
+  // STREAMS IN FLIGHT
+  // A stream is outstanding while the queue holds one of its packets or its
+  // take has not reached the stream table yet.
+  logic [STREAMS-1:0] outstanding;
 
   always_comb begin
-    taking = '0;
-    taking[take_stream] = take_valid;
+    outstanding = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_valid_q[e]) begin
+        outstanding[entry_stream_q[e]] = 1'b1;
+      end
+    end
+    if (take_valid) begin
+      outstanding[take_stream] = 1'b1;
+    end
+  end
+
+  // STREAM CHOICE
+  // A base that moved at the last edge has a stale sendable flag and waits
+  // a cycle. An outstanding stream without a front, which happens only after
+  // a drop or a cancel, waits until the queue has let its packets go.
+  logic [STREAMS-1:0] request;
+  logic               room;
+  logic               pick;
+  logic               pick_any;
+  logic [2:0]         pick_stream;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      request[s] = sendable_q[s]
+                && !base_moved_q[s]
+                && (ahead_q[s] ? 1'b1 : !next_written[s] && !outstanding[s]);
+    end
   end
 
   lpm_round_robin u_choice (
-    .request (waiting_q & ~taking),
+    .request (request),
     .last    (last_pick_q),
     .valid   (pick_any),
     .choice  (pick_stream)
   );
 
-  assign pick = pick_any && run && !pick_valid_q && !fetch_wait_q && !next_valid_q;
+  assign room = entry_valid_q != '1;
+  logic cancel_q;                       // the packet after the last take was passed over
+
+  assign pick = pick_any && run && room && !pick_valid_q && !cancel_q;
 
   // DESCRIPTOR REQUEST
-  // The choice is one cycle old, so the stream is checked again here. The
-  // registered ready flag is one cycle old as well, and a stream whose N
-  // was written at the last edge waits for the flag to catch up, which
-  // keeps the request from fetching an uncommitted descriptor.
-  logic pick_current;
+  // The request comes straight from the pick registers. The packet was
+  // committed when it was picked, and the take checks N again.
+  logic fetch_granted;
 
-  assign pick_current = run
-                     && !exhausted[pick_stream_q]
-                     && waiting_q[pick_stream_q]
-                     && !next_written[pick_stream_q];
-  assign fetch_request = pick_valid_q && pick_current;
-  assign fetch_address = {pick_stream_q, next_to_send[pick_stream_q][4:0]};
+  assign fetch_request = pick_valid_q && run && !cancel_q;
+  assign fetch_address = {pick_stream_q, pick_seq_q[4:0]};
+  assign fetch_granted = fetch_request && fetch_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid_q <= 1'b0;
       pick_stream_q <= '0;
+      pick_seq_q <= '0;
       last_pick_q <= '0;
     end else if (pick) begin
       pick_valid_q <= 1'b1;
       pick_stream_q <= pick_stream;
+      pick_seq_q <= base[pick_stream];
       last_pick_q <= pick_stream;
-    end else if (fetch_grant || !pick_current) begin
+    end else if (cancel_q) begin
+      pick_valid_q <= 1'b0;
+      last_pick_q <= take_stream;
+    end else if (fetch_granted || !run) begin
       pick_valid_q <= 1'b0;
     end
   end
 
   // PACKET TAKE
-  // N and the exhausted flag are checked again, because a rewind or an ACK
-  // may have passed the fetched packet since its request, and its space
-  // may then be freed. The checks of N and of the commit index are
-  // registered. A stream whose N was written at the last edge holds the
-  // held descriptor for a cycle, neither taking nor dropping it.
-  logic next_match_q;                   // N still names the held packet
-  logic next_committed_q;
+  // N is checked again, registered per entry, because a rewind or an ACK
+  // may have passed the packet since the fetch, and its space may then be
+  // freed. The commit index needs no second check: the packet was committed
+  // when picked, and it stays committed for as long as N can name it. A
+  // head whose N is still to be written by the last take of its stream, or
+  // was written at the last edge, is held for a cycle, neither taken nor
+  // dropped.
+  logic       head_ready;
+  logic [2:0] head_stream;
+  logic [7:0] head_seq;
+  logic       take_hold;
+  logic       take_allowed;
+  logic       current_last;
+  logic       current_available;
+  logic       current_request;
+  logic       current_ends;
+  logic       take_next;
+  logic       drop_next;
+  logic       follow_start_now;
+
+  assign head_ready = entry_valid_q[head_q] && entry_ready_q[head_q];
+  assign head_stream = entry_stream_q[head_q];
+  assign head_seq = entry_seq_q[head_q];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_match_q <= 1'b0;
-      next_committed_q <= 1'b0;
+      entry_match_q <= '0;
     end else begin
-      next_match_q <= next_to_send[next_stream_q] == next_seq_q;
-      next_committed_q <= committed_after(committed[next_stream_q], next_seq_q);
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_match_q[e] <= next_to_send[entry_stream_q[e]] == entry_seq_q[e];
+      end
     end
   end
 
-  logic take_hold;
-  logic take_allowed;
-  logic current_last;
-  logic current_available;
-  logic current_request;
-  logic current_ends;
-  logic take_next;
-  logic drop_next;
-  logic follow_start_now;
+  // Both entries are checked and the head's result is selected last,
+  // which keeps the head pointer off the start of the take path.
+  logic [ENTRIES-1:0] entry_hold;
+  logic [ENTRIES-1:0] entry_allowed;
 
-  assign take_hold = run && next_written[next_stream_q];
-  assign take_allowed = run
-                     && !take_hold
-                     && next_match_q
-                     && next_committed_q
-                     && !exhausted[next_stream_q];
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_hold[e] = run
+                   && (next_written[entry_stream_q[e]] || (take_valid && take_stream == entry_stream_q[e]));
+      entry_allowed[e] = run
+                      && !entry_hold[e]
+                      && entry_match_q[e]
+                      && !exhausted[entry_stream_q[e]]
+                      && !entry_cancel_q[e];
+    end
+  end
+
+  assign take_hold = entry_hold[head_q];
+  assign take_allowed = entry_allowed[head_q];
 
   assign current_ends = current_valid_q && read_grant && current_last;
-  assign take_next = next_valid_q && take_allowed && (!current_valid_q || current_ends);
-  assign drop_next = next_valid_q && !take_allowed && !take_hold;
+  assign take_next = head_ready && take_allowed && !cancel_q && (!current_valid_q || current_ends);
+  assign drop_next = head_ready && (entry_cancel_q[head_q] || (!take_allowed && !take_hold));
+
+  // ORDER CHECK AT A TAKE
+  // The packet after the head was picked before the head was taken. If a
+  // stream that comes between the two in round-robin order requests when
+  // the head is taken, that packet is cancelled and the choice is made
+  // again from the head's stream, so that a stream made ready in the
+  // meantime does not wait for a second packet of another stream.
+  logic               second_valid;
+  logic [2:0]         second_stream;
+  logic [STREAMS-1:0] between;
+
+  assign second_valid = entry_valid_q[!head_q] || pick_valid_q;
+  assign second_stream = entry_valid_q[!head_q] ? entry_stream_q[!head_q] : pick_stream_q;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [2:0] from_head;
+      logic [2:0] span;
+      from_head = 3'(s) - head_stream;
+      span = second_stream - head_stream;
+      between[s] = from_head != 3'd0 && (span == 3'd0 || from_head < span);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_q <= 1'b0;
+    end else begin
+      cancel_q <= take_next && second_valid && (request & between) != '0;
+    end
+  end
 
   assign follow_start_now = run
                          && !current_valid_q
-                         && !next_valid_q
+                         && entry_valid_q == '0
                          && !pick_valid_q
-                         && !fetch_wait_q
-                         && (waiting_q == '0)
+                         && (sendable_q == '0)
                          && follow_valid
                          && !follow_done
                          && mine[follow_stream]
@@ -219,34 +310,93 @@ module lpm_scheduler
     end else begin
       take_valid <= take_next || follow_start_now;
       if (take_next || follow_start_now) begin
-        take_stream <= follow_start_now ? follow_stream : next_stream_q;
-        take_seq <= follow_start_now ? follow_seq : next_seq_q;
+        take_stream <= follow_start_now ? follow_stream : head_stream;
+        take_seq <= follow_start_now ? follow_seq : head_seq;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_wait_q <= 1'b0;
-      next_valid_q <= 1'b0;
-      next_stream_q <= '0;
-      next_seq_q <= '0;
-      next_start_q <= '0;
-      next_length_q <= '0;
+      entry_valid_q <= '0;
+      entry_ready_q <= '0;
+      entry_cancel_q <= '0;
+      entry_stream_q <= '0;
+      entry_seq_q <= '0;
+      entry_start_q <= '0;
+      entry_length_q <= '0;
+      head_q <= 1'b0;
+      tail_q <= 1'b0;
+      fill_q <= 1'b0;
     end else begin
-      if (fetch_request && fetch_grant) begin
-        fetch_wait_q <= 1'b1;
-        next_stream_q <= pick_stream_q;
-        next_seq_q <= next_to_send[pick_stream_q];
-      end else if (fetch_valid) begin
-        fetch_wait_q <= 1'b0;
+      if (take_next || drop_next) begin
+        entry_valid_q[head_q] <= 1'b0;
+        entry_ready_q[head_q] <= 1'b0;
+        entry_cancel_q[head_q] <= 1'b0;
+        head_q <= !head_q;
       end
-      if (fetch_valid && fetch_wait_q) begin
-        next_valid_q <= 1'b1;
-        next_start_q <= fetch_data[7:0];
-        next_length_q <= fetch_data[14:8];
-      end else if (take_next || drop_next) begin
-        next_valid_q <= 1'b0;
+      // A cancelled packet that was granted is now the head. One that was
+      // not granted leaves with the pick stage.
+      if (cancel_q && !pick_valid_q) begin
+        entry_cancel_q[head_q] <= 1'b1;
+      end
+      if (fetch_granted) begin
+        entry_valid_q[tail_q] <= 1'b1;
+        entry_ready_q[tail_q] <= 1'b0;
+        entry_cancel_q[tail_q] <= 1'b0;
+        entry_stream_q[tail_q] <= pick_stream_q;
+        entry_seq_q[tail_q] <= pick_seq_q;
+        tail_q <= !tail_q;
+      end
+      if (fetch_valid && entry_valid_q[fill_q] && !entry_ready_q[fill_q]) begin
+        entry_ready_q[fill_q] <= 1'b1;
+        entry_start_q[fill_q] <= fetch_data[7:0];
+        entry_length_q[fill_q] <= fetch_data[14:8];
+        fill_q <= !fill_q;
+      end
+    end
+  end
+
+  // FRONTS
+  // A grant or a followed packet sets its stream's front. The front is kept
+  // while the stream is outstanding or N equals it. A drop or a cancel ends
+  // it, so that the stream is fetched from N again.
+  logic [STREAMS-1:0] front_set;
+  logic [STREAMS-1:0] dropped;
+  logic [STREAMS-1:0] ahead_next;
+
+  always_comb begin
+    front_set = '0;
+    dropped = '0;
+    if (fetch_granted) begin
+      front_set[pick_stream_q] = 1'b1;
+    end
+    if (follow_start_now) begin
+      front_set[follow_stream] = 1'b1;
+    end
+    if (drop_next || (cancel_q && !pick_valid_q)) begin
+      dropped[head_stream] = 1'b1;
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      ahead_next[s] = !dropped[s]
+                   && (front_set[s] || (ahead_q[s] && (outstanding[s] || next_to_send[s] == front_q[s])));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_q <= '0;
+      front_q <= '0;
+      base_moved_q <= '0;
+    end else begin
+      ahead_q <= ahead_next;
+      for (int s = 0; s < STREAMS; s++) begin
+        base_moved_q[s] <= front_set[s] || (ahead_q[s] && !ahead_next[s]);
+        if (fetch_granted && pick_stream_q == 3'(s)) begin
+          front_q[s] <= pick_seq_q + 8'd1;
+        end else if (follow_start_now && follow_stream == 3'(s)) begin
+          front_q[s] <= follow_seq + 8'd1;
+        end
       end
     end
   end
@@ -281,11 +431,11 @@ module lpm_scheduler
     end else begin
       if (take_next) begin
         current_valid_q <= 1'b1;
-        current_stream_q <= next_stream_q;
-        current_seq_q <= next_seq_q;
-        current_address_q <= next_start_q;
+        current_stream_q <= head_stream;
+        current_seq_q <= head_seq;
+        current_address_q <= entry_start_q[head_q];
         current_index_q <= '0;
-        current_length_q <= next_length_q;
+        current_length_q <= entry_length_q[head_q];
         current_follow_q <= 1'b0;
       end else if (follow_start_now) begin
         current_valid_q <= 1'b1;
@@ -341,7 +491,7 @@ module lpm_scheduler
   assign reading = current_valid_q;
   assign reading_stream = current_stream_q;
   assign reading_seq = current_seq_q;
-  assign idle = !current_valid_q && !next_valid_q && !pick_valid_q && !fetch_wait_q
+  assign idle = !current_valid_q && entry_valid_q == '0 && !pick_valid_q
              && grant_history_q == '0;
 
 endmodule
