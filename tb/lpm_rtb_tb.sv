@@ -721,7 +721,7 @@ module lpm_rtb_tb;
   // stream's previous frame and starts FAIR_LAG_NS after the commit. The
   // workload turns the check on, since it replays no frame.
   localparam real FAIR_READY_NS = 120.0;          // commit to the scheduler's request, 10 core cycles
-  localparam real FAIR_LAG_NS = 2_000.0;          // take to start code, above 32 entries of 26.7 ns
+  localparam real FAIR_LAG_NS = 1_200.0;          // take to start code, 32 entries of 26.7 ns and the pipelines
 
   bit         fairness_on = 1'b0;
   logic [7:0] first_sends [STREAMS] = '{default: 8'd0};
@@ -1049,6 +1049,8 @@ module lpm_rtb_tb;
     $display("FIGURE ingress_words_per_kcycle %0d", figure);
     if (figure < 900) fail($sformatf("ingress throughput %0d words per 1,000 cycles, below 900", figure));
 
+    scheduler_queue_cases();
+
     // Short packets at full load make both schedulers fetch descriptors
     // every few cycles, so that they often meet on the descriptor port
     // while the wait bound is checked.
@@ -1066,6 +1068,114 @@ module lpm_rtb_tb;
       expect_register(link_register(REG_RX_CODE_ERRORS, link), 32'hFFFF, 32'h0, 2_000.0);
       expect_register(link_register(REG_RX_DISPARITY_ERRORS, link), 32'hFFFF, 32'h0, 2_000.0);
     end
+  endtask
+
+  // TWO-WORD PACKETS AT FULL LOAD
+  // A 2-word frame lasts 4 clk_ftx cycles, so each link needs a new packet
+  // about every 4.4 core cycles. A link must send no idle or pad word while
+  // a packet of one of its streams has been committed for WAIT_LIMIT_NS and
+  // has not started. Every committed packet is sent once in the workload, so
+  // a link's packets wait while its ripe commits outnumber its start codes.
+  // The limit is twice the idle-link latency of 10 core and 8 clk_ftx cycles.
+  localparam real WAIT_LIMIT_NS = 500.0;
+
+  bit         send_check_on = 1'b0;
+  logic [7:0] commit_seen [STREAMS] = '{default: 8'd0};
+  realtime    commit_queue [2][$];
+  longint     commits_ripe [2] = '{0, 0};
+  longint     starts_seen [2] = '{0, 0};
+  longint     waiting_gaps [2] = '{0, 0};
+
+  always @(negedge clk_core) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      while (commit_seen[s] != model.next_seq[s]) begin
+        commit_queue[stream_map_now[s]].push_back($realtime);
+        commit_seen[s]++;
+      end
+    end
+  end
+
+  function automatic void check_link_gap(int link, logic [39:0] word);
+    word_kind_t kind;
+    kind = word_kind(word);
+    while (commit_queue[link].size() > 0 && commit_queue[link][0] + WAIT_LIMIT_NS <= last_ftx_edge) begin
+      void'(commit_queue[link].pop_front());
+      commits_ripe[link]++;
+    end
+    if (kind == WORD_START) starts_seen[link]++;
+    if (send_check_on && (kind == WORD_IDLE || kind == WORD_PAD) && commits_ripe[link] > starts_seen[link]) begin
+      waiting_gaps[link]++;
+      if (waiting_gaps[link] <= 3) begin
+        fail($sformatf("link %0d sent an %s word while %0d packets of its streams waited", link,
+                       kind == WORD_IDLE ? "idle" : "pad", commits_ripe[link] - starts_seen[link]));
+      end
+    end
+  endfunction
+
+  always @(negedge clk_ftx) begin
+    if (por_n === 1'b1 && monitors_on) begin
+      check_link_gap(0, ftx0_data);
+      check_link_gap(1, ftx1_data);
+    end
+  end
+
+  task automatic two_word_workload();
+    longint words_start;
+    longint cycles_start;
+    longint backlog_start;
+    longint idle_start [2];
+    int figure;
+    int window = 12_000;
+
+    // The longer packets of the last phase leave the rings first.
+    auto_min_words = 2;
+    auto_max_words = 2;
+    wait_core(8_000);
+
+    idle_start[0] = idle_words[0] + pad_words[0];
+    idle_start[1] = idle_words[1] + pad_words[1];
+    words_start = words_accepted;
+    cycles_start = core_cycles;
+    backlog_start = backlog();
+    send_check_on = 1'b1;
+    wait_core(window);
+    while (core_cycles - cycles_start < 3 * window && (backlog() > backlog_start + 2 || backlog() < backlog_start - 2)) begin
+      wait_core(1);
+    end
+    send_check_on = 1'b0;
+
+    figure = int'((real'(words_accepted - words_start) * 1000.0) / real'(core_cycles - cycles_start));
+    note($sformatf("2-word packets: accepted %0d words in %0d core cycles, %0d and %0d idle or pad words, %0d and %0d while packets waited",
+                   words_accepted - words_start, core_cycles - cycles_start, idle_words[0] + pad_words[0] - idle_start[0],
+                   idle_words[1] + pad_words[1] - idle_start[1], waiting_gaps[0], waiting_gaps[1]));
+    $display("FIGURE two_word_words_per_kcycle %0d", figure);
+    if (figure < 900) fail($sformatf("2-word packets: ingress throughput %0d words per 1,000 cycles, below 900", figure));
+    if (starts_seen[0] == 0 || starts_seen[1] == 0) fail("2-word packets: no frame started on a link");
+  endtask
+
+  // One stream of long packets and one of short packets on a link. The
+  // long stream keeps about three packets committed, so the scheduler holds
+  // two of them, chosen while no other stream of the link was ready, when
+  // each short packet is committed. The wait bound lets only one of them
+  // go ahead of the short packet.
+  task automatic passed_over_wait(int long_stream, int short_stream);
+    int checked;
+    checked = fairness_checked;
+    for (int round = 0; round < 10; round++) begin
+      send_packets(long_stream, 3, 64, 64);
+      send_packets(short_stream, 1, 2, 2);
+    end
+    wait_delivered(200_000.0);
+    note($sformatf("wait bound checked on %0d frames of streams %0d and %0d", fairness_checked - checked,
+                   long_stream, short_stream));
+  endtask
+
+  task automatic scheduler_queue_cases();
+    two_word_workload();
+    drain(200_000.0);
+    passed_over_wait(0, 1);
+    passed_over_wait(5, 4);
+    auto_traffic = 1'b1;
   endtask
 
   // TEST: LATENCY
