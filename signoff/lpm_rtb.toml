@@ -73,7 +73,7 @@ reason = "set together by the first training reply after the bcr reset and held 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.command_wake", "u_regs.command_retrain", "u_sequencer.command_wake_q", "u_sequencer.command_retrain_q", "u_core.u_ingress.activity_request_q", "u_sequencer.activity_acknowledge_q"]
+from = ["u_regs.command_wake", "u_regs.command_retrain", "u_sequencer.command_wake_acknowledge", "u_sequencer.command_retrain_acknowledge", "u_core.u_ingress.activity_request", "u_sequencer.activity_acknowledge"]
 reason = "request and acknowledge toggles of the command and ingress activity handshakes; a request toggles again only after its synchronized acknowledge has returned"
 
 [[crossing]]
@@ -99,7 +99,7 @@ reason = "a snapshot is held in its domain until the ahb end's synchronized requ
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ingress.activity_report_q"]
+from = ["u_core.u_ingress.activity_report"]
 reason = "the activity report is held in the core domain from its request toggle until the acknowledge returns, and the sequencer takes it only in the cycle in which its synchronized request changes"
 
 [[crossing]]
