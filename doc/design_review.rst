@@ -552,3 +552,55 @@ interface's timing figures hold (the count reaches IRQ_STATUS within
      - Stated in the interface.
      - Not tested: the bench keeps clear of the window on purpose.
      - Listed.
+
+Release 1.4 repairs review
+--------------------------
+
+The RTL repairs of release 1.4 to the ACK FIFO, the sequencer's rate
+negotiation and trained rule, the idle report, the CMD handshake and the
+retransmit timer were reviewed from the requirements, the plan, the
+specification and the RTL change, with the changed modules read whole and
+each hazard worked through cycle by cycle. Each finding below was shown by
+a bench run that failed on the repaired RTL before its fix. The review
+found the report and command handshakes, the two-cycle trained rule, the
+unreset FIFO entries and the timer sound by reasoning. It did not cover the
+space release, the setting and snapshot crossings or the scheduler's new
+pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 27 22 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - A link that trained at full rate loses lock while the other link
+       uses its last full-rate attempt. The sequencer counted a link as
+       trained only while it was training or up, so it fell back to half
+       rate with both links up (STATUS[4:0] 10011).
+     - medium
+     - A link that trained at full rate in the negotiation keeps counting
+       as trained (``full_trained_q``) until the next negotiation.
+     - ``rate_lock_loss``: full rate kept, the other link fails after its
+       further attempts (STATUS[4:0] 01001, IRQ_STATUS[1]).
+     - Failed before the fix, passes after it.
+   * - A far end without full rate stays silent through the full-rate
+       attempts and answers once full rate is chosen, or answers a link
+       that retrains alone at full rate. The link went up at full rate.
+     - medium
+     - Once full rate is chosen, an attempt in which such a far end trains
+       counts as a failed attempt of that link alone (specification,
+       Training and rate).
+     - ``rate_late_capability``, both cases: the link fails after its
+       attempts and is never up at full rate.
+     - Failed before the fix, passes after it.
+   * - ``command_pairs`` checked only that training followed each pair, so
+       a pending bit that is never set passed it.
+     - low
+     - ``command_count`` counts the link resets of each pair of
+       ``CMD.retrain`` writes.
+     - ``command_count`` fails on that change to lpm_regs
+       (``link 0 reset 1 times, expected 2``).
+     - Passes on the RTL.
