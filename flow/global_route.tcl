@@ -1,11 +1,12 @@
 # LAYER ADJUSTMENTS
 # met1 carries the rails and most cell pins, so it keeps the most back. The
-# first global routes overflowed only at the mouth of the south centre gap,
-# so the other layers keep little back.
+# other layers keep little back: with 0.20, 0.10 and 0.20 on met2 to met4
+# the routes out of the south SRAM row's read faces overflowed (59 edges,
+# most on met2 at the row's top edge), and with 0.10, 0.05 and 0.10 none did.
 set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.20
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # HELD NETS
