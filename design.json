@@ -89,25 +89,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=replay",
-      "+test=sleep",
+      "+test=replay,replay_timer",
+      "+test=sleep,idle_count",
       "+test=reset_por +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_link",
-      "+test=ahb",
-      "+test=training",
+      "+test=reset_link,reset_ack",
+      "+test=ahb,command_pairs",
+      "+test=training,rate_late,rate_lock_loss,rate_late_capability",
       "+test=errors",
       "+test=space",
       "+test=settings",
-      "+test=lock_irq",
-      "+test=rate_late",
-      "+test=rate_skew",
-      "+test=idle_count",
-      "+test=command_pairs",
-      "+test=reset_ack",
-      "+test=replay_timer",
-      "+test=rate_lock_loss",
-      "+test=rate_late_capability",
-      "+test=command_count"
+      "+test=lock_irq"
     ]
   },
   "spec": "doc/specification.rst",

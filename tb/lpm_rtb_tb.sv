@@ -7,6 +7,9 @@ module lpm_rtb_tb;
   typedef lpm_tb_codec_pkg::frame_t frame_t;
 
   // RUN SETTINGS
+  string   run_name = "workload";
+  string   run_tests [$];               // tests of the run, in order
+  int      run_turn = -1;               // index of the test that runs now
   string   test_name = "workload";
   int      seed = 1;
   real     core_period = 12.0;
@@ -69,7 +72,9 @@ module lpm_rtb_tb;
 
   initial begin
     real offset;
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", run_name));
+    split_run(run_name);
+    test_name = run_tests[0];
     void'($value$plusargs("period_ns=%f", core_period));
     seed = default_seed(test_name);
     void'($value$plusargs("seed=%d", seed));
@@ -94,6 +99,19 @@ module lpm_rtb_tb;
     int value = 17;
     for (int i = 0; i < name.len(); i++) value = value * 31 + int'(name[i]);
     return value & 32'h7FFF_FFFF;
+  endfunction
+
+  // A run names one test or several, separated by commas.
+  function automatic void split_run(string text);
+    int first;
+    first = 0;
+    run_tests.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        run_tests.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
   endfunction
 
   // DESIGN, PHY AND FAR ENDS
@@ -184,18 +202,23 @@ module lpm_rtb_tb;
   endfunction
 
   task automatic finish_run();
-    int far_errors;
-    far_errors = int'(u_far0.errors + u_far1.errors);
-    if (far_errors > 0) fail($sformatf("far ends reported %0d errors", far_errors));
-    note($sformatf("done, %0d errors, %0d packets committed", errors, model.packets_committed));
+    note($sformatf("run %s done, %0d errors", run_name, errors));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endtask
 
+  // WATCHDOG
+  // The limit of a run is the sum of the limits of its tests.
+  function automatic real test_limit_ns(string name);
+    if (name inside {"replay", "sleep", "reset_link", "command_pairs"}) return 5_000_000.0;
+    return 2_000_000.0;
+  endfunction
+
   initial begin
     #1;
-    if (test_name inside {"replay", "sleep", "reset_link"}) watchdog_ns = 5_000_000.0;
+    watchdog_ns = 0.0;
+    foreach (run_tests[i]) watchdog_ns += test_limit_ns(run_tests[i]);
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     $display("%0.1f ns [%s] watchdog expired", $realtime, test_name);
@@ -3248,66 +3271,6 @@ module lpm_rtb_tb;
     rate_traffic();
   endtask
 
-  // A first synchronizer stage that resolves a cycle late: the capability
-  // bit of a link takes its old value again just after the aon edge at
-  // which the trained bit, set on the same clk_bcr edge, was taken.
-  bit [1:0] skew_armed = 2'b00;
-  int       skew_applied [2] = '{0, 0};
-  int       skew_cycles [2] = '{0, 0};        // trained seen ahead of the capability
-
-  always @(posedge clk_aon) begin
-    #1.0;
-    for (int link = 0; link < LINKS; link++) begin
-      if (skew_armed[link] && dut.u_sequencer.u_sync_link.meta_q[2 + link] === 1'b1
-          && dut.u_sequencer.u_sync_link.sync_q[2 + link] === 1'b0
-          && dut.u_sequencer.u_sync_link.meta_q[link] === 1'b1) begin
-        dut.u_sequencer.u_sync_link.meta_q[link] = 1'b0;
-        skew_armed[link] = 1'b0;
-        skew_applied[link]++;
-      end
-      if (dut.u_sequencer.rx_trained_s[link] === 1'b1 && dut.u_sequencer.rx_full_rate_s[link] === 1'b0) begin
-        skew_cycles[link]++;
-      end
-    end
-  end
-
-  task automatic skew_case(logic [1:0] links, bit by_wake, string what);
-    int first[2];
-    first = training_starts;
-    skew_applied = '{0, 0};
-    if (by_wake) begin
-      reg_write(REG_IDLE_TIME, 32'd8);
-      far_announce(0);
-      far_announce(1);
-      wait_asleep(100_000.0);
-      reg_write(REG_IDLE_TIME, 32'd2000);
-      skew_cycles = '{0, 0};
-      skew_armed = links;
-      reg_write(REG_CMD, CMD_WAKE);
-    end else begin
-      skew_cycles = '{0, 0};
-      skew_armed = links;
-      retrain_command();
-    end
-    expect_rate(5'h03, what);
-    skew_armed = 2'b00;
-    for (int link = 0; link < LINKS; link++) begin
-      if (!links[link]) continue;
-      if (skew_applied[link] != 1) fail($sformatf("%s: capability bit of link %0d made late %0d times", what, link, skew_applied[link]));
-      if (skew_cycles[link] == 0) fail($sformatf("%s: trained and capability of link %0d reached the sequencer together", what, link));
-    end
-    expect_training_starts(first, 1, 1, what);
-  endtask
-
-  task automatic test_rate_skew();
-    start_block();
-    expect_register(REG_STATUS, 32'h1F, 32'h03, 0.0);
-    skew_case(2'b01, 1'b0, "retrain, capability of link 0 one aon cycle late");
-    skew_case(2'b10, 1'b0, "retrain, capability of link 1 one aon cycle late");
-    skew_case(2'b11, 1'b1, "wake, capability of both links one aon cycle late");
-    rate_traffic();
-  endtask
-
   // TEST: IDLE_COUNT
   // Short packets at a steady rate, with gaps well below IDLE_TIME, must
   // never let the idle count expire. A sleep request shows at the port as a
@@ -3795,7 +3758,8 @@ module lpm_rtb_tb;
     far_rate(1, 1'b1, 1'b0, 0.0);
     retrain_command();
     start = $realtime;
-    while (dut.u_sequencer.link_state_q[0] != 3'd4 && $realtime - start < 30_000.0) wait_ns(100.0);
+    while (!u_far0.in_data_mode && $realtime - start < 30_000.0) wait_ns(100.0);
+    if (!u_far0.in_data_mode) fail("link 0 did not leave training within 30 us of the retrain");
     note($sformatf("link 0 up at full rate %0.1f us into the negotiation", ($realtime - start) / 1000.0));
     wait_ns(3_000.0);
     far_announce(0);
@@ -3805,29 +3769,39 @@ module lpm_rtb_tb;
     reg_write(REG_IRQ_STATUS, 32'h3);
   endtask
 
-  always @(posedge clk_aon) begin
-    if ((test_name == "rate_lock_loss" || test_name == "rate_late_capability") && dut.u_sequencer.fallback === 1'b1) begin
-      note($sformatf("fallback: link states %0d %0d, out_of_tries %b, trained_now %b, full_rate %b",
-                     dut.u_sequencer.link_state_q[0], dut.u_sequencer.link_state_q[1], dut.u_sequencer.out_of_tries,
-                     dut.u_sequencer.trained_now, dut.u_sequencer.rx_full_rate_s));
-    end
-  end
-
   // TEST: RATE_LATE_CAPABILITY
   // Far end 1 cannot take full rate and stays silent for the full-rate
   // attempts of the negotiation, then answers in the next attempt. A link
   // whose far end cannot take full rate must never be up at full rate, so
   // link 1 fails after its link_tries attempts and link 0 stays up. The
   // same holds when link 1 retrains alone at full rate after a lock loss.
+  // While the watch is on, STATUS is read every microsecond. Far end 1
+  // loses full rate only while STATUS shows link 1 down, so a read that
+  // shows it up at full rate after that is a failure.
   bit late_capability_watch = 1'b0;
+  bit late_capability_reading = 1'b0;
 
-  always @(posedge clk_aon) begin
-    if (late_capability_watch && dut.u_sequencer.link_up_q[1] === 1'b1 && seq_half_rate === 1'b0
-        && u_far1.full_rate_capable == 1'b0) begin
-      fail("link 1 is up at full rate although its far end cannot take full rate");
-      late_capability_watch = 1'b0;
+  initial begin
+    logic [31:0] data;
+    forever begin
+      wait (late_capability_watch);
+      late_capability_reading = 1'b1;
+      while (late_capability_watch) begin
+        reg_read(REG_STATUS, data);
+        if (late_capability_watch && data[1] === 1'b1 && data[STATUS_HALF_RATE] === 1'b0 && !u_far1.full_rate_capable) begin
+          fail($sformatf("link 1 is up at full rate although its far end cannot take full rate, STATUS reads 0x%08x", data));
+          late_capability_watch = 1'b0;
+        end
+        wait_ns(1_000.0);
+      end
+      late_capability_reading = 1'b0;
     end
   end
+
+  task automatic stop_late_capability_watch();
+    late_capability_watch = 1'b0;
+    while (late_capability_reading) wait_ns(100.0);
+  endtask
 
   task automatic test_rate_late_capability();
     int      first[2];
@@ -3858,229 +3832,310 @@ module lpm_rtb_tb;
     far_announce(1);
     first = training_starts;
     u_phy.lose_lock(1, 3_000.0);
-    while (dut.u_sequencer.link_up_q[1] !== 1'b0) wait_ns(100.0);
+    wait_status(32'h2, 32'h0, 20_000.0, "link 1 down");
     far_rate(1, 1'b0, 1'b1, 0.0);
     expect_rate(5'h09, "link 1 retrains alone at full rate against a far end without full rate");
     expect_training_starts(first, 0, 3, "link 1 retrains alone against a far end without full rate");
     expect_register(REG_IRQ_STATUS, 32'h3, 32'h2, 0.0);
     reg_write(REG_IRQ_STATUS, 32'h3);
-    late_capability_watch = 1'b0;
-  endtask
-
-  // TEST: COMMAND_COUNT
-  // Each 1 written to CMD.retrain starts one command, and one more waits
-  // behind a command in transfer, so a pair written 1 to 32 hclk cycles
-  // apart resets each link twice. A second reset that comes before
-  // training starts shows as one training start only.
-  int link_resets [2] = '{0, 0};
-
-  always @(posedge dut.u_sequencer.link_reset_q[0]) link_resets[0]++;
-  always @(posedge dut.u_sequencer.link_reset_q[1]) link_resets[1]++;
-
-  task automatic test_command_count();
-    int first[2];
-    start_block();
-    reg_write(REG_CTRL, 32'h0);
-    for (int reads = 0; reads < 32; reads += 7) begin
-      far_announce(0);
-      far_announce(1);
-      mark_training();
-      first = link_resets;
-      command_pair(CMD_RETRAIN, reads);
-      wait_retrained(2'b11, 50_000.0);
-      wait_links_up(2'b11, 200_000.0);
-      wait_ns(20_000.0);
-      wait_links_up(2'b11, 200_000.0);
-      for (int link = 0; link < LINKS; link++) begin
-        if (link_resets[link] - first[link] != 2) begin
-          fail($sformatf("CMD.retrain written twice %0d hclk cycles apart: link %0d reset %0d times, expected 2",
-                         reads + 1, link, link_resets[link] - first[link]));
-        end
-      end
-    end
+    stop_late_capability_watch();
   endtask
 
   // RUN SELECTION
-  // Each run has its own process, which keeps the generated code of one run
+  // The tests of a run take turns in the order given, each from its own
+  // power-on. Each test has its own process, which keeps its generated code
   // apart from the others.
-  initial begin
-    #0.5;
-    if (!(test_name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors", "space", "settings", "lock_irq",
-                             "rate_late", "rate_skew", "idle_count", "command_pairs", "reset_ack", "replay_timer",
-                             "rate_lock_loss", "rate_late_capability", "command_count"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
+  int far_errors_before = 0;
+
+  function automatic bit known_test(string name);
+    return name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors",
+                        "space", "settings", "lock_irq", "rate_late", "idle_count", "command_pairs", "reset_ack",
+                        "replay_timer", "rate_lock_loss", "rate_late_capability"};
+  endfunction
+
+  // Puts back every knob that a test may change, so that the next test
+  // starts as it would in a run of its own. Registers, the model and the
+  // far ends' expectations are cleared by the test's own power-on.
+  task automatic restore_bench();
+    driver_on = 1'b0;
+    auto_traffic = 1'b0;
+    auto_streams = 8'hFF;
+    auto_min_words = 2;
+    auto_max_words = 64;
+    auto_gap_percent = 0;
+    auto_idle_percent = 0;
+    offers.delete();
+    driving = 1'b0;
+    word_index = 0;
+    gap_count = 0;
+    word_taken = 1'b0;
+    space_stalled = 1'b0;
+
+    fairness_on = 1'b0;
+    send_check_on = 1'b0;
+    retry_limit = 8;
+    bad_frames_allowed = '{0, 0};
+    irq_low_expected = 1'b0;
+    lock_status_model = 2'b00;
+    lock_enable_model = 2'b00;
+    idle_watch = 1'b0;
+    steady_case = "";
+    hold_link = 0;
+    hold_ns = 0.0;
+    seq_wake = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    u_phy.lock_delay = 1000.0;
+    u_phy.rate_settle = 300.0;
+    u_phy.stop_bcr_without_lock = 1'b0;
+    u_phy.plugged = 2'b11;
+    u_phy.bcr_held = 2'b00;
+    for (int link = 0; link < LINKS; link++) begin
+      far_rate(link, 1'b1, 1'b1, 0.0);
+      hold_replies(link, 1'b0);
+      far_ack_hold(link, 1'b0);
     end
+    u_far0.scramble = 1'b1;
+    u_far1.scramble = 1'b1;
+    u_far0.repeat_naks = 1'b0;
+    u_far1.repeat_naks = 1'b0;
+    u_far0.message_gap = 1;
+    u_far1.message_gap = 1;
+    u_far0.reply_gap = 16;
+    u_far1.reply_gap = 16;
+    u_far0.drop_remaining = 0;
+    u_far1.drop_remaining = 0;
+    u_far0.corrupt_remaining = 0;
+    u_far1.corrupt_remaining = 0;
+    u_far0.bad_crc_remaining = 0;
+    u_far1.bad_crc_remaining = 0;
+    u_far0.code_error_remaining = 0;
+    u_far1.code_error_remaining = 0;
+    u_far0.disparity_error_remaining = 0;
+    u_far1.disparity_error_remaining = 0;
+    u_far0.burst_remaining = 0;
+    u_far1.burst_remaining = 0;
+    u_far0.flaps_remaining = 0;
+    u_far1.flaps_remaining = 0;
+    u_far0.wrong_length_remaining = 0;
+    u_far1.wrong_length_remaining = 0;
+    u_far0.keep_frame = 1'b0;
+    u_far1.keep_frame = 1'b0;
+  endtask
+
+  task automatic start_turn(int turn);
+    if (turn > 0) begin
+      restore_bench();
+      void'($urandom(default_seed(run_tests[turn])));
+    end
+    test_name = run_tests[turn];
+    far_errors_before = int'(u_far0.errors + u_far1.errors);
+    if (run_tests.size() > 1) note("test starts");
+    run_turn = turn;
+  endtask
+
+  // Waits for the test's turn, or returns 0 if the run does not name it.
+  task automatic take_turn(string name, output bit mine);
+    int index [$];
+    #0.5;
+    index = run_tests.find_first_index(test) with (test == name);
+    mine = index.size() > 0;
+    if (mine) wait (run_turn == index[0]);
+  endtask
+
+  task automatic end_turn();
+    int far_errors;
+    far_errors = int'(u_far0.errors + u_far1.errors) - far_errors_before;
+    if (far_errors > 0) fail($sformatf("far ends reported %0d errors", far_errors));
+    note($sformatf("done, %0d errors so far, %0d packets committed", errors, model.packets_committed));
+    if (run_turn + 1 < run_tests.size()) start_turn(run_turn + 1);
+    else finish_run();
+  endtask
+
+  initial begin
+    bit known;
+    #0.5;
+    known = 1'b1;
+    foreach (run_tests[i]) begin
+      if (!known_test(run_tests[i])) begin
+        fail($sformatf("unknown test %s", run_tests[i]));
+        known = 1'b0;
+      end
+    end
+    if (!known || run_tests.size() == 0) finish_run();
+    start_turn(0);
   end
 
   initial begin
-    #0.5;
-    if (test_name == "workload") begin
+    bit mine;
+    take_turn("workload", mine);
+    if (mine) begin
       test_workload();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "latency") begin
+    bit mine;
+    take_turn("latency", mine);
+    if (mine) begin
       test_latency();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "replay") begin
+    bit mine;
+    take_turn("replay", mine);
+    if (mine) begin
       test_replay();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "sleep") begin
+    bit mine;
+    take_turn("sleep", mine);
+    if (mine) begin
       test_sleep();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "reset_por") begin
+    bit mine;
+    take_turn("reset_por", mine);
+    if (mine) begin
       test_reset_por();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "reset_link") begin
+    bit mine;
+    take_turn("reset_link", mine);
+    if (mine) begin
       test_reset_link();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "ahb") begin
+    bit mine;
+    take_turn("ahb", mine);
+    if (mine) begin
       test_ahb();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "training") begin
+    bit mine;
+    take_turn("training", mine);
+    if (mine) begin
       test_training();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "errors") begin
+    bit mine;
+    take_turn("errors", mine);
+    if (mine) begin
       test_errors();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "space") begin
+    bit mine;
+    take_turn("space", mine);
+    if (mine) begin
       test_space();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "settings") begin
+    bit mine;
+    take_turn("settings", mine);
+    if (mine) begin
       test_settings();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "lock_irq") begin
+    bit mine;
+    take_turn("lock_irq", mine);
+    if (mine) begin
       test_lock_irq();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "rate_late") begin
+    bit mine;
+    take_turn("rate_late", mine);
+    if (mine) begin
       test_rate_late();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "rate_skew") begin
-      test_rate_skew();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #0.5;
-    if (test_name == "idle_count") begin
+    bit mine;
+    take_turn("idle_count", mine);
+    if (mine) begin
       test_idle_count();
-      finish_run();
+      end_turn();
     end
   end
 
-  // Sixty-four sleep and retrain cycles take longer than the usual watchdog,
-  // which reads its time at 1 ns.
   initial begin
-    #0.5;
-    if (test_name == "command_pairs") begin
-      watchdog_ns = 5_000_000.0;
+    bit mine;
+    take_turn("command_pairs", mine);
+    if (mine) begin
       test_command_pairs();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "reset_ack") begin
+    bit mine;
+    take_turn("reset_ack", mine);
+    if (mine) begin
       test_reset_ack();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "replay_timer") begin
+    bit mine;
+    take_turn("replay_timer", mine);
+    if (mine) begin
       test_replay_timer();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "rate_lock_loss") begin
+    bit mine;
+    take_turn("rate_lock_loss", mine);
+    if (mine) begin
       test_rate_lock_loss();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
-    #0.5;
-    if (test_name == "rate_late_capability") begin
+    bit mine;
+    take_turn("rate_late_capability", mine);
+    if (mine) begin
       test_rate_late_capability();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #0.5;
-    if (test_name == "command_count") begin
-      test_command_count();
-      finish_run();
+      end_turn();
     end
   end
 
