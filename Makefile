@@ -61,7 +61,7 @@ ci:
 # if the verdict is not SIGNOFF PASS. The block is flat, so there is no
 # hierarchy to time flat.
 OWN_CHECKS_BESIDE = check-floorplan scan-shift stop-restart stop-restart-netlist xstate-netlist \
-	lock-loss-saturation lock-loss-saturation-bad power-activity views check-views
+	lock-loss-saturation lock-loss-saturation-bad bench-probes bench-probes-bad power-activity views check-views
 OWN_CHECKS_AFTER = clock-tree-check idle-power stop-restart-sdf
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with this run's figures

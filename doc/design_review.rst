@@ -601,6 +601,8 @@ pipeline.
      - low
      - ``command_count`` counts the link resets of each pair of
        ``CMD.retrain`` writes.
-     - ``command_count`` fails on that change to lpm_regs
-       (``link 0 reset 1 times, expected 2``).
+     - ``command_count``, which counts the sequencer's link resets and so
+       runs on a copy of the bench (``make bench-probes``), fails on that
+       change to lpm_regs (``link 0 reset 1 times, expected 2``) in ``make
+       bench-probes-bad``.
      - Passes on the RTL.
