@@ -1187,140 +1187,16 @@ its commit message. At freeze the synthesized standard-cell area is
 ECO 1: lock-loss interrupt
 --------------------------
 
-ECO 1 adds IRQ_STATUS[5:4] and IRQ_ENABLE[5:4], an interrupt for a lock loss
-of each link (interface, Registers). It is the first change of function
-after release 1.2, and it is carried as an ECO: the RTL, bench, model,
-constraints and flow of release 1.2 stay as they are, so that make still
-builds release 1.2's database, and the change lives in eco/.
-
-- ``eco/lpm_rtb_eco1_rtl.patch`` changes ``lpm_regs`` only. Make applies it,
-  and the bench patch ``eco/lpm_rtb_eco1_bench.patch``, to a copy of the
-  sources in ``build/eco1/src``.
-- ``eco/eco1.tcl`` changes release 1.2's routed database (the ECO stage's
-  final database) by query and writes the ECO's own database, netlist and
-  GDS in ``build/eco1``.
-- ``signoff/lpm_rtb_eco1.toml`` signs the ECO off with the same limits. Its
-  frozen table starts from release 1.2's final database.
-
-Logic
-~~~~~
+ECO 1 added IRQ_STATUS[5:4] and IRQ_ENABLE[5:4], an interrupt for a lock loss
+of each link (interface, Registers). Release 1.3 carried it as an ECO on
+release 1.2's routed database, with the patches and scripts of eco/ (they
+run at commit 20aae97). From release 1.4 on the logic is part of
+``lpm_regs`` and the flow lays it out with the rest of the block.
 
 ``lpm_regs`` keeps the last RX_LOCK_LOSSES snapshot of each link in
 ``lock_loss_previous_q``, loaded with each receiver snapshot as the error
 counters' previous values are. The event of link L is the update of its
 snapshot with a lock-loss count that differs from the previous one and is
-not zero. ``irq_status_q`` and ``irq_enable_q`` grow from four to six bits
-with the same write, clear and read rules, and ``irq_q`` takes the OR over
-all six enabled bits. The new state is 36 hclk flops.
-
-The gates are planned by function, from the cells that the flow's synthesis
-uses for such logic:
-
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - cells
-   * - previous count, 2 x 16 bits, loaded at the snapshot update
-     - 32 sdfrtp_1, 32 mux2_1, and a buf_4 for the 17 new loads of each
-       update
-   * - count differs, and count not zero, for each link
-     - 32 xor2_1, 20 or4_1, 2 and3_1
-   * - write decode of IRQ_STATUS and IRQ_ENABLE (data phase)
-     - 2 nor4_2, 2 and4b_1, 2 and2_1
-   * - status and enable bits 5:4, with clear and write
-     - 4 sdfrtp_1, 2 nand2_1, 2 a21o_1, 2 mux2_1
-   * - read decode of IRQ_STATUS and IRQ_ENABLE (address phase)
-     - 1 and4_1, 3 nor4_2, 1 and4_1, 2 and4b_1
-   * - read data bits 5:4 and ``irq``
-     - 3 a221o_1
-   * - total
-     - 146
-
-The read data of bits 5:4 and the D input of ``irq_q`` keep their old logic,
-which now feeds the C1 input of an a221o whose other inputs add the new
-terms. The read decode is made from the AHB ports, because the old decode
-is merged into the read mux.
-
-Layout
-~~~~~~
-
-The script starts from release 1.2's final database, and each step writes a
-database of its own.
-
-- Netlist. The new cells and nets are made by query from the named nets of
-  the frozen design (snapshot registers, write index and enable, the AHB
-  inputs, the old D nets of ``irq_q`` and ``hrdata[5:4]``). The new
-  registers get the names that the patched synthesis gives them, so that
-  equivalence matches them register by register.
-- Scan. The 36 new flops are hclk scan flops and are stitched into hclk
-  chain 20 (326 flops in release 1.2, 362 after), between two of its flops
-  near them, in the order of a short path through their places.
-- Reset and scan enable. The new flops take the hclk domain's reset and
-  scan_en from a buf_4 of their own each, driven from the net ahead of the
-  leaf buffer nearest to them. A start flop with a pin on a net that is
-  routed again makes the router stop on its RESET_B (no access point), so
-  no leaf net with start flops on it gains a load.
-- Placement. Every cell of the start database stays where it is. Each new
-  cell starts at the mean of the pins that it connects to, in the west
-  half, and a cell that drives the D pin of a start flop (``irq_q`` and
-  ``hrdata[5:4]``) starts at that flop. The new cells then take the nearest
-  runs of fill sites, largest cells first, and only the fill cells under
-  them are taken out. The flow's fill step fills the gaps that remain.
-- Clock. Each new flop joins the nearest hclk leaf inverter that keeps at
-  most 17 sinks, the largest leaf of the tree, and a leaf that no new flop
-  has joined yet counts 50 um farther, so that the flops share few leaves.
-  The clk_core and clk_ftx trees are not touched, and hclk's spread must
-  stay within 0.6 ns.
-- Route. Every net on a new cell loses its wires, and so do the reset and
-  set nets of every start flop with a pin on such a net. The other nets
-  keep theirs, and the changed nets are routed by an incremental global
-  route and then detailed route. A new cell can sit under the wires of a
-  net that was not changed, and the router reports such a net without
-  routing it again, so each net in the router's report loses its wires and
-  is routed again, for at most three rounds. The router can also stop on
-  a pin without an access point on a net that the ECO did not change. The
-  step then keeps the pin and stops, since a second route in the same
-  session starts from the stopped one's wires, and make runs the ECO again
-  from release 1.2's database, with the wires taken off every net on the
-  cells within 10 um of each pin kept, for at most six attempts. The new
-  nets are made in the same session as the route, after its incremental
-  global route has started, since nets made before it get no route guide
-  and the router leaves them without wires. The step fails on any net
-  without wires after the route.
-- Repair. The layout is extracted at the slow and fast corners, and the
-  whole design's slack and electrical limits and the paths through the new
-  cells are read. A path through a new cell with under 50 ps of hold at the
-  fast corner gets a delay cell in front of its endpoint, a net over an
-  antenna ratio a diode beside the gate pin over it, a new cell over a slew
-  or capacitance limit the next size up, and a start cell over a limit a
-  buf_4 beside it that takes the new loads off its net. Each round's changes
-  are routed, for up to five rounds, and the step stops on any fault left.
-- Fill and GDS. The flow's fill step fills the core again, and its final
-  report and GDS steps follow.
-
-Targets
-~~~~~~~
-
-The frozen check compares the ECO's final database with release 1.2's, and
-its figures are held to these bounds (ECO configuration, goals):
-
-- ``cells_moved`` 0 and ``cells_removed`` 0. The check leaves fill cells
-  out, so the fill that the fill step places again needs no exception.
-- ``cells_added`` at most 218. The flow's synthesis of the patched RTL has
-  41,123 cells against release 1.2's 41,014, so the new logic's synthesized
-  size is 109 cells, and the bound is twice that. The plan's 146 cells and
-  the two buffers of the new flops' reset and scan_en leave 70 for the
-  repair's cells.
-- ``nets_rerouted`` at most 600. The plan makes 148 nets and connects to
-  about 90 nets of release 1.2, which are routed again whole: 34 snapshot
-  bits and updates, the write index and enable (8), 21 AHB input nets, the
-  old D nets of ``irq_q`` and ``hrdata[5:4]`` (3), about 22 hclk leaves,
-  the nets ahead of the two new buffers and the chain net at the insertion.
-  The reset nets of the start flops on those nets come off too, 256 nets in
-  all. The bound was first set at 400, for those nets, the nets around a
-  pin without access (89 in the trials) and the repair's nets (52 in two
-  rounds). The trial's layout read 534, since the router also takes apart
-  and routes again nets beside the ones that it routes, so the bound was
-  raised to 600 before the release run's sign-off, with about 10% over the
-  trial's figure.
+not zero. ``irq_status_q`` and ``irq_enable_q`` have six bits with the same
+write, clear and read rules, and ``irq_q`` takes the OR over all six enabled
+bits.
