@@ -606,3 +606,46 @@ pipeline.
        change to lpm_regs (``link 0 reset 1 times, expected 2``) in ``make
        bench-probes-bad``.
      - Passes on the RTL.
+
+Scheduler pipeline review
+-------------------------
+
+The scheduler's release 1.4 pipeline (pick stage, two-entry descriptor
+queue, fetch fronts, the take check on N and the order check) was reviewed
+from the requirements, the plan, the specification's Scheduling, Scoreboard,
+Ingress and stream map sections and the RTL, with the scheduler read whole
+beside the scoreboard, core, descriptor store and arbiter. Rewinds, freed
+space, the follow path, exhaustion, a map change, a link going down and the
+wait bound were traced cycle by cycle and run on scratch copies of the
+bench with extra monitors and NAK, lost-ACK and retrain stress. No fault of
+the RTL was found. The timing of the new take, cancel and grant paths, the
+transmitter, FIFOs and receivers, and netlist simulation were not part of
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 27 22 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - The reference model fails a replayed frame that starts at the PHY
+       after the packet 32 places later has taken its descriptor, although
+       the frame was read whole before its space was freed and its words
+       are right. The check returns before it compares the words, so it
+       could also hide a real error.
+     - low (bench)
+     - None yet. The model should compare the words first and judge reuse
+       against the read, or allow for the transmit FIFO's drain.
+     - A scratch stress run with retry limit 1 and retrains under load
+       (seeds 3, 12, 13 and 14). No run of the bench reaches the case.
+     - Listed.
+   * - For one cycle after a rewind of a stream whose fetch front equals
+       N, a stale front can be picked, fetched and dropped, which delays
+       the replay by 5 to 8 core cycles.
+     - low
+     - None. Order and content are kept.
+     - Reasoning only.
+     - Listed.
