@@ -31,6 +31,7 @@ module lpm_far_end #(
   // Variables:
   // - full_rate_capable [1], reply_at_full_rate [1], reply_at_half_rate [1]
   // - ack_hold [0]: holds the protocol's ACKs and NAKs, which coalesce meanwhile
+  // - stream_hold [0]: as ack_hold, for the streams whose bits are set
   // - scramble [1]: set with LINK_CFG.scramble, taken at the end of each training
   // - repeat_naks [0]: 1 schedules a NAK for every gap or bad frame, 0 only the first per expected number
   // - message_gap [1]: K28.5 symbols after each ACK or NAK frame
@@ -44,6 +45,7 @@ module lpm_far_end #(
   bit          reply_at_full_rate = 1'b1;
   bit          reply_at_half_rate = 1'b1;
   bit          ack_hold = 1'b0;
+  logic [7:0]  stream_hold = 8'h00;
   bit          scramble = 1'b1;
   bit          repeat_naks = 1'b0;
   int unsigned message_gap = 1;
@@ -477,7 +479,7 @@ module lpm_far_end #(
   function automatic bit next_pending(output message_t message);
     for (int step = 0; step < 8; step++) begin
       int unsigned stream = (round_robin + step) % 8;
-      if (pending_valid[stream]) begin
+      if (pending_valid[stream] && !stream_hold[stream]) begin
         message = pending[stream];
         pending_valid[stream] = 1'b0;
         round_robin = (stream + 1) % 8;

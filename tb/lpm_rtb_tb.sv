@@ -3735,6 +3735,76 @@ module lpm_rtb_tb;
     wait_ns(2_000.0);
   endtask
 
+  // One packet of a stream is left unanswered while the scheduler reads
+  // long packets of two other streams of its link back to back. The timer
+  // must keep counting through those reads, so the replay follows the
+  // packet's frame by the timeout, the long packet being read at the
+  // expiry and a full transmit FIFO. One more long frame is allowed as
+  // margin for the read and take pipelines.
+  localparam real TIMER_LONG_FRAME_NS = 1_710.0;   // 64 words, 128 clk_ftx cycles
+
+  task automatic busy_link_timer_case(int link, int stream, int timeout_cycles, int others[2]);
+    logic [7:0] base;
+    logic [7:0] seqs[$];
+    string      seen;
+    realtime    mark;
+    realtime    start;
+    realtime    first_start;
+    realtime    replay_start;
+    real        timeout_ns;
+    real        latest;
+    int         timeouts_before;
+    string      label;
+    label = $sformatf("timeout %0d cycles, stream %0d unanswered behind 64-word packets of streams %0d and %0d",
+                      timeout_cycles, stream, others[0], others[1]);
+    timeout_ns = real'(timeout_cycles) * core_period;
+    latest = timeout_ns + 2.0 * TIMER_LONG_FRAME_NS + TIMER_FIFO_SPAN_NS + TIMER_REPLAY_LATE_NS;
+
+    set_replay(timeout_cycles, 15);
+    read_counter(REG_TIMEOUTS, link, timeouts_before);
+    if (link == 0) u_far0.stream_hold[stream] = 1'b1;
+    else u_far1.stream_hold[stream] = 1'b1;
+    base = model.next_seq[stream];
+    mark = $realtime;
+    offers.push_back(make_offer(stream, 2));
+    for (int i = 0; i < 24; i++) offers.push_back(make_offer(others[i % 2], 64));
+
+    start = $realtime;
+    seen = frames_after(link, stream, mark, seqs);
+    while (seqs.size() < 2 && $realtime - start < 60_000.0) begin
+      wait_ns(50.0);
+      seen = frames_after(link, stream, mark, seqs);
+    end
+    if (seqs.size() < 2) begin
+      fail($sformatf("%s: no replay within 60 us, frames%s", label, seen));
+    end else begin
+      first_start = 0.0;
+      replay_start = 0.0;
+      foreach (frame_log[link][i]) begin
+        if (frame_log[link][i].stream == stream && frame_log[link][i].start_time > mark) begin
+          if (first_start == 0.0) first_start = frame_log[link][i].start_time;
+          else if (replay_start == 0.0) replay_start = frame_log[link][i].start_time;
+        end
+      end
+      note($sformatf("%s: replay of %02x starts %0.1f ns after its first frame", label, seqs[1],
+                     replay_start - first_start));
+      if (seqs[0] != base || seqs[1] != base) fail($sformatf("%s: frames%s, expected %02x twice", label, seen, base));
+      if (replay_start - first_start > latest) begin
+        fail($sformatf("%s: replay of %02x started %0.1f ns after its first frame, later than %0.1f ns (the timeout of %0.1f ns, two long frames and %0.1f ns)",
+                       label, base, replay_start - first_start, latest, timeout_ns,
+                       TIMER_FIFO_SPAN_NS + TIMER_REPLAY_LATE_NS));
+      end
+    end
+    expect_register(link_register(REG_TIMEOUTS, link), 32'hFFFF, 32'(timeouts_before + 1), 2_000.0);
+
+    if (link == 0) u_far0.stream_hold[stream] = 1'b0;
+    else u_far1.stream_hold[stream] = 1'b0;
+    wait_delivered(80_000.0);
+    expect_settled(20_000.0);
+    set_replay(60_000, 8);
+    wait_ns(2_000.0);
+  endtask
+
   task automatic test_replay_timer();
     start_block();
     timer_case(0, 3, 300, '{64});
@@ -3742,6 +3812,7 @@ module lpm_rtb_tb;
     timer_case(1, 6, 900, '{64});
     timer_case(1, 6, 900, '{64, 64, 2});
     timer_case(0, 2, 520, '{2, 64});
+    busy_link_timer_case(0, 1, 300, '{2, 3});
   endtask
 
   // TEST: RATE_LOCK_LOSS
@@ -3897,6 +3968,8 @@ module lpm_rtb_tb;
       hold_replies(link, 1'b0);
       far_ack_hold(link, 1'b0);
     end
+    u_far0.stream_hold = 8'h00;
+    u_far1.stream_hold = 8'h00;
     u_far0.scramble = 1'b1;
     u_far1.scramble = 1'b1;
     u_far0.repeat_naks = 1'b0;
