@@ -1193,11 +1193,36 @@ module lpm_rtb_tb;
                    long_stream, short_stream));
   endtask
 
+  // Streams s and s + 2 of a link are brought to the same sequence number,
+  // and then every stream gets a 2-word packet in turn, so that both
+  // schedulers fetch every few cycles. A fetch that names the partner
+  // stream then finds a packet of the same number, which is either not yet
+  // committed or out of round-robin order, so the far-end checks or the
+  // wait bound catch it.
+  task automatic aligned_streams_case();
+    logic [7:0] distance;
+    int checked;
+    checked = fairness_checked;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s[1]) continue;
+      distance = model.next_seq[s + 2] - model.next_seq[s];
+      if (distance < 8'd128) send_packets(s, int'(distance), 2, 2);
+      else send_packets(s + 2, 256 - int'(distance), 2, 2);
+    end
+    wait_delivered(100_000.0);
+    for (int round = 0; round < 100; round++) begin
+      for (int s = 0; s < STREAMS; s++) send_packets(s, 1, 2, 2);
+    end
+    wait_delivered(100_000.0);
+    note($sformatf("aligned streams: wait bound checked on %0d frames", fairness_checked - checked));
+  endtask
+
   task automatic scheduler_queue_cases();
     two_word_workload();
     drain(200_000.0);
     passed_over_wait(0, 1);
     passed_over_wait(5, 4);
+    aligned_streams_case();
     auto_traffic = 1'b1;
   endtask
 
