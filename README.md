@@ -24,40 +24,29 @@ per tile (lpm_rtb_routing.png) of the same layout.*
 
 ## Status
 
-Release 1.3 is release 1.2's layout with ECO 1, the lock-loss interrupt
-(IRQ_STATUS[5:4] and IRQ_ENABLE[5:4], interface, Registers), carried as a
-functional ECO on release 1.2's routed database (specification, ECO 1).
-`make signoff` builds it and signs it off with `signoff/lpm_rtb_eco1.toml`.
-In run release-1.3 sign-off gave SIGNOFF PASS with 29 checks passed, the
-frozen check among them (lock, rebuilt, levels, faults and record not
-applicable), and every own check of the make passed; its figures are under
-Release 1.3 below. That run was not one make from an empty build: release
-1.2's layout came from `make eco` at b8a1275 in the same clone, and the
-ECO's last repair round was resumed by hand after the make had stopped on
-an antenna fault that its third round left (runs record release-1.3). That
-miss is the row of signoff/pending. The table below gives release 1.2's
-figures, on which the ECO's start rests; release-1.3's are in its own
-section.
+Release 1.4 repairs seven faults of release 1.3's RTL and lays the repaired
+RTL out afresh with the flow and its ECO stage, since the scheduler's new
+pipeline, the new handshakes and ECO 1's logic (now part of `lpm_regs`) can
+not be carried as an ECO. `make signoff` builds it and signs it off with
+`signoff/lpm_rtb.toml`, with the RTL stop/restart run and the bench's probe
+and saturation cases among its own checks. The repairs are listed below and
+in the runs record (repairs-1.4); each has a bench run that failed on
+release 1.3's sources and passes now.
 
-Release 1.2. `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-edee48e with build/ empty (run release-1.2) built the flow, the ECO stage
-and the whole sign-off run in one make, with no stop. Sign-off gave SIGNOFF
-PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not
-applicable; the record written, not compared), and every own check of the
-make passed, clock-tree-check among them: clk_core insertion is 3.014 ns
-at ss_100C_1v60 against 3.5 ns (release 1.1: 4.412 ns), with 0.432 ns of
-spread. The make's final line is given in the runs record with its exit
-status. No target that the project checks is missed, and signoff/pending
-holds no row. Release 1.1 is aec32f5 (run release-1.1) and release 1.0 is
-117e64d (run closing-4). Every figure below is release-1.2's unless the
-row names another run.
+| fault of release 1.3 | now | bench run |
+|---|---|---|
+| a link reset turned a waiting ACK into ACK(stream 0, 0) | ACK FIFO entries have no reset | reset_ack (in the reset_link run) |
+| the rate was fixed at full when the first link trained | the rate stays open until each link has trained or used its full-rate attempts; a far end without full rate is never up at full rate | rate_late, rate_lock_loss, rate_late_capability (training run) |
+| trained and the capability crossed on separate bits | trained is taken after two aon cycles high | rate_skew (`make bench-probes`) |
+| short packets did not restart the idle count | every word reaches the idle count through a report handshake | idle_count (sleep run) |
+| two close CMD writes could start nothing | commands pass by request and acknowledge; a third write merges (interface, CMD) | command_pairs (ahb run), command_count (`make bench-probes`) |
+| the retransmit timer counted while its packet was read | it holds while its stream is read and restarts at the packet's end | replay_timer (replay run) |
+| 2-word packets ran at 667 words per 1,000 core cycles | the scheduler's two-entry descriptor queue takes a packet every 3 core cycles: 900 | workload (2-word phase) |
+| make signoff ran no stop/restart simulation on RTL | `make stop-restart` runs on the laid-out sources in `make signoff` | own check |
 
-The clk_core tree is now a branch-point tree with a wide rule on its upper
-nets in the flow's route (specification, Clock trees). Its first release
-run, release-1.2-a, failed sign-off on faults that the ECO stage made; the
-ECO stage was changed for each (runs record release-1.2-a and
-release-1.2-b), and release-1.2 ran that stage on a flow that repeated
-release-1.2-a's to the byte.
+The table below gives release 1.2's figures (run release-1.2; release
+1.3's are under Release 1.3) until a release-1.4 run replaces them; the
+layout of release 1.4 is open (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -89,7 +78,7 @@ release-1.2-a's to the byte.
 ## Closed
 
 - ECO 1, the lock-loss interrupt, as release 1.3 (run release-1.3):
-  sign-off of `signoff/lpm_rtb_eco1.toml` passed with its frozen check
+  sign-off of its configuration (now `eco/lpm_rtb_eco1.toml`) passed with its frozen check
   (cells_moved 0, cells_removed 0, cells_added 153 of 218, nets_rerouted
   585 of 600), equivalence register by register against the patched
   synthesis, and every own check of the make on the ECO's layout, the
@@ -164,31 +153,43 @@ release-1.2-a's to the byte.
 
 ## Open
 
-- Release 1.3 was not made by one `make signoff` from an empty build (row
-  of signoff/pending): release 1.2's layout came from `make eco` at b8a1275
-  in the same clone, and after the make stopped on one antenna net that the
-  ECO's third repair round left (0898d96), the repair was resumed by hand
-  from its database with the fixed script (727c236) before `make signoff`
-  ran the sign-off and the own checks (runs record release-1.3). The make's
-  length for release 1.3 is therefore not measured; the ECO took about 45
-  minutes and sign-off with the own checks about an hour.
-- ECO 1's router stops on a pin without access point (DRT-1231) on nets
-  that the ECO does not change (148 um from the nearest new cell in run
-  release-1.3, 1,219 um in the trials on the flow's own database). make
-  runs the ECO again with the wires taken off around each pin kept; the
-  cause in the router was not found (runs record eco1-trials).
-- ECO 1's nets_rerouted bound was 400 in the plan and was raised to 600
-  after the trial read 534; run release-1.3 read 585. The plan did not
-  count the nets that the router takes apart beside the ones it routes.
+- Release 1.4's layout and sign-off: see the runs record, release-1.4, for
+  how far the run got.
+- Weaknesses of the repairs, found by reasoning or review and not mended:
+  a link whose far end trains without full rate after full rate is chosen
+  keeps sending training words until the attempt's timeout; while the
+  rate is open, a link that trained and lost lock retries against the
+  full-rate limit; at IDLE_TIME below about 4 the report's lag of 5 to 9
+  aon cycles can let traffic with gaps near it reach a sleep request; a
+  fallback lowers `link_train` one aon cycle before the link reset, so a
+  transmitter can enter data mode at full rate for a moment with the link
+  not up; one stream per link with 2-word packets reaches about 838 words
+  per 1,000 core cycles, bound by the 32-packet window against the ACK
+  round trip; for one cycle after a rewind a stale fetch front can be
+  picked and dropped (5 to 8 core cycles of replay delay).
+- Bench: `reset_ack` aims its ACKs at the link reset four clk_aon edges
+  after the CMD write and fails its first round if the sequencer's timing
+  moves; `command_count` covers CMD.retrain and not the wake pending bit;
+  the model's descriptor-reuse check fails a replayed frame that starts
+  after its descriptor was reused although the frame was read whole before
+  (seen only in a scratch stress run, and it returns before comparing the
+  words). `rate_skew` and `command_count` reach inside the design, so they
+  run on a copy of the bench (`make bench-probes`) and not in sign-off's
+  bench, gate simulation or mutants.
+- Mutant 110 (the activity request without reset) survives: it moves the
+  report handshake by one clk_aon cycle after por_n, and the sleep request
+  stays inside the window that the specification gives (runs record,
+  repairs-1.4).
 - The lock-loss count saturated at 0xFFFF is tested only by `make
-  eco1-saturation`, on a copy of the bench that sets the counter by a
+  lock-loss-saturation`, on a copy of the bench that sets the counter by a
   force, since the sign-off bench may not reach inside the design and a
   link reset clears the count long before 65,535 losses. The interface's
   windows where bit 4 + L is not set (clk_bcr stopping within four cycles
   of the count, a link reset within 0.42 us of it) are stated, not tested.
-- In run release-1.3 sign-off's lock check was not applicable, since the
-  clone stood where no lock folder is beside it; `signoff lock` passes in
-  the checkout, and CI runs it.
+- Release 1.3 was not made by one `make signoff` from an empty build, and
+  its ECO scripts (eco/, at 20aae97) are kept outside the build and CI:
+  its router stop on a pin without access point (DRT-1231) was never
+  explained (runs record eco1-trials and release-1.3).
 - The worst setup path of release 1.3 is the ECO's read path, haddr[2] to
   hrdata[4], at +0.313 ns (ss, func).
 - clk_ftx's spread is 0.542 ns at ss on sign-off's extraction of run
@@ -249,22 +250,18 @@ release-1.2-a's to the byte.
 
 ## Release 1.3
 
-Release 1.3 is release 1.2's layout (rebuilt by `make eco` at b8a1275, whose ECO
-stage read figure for figure as run release-1.2's) with ECO 1, made by the scripts of
-727c236 and signed off in run release-1.3. The patches of eco/ apply to a
-copy of release 1.2's sources in `build/eco1/src`; rtl/, tb/, model/,
-constraints/ and flow/ are release 1.2's, and `make eco` still builds
-release 1.2's layout alone. The ECO adds 169 cells (146 of the plan, two
-buffers for the new flops' reset and scan_en, four buffers and a repeater
-from its repair, and 16 diodes), joins hclk chain 20 (326 to 362 flops)
-and 22 hclk leaves, and moves no start cell.
+Release 1.3 is release 1.2's layout (rebuilt by `make eco` at b8a1275) with
+ECO 1, made by the scripts of 727c236 and signed off in run release-1.3.
+Its make, scripts and configuration are those of 20aae97 (eco/). The ECO
+added 169 cells (146 of the plan, two buffers for the new flops' reset and
+scan_en, four buffers and a repeater from its repair, and 16 diodes),
+joined hclk chain 20 (326 to 362 flops) and 22 hclk leaves, and moved no
+start cell.
 
 <img src="runs/lpm_rtb_eco1_cells.png" width="600" alt="The new cells of ECO 1 and their wires, run release-1.3">
 
-*Run release-1.3 (`make eco1-picture`): the ECO's 169 cells in red with
-the wires of their 245 nets, the registers block in blue. The read decode
-sits by the AHB inputs at the west edge; the previous counts, status and
-enable bits sit beside the snapshot and slave registers.*
+*Run release-1.3 (`make eco1-picture` at 20aae97): the ECO's 169 cells in
+red with the wires of their 245 nets, the registers block in blue.*
 
 The frozen check against release 1.2's final database, with the targets of
 the ECO configuration (specification, ECO 1, Targets):
@@ -304,7 +301,7 @@ the haddr[2] input net; release 1.2's worst, pkt_valid to pkt_ready
 (+0.370 ns), is the next. No target of release 1.2 is missed. runs/signoff.csv holds both configurations' figures:
 the rows named lpm_rtb are run release-1.2's (`signoff/lpm_rtb.toml`), and
 the rows named lpm_rtb_eco1 are run release-1.3's
-(`signoff/lpm_rtb_eco1.toml`), so the record check of each configuration
+(`eco/lpm_rtb_eco1.toml`), so the record check of each configuration
 compares its own run.
 
 ## Release 1.2
@@ -386,41 +383,34 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff lock`, the open-net reading's two cases, then `signoff run signoff/lpm_rtb.toml --only
-lock,design,bench,mutants,coverage` and, on ECO 1's patched sources
-(`make eco1-src`), `signoff run signoff/lpm_rtb_eco1.toml --only
-lock,design,bench`, beside the flow through placement, then `signoff run
---early` on the placed database, the floorplan and scan check and its bad
-case side by side. `.ci/run` in a fresh clone of 117e64d with the CI change
-of d20138c passed in 19 minutes 32 seconds with an empty HOME, and in 25
-minutes 32 seconds beside a detailed route, against the 20 minutes that CI
-aims at. With ECO 1's checks, `.ci/run` in a fresh clone of 364dbf0 with
-an empty HOME passed in 11 minutes 49 seconds on this session's machine;
-the ECO configuration's three checks took 25 seconds of it, beside the
-placement.
+It runs `signoff lock`, the open-net reading's two cases, then `signoff run
+signoff/lpm_rtb.toml --only lock,design,bench,mutants,coverage` beside the
+flow through placement, then `signoff run --early` on the placed database,
+the floorplan and scan check and its bad case side by side. `.ci/run` in a
+fresh clone of 117e64d with the CI change of d20138c passed in 19 minutes
+32 seconds with an empty HOME, and in 25 minutes 32 seconds beside a
+detailed route, against the 20 minutes that CI aims at.
 
-`make signoff` signs off release 1.3. It builds release 1.2's layout (the
-flow to GDS and the ECO stage on the routed database, `make eco`, in
-`build/lpm_rtb/eco`), applies ECO 1 to it (`make eco1`, in
-`build/eco1/layout`), runs the whole `signoff run signoff/lpm_rtb_eco1.toml`
-on ECO 1's layout, the project's own checks on it and the hand-off views
-with their checks, and fails unless every step passes and the verdict is
-SIGNOFF PASS. `make signoff-1.2` signs off release 1.2's layout alone with
-`signoff/lpm_rtb.toml` and release 1.2's own checks, as run release-1.2 did;
-release 1.2's sources are unchanged, and `make eco` alone rebuilds its
-layout. In run release-1.2, on 8 threads, the flow took 2 hours 22 minutes
-(detailed routing 1 hour 31 minutes), the ECO stage 1 hour 48 minutes with
-five detailed routes, and the sign-off run 46 minutes (44 of them in DRC),
-beside the own checks; the timed stop/restart check, which starts once
-sign-off's extraction is written, took about 26 minutes and ended 15
-minutes after sign-off, so the make took 1 hour 2 minutes after the ECO
-stage. The block is flat, so there is no hierarchy to time flat.
+`make signoff` builds the layout (the flow to GDS and the ECO stage on the
+routed database, `make eco`, in `build/lpm_rtb/eco`), runs the whole
+`signoff run signoff/lpm_rtb.toml` on it, the project's own checks and the
+hand-off views with their checks, and fails unless every step passes and
+the verdict is SIGNOFF PASS. Synthesis follows the file list of
+design.json and the files, not the bench's part of design.json. ECO 1's
+scripts, patches and configuration stay in eco/ outside the build and CI;
+they run at 20aae97, where `make signoff` built release 1.3. In run
+release-1.2, on 8 threads, the flow took 2 hours 22 minutes, the ECO stage
+1 hour 48 minutes with five detailed routes, and the sign-off run with the
+own checks 1 hour 2 minutes after it. The block is flat, so there is no
+hierarchy to time flat.
 
 Other targets:
 
 | target | what |
 |---|---|
-| `make bench` | the eleven bench runs of release 1.2 in Verilator (the ECO configuration's twelve, with `test=lock_irq`, run in sign-off's `bench`) |
+| `make bench` | the twelve runs of design.json in Verilator, as sign-off's `bench` runs them (a run may chain tests, e.g. `test=replay,replay_timer`) |
+| `make bench-probes`, `make bench-probes-bad` | rate_skew and command_count, which reach inside the design, on a copy of the bench, and each failing on its old fault |
+| `make lock-loss-saturation`, `make lock-loss-saturation-bad` | the lock-loss count saturated at 0xFFFF on a copy of the bench that sets the counter by a force, and the case failing on an event that rises again |
 | `make bench-depths` | the workload at FIFO depths 8 and 32 |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, one database per stage in `build/lpm_rtb/results` |
@@ -431,15 +421,11 @@ Other targets:
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of the final netlist, and the check failing on two faulty netlists |
 | `make stop-restart`, `make stop-restart-netlist`, `make stop-restart-bad` | ten sleep/wake cycles under traffic on the RTL and the final netlist, and the check failing on a glitching gate, a lost packet and a core clock left running in sleep |
 | `make -j2 stop-restart-sdf`, `make -j2 stop-restart-sdf-bad` | ten sleep/wake cycles on the final netlist with the layout's delays at ss and ff (Icarus, SDF from sign-off's extraction), and the check failing on an AND gate for the core gate and on its enable tied high |
-| `make bench-bad` | the bench failing on a stuck lock-loss count bit, on a pick bit that breaks the round-robin wait bound and on a core gate enable stuck at 1 |
+| `make bench-bad` | the bench failing on a stuck lock-loss count bit, on a scheduler stream bit that breaks the round-robin wait bound, on a core gate enable stuck at 1 or set by the aon reset, and on a receiver without reset |
 | `make xstate`, `make xstate-netlist`, `make xstate-bad` | the four-state Icarus run, and the check failing on an undriven output |
 | `make clock-tree-check`, `make clock-tree-check-bad` | insertion and skew by mode and corner from the final layout with sign-off's extraction of each corner, and the check failing on a delayed macro clock |
 | `make power-activity`, `make idle-power`, `make idle-power-bad` | the bench's activity on the final netlist, idle against full-load standard-cell power at ss_100C_1v60 (the target) and tt_025C_1v80, and the check failing on full-load activity given as idle |
 | `make picture` | the pictures in `runs/` (layout, clock trees, routed wire per tile) from the ECO stage's database |
-| `make eco1-src`, `make eco1-synth`, `make eco1` | ECO 1: the patched sources in `build/eco1/src`, their synthesis by the flow, and the ECO on release 1.2's layout with fill, final report and GDS in `build/eco1/layout/results` |
-| `make eco1-check-floorplan`, `make eco1-fill-check`, `make eco1-fill-check-bad` | the floorplan and scan check on ECO 1's layout, and release 1.2's fill kept outside the runs of sites with a new cell, with its bad case |
-| `make eco1-saturation`, `make eco1-saturation-bad` | the lock-loss count saturated at 0xFFFF on a copy of the ECO bench that sets the counter by a force, and the case failing on an event that rises again |
-| `make eco1-picture` | the ECO's cells and wires on the layout (`build/eco1/pictures/eco1_cells.png`) |
 | `make check-spef-opens` | the ECO stage's open-net reading (flow/spef_opens.py) on a joined and an open hand-written SPEF; CI runs it |
 
 The SDC sets no clock-path transition limit, so no clock-path slew script of
