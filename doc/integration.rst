@@ -11,18 +11,17 @@ budgets are those of the block's SDC. clk_core insertion, which missed its
 lpm_rtb*, sections release-1.2 and tree-trials). The ports and registers are specified in the *lpm_rtb
 interface* document, and the behaviour in the *lpm_rtb specification*.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is release 1.2's layout with ECO 1, which adds IRQ_STATUS[5:4]
-and IRQ_ENABLE[5:4]: bit 4 + L reports a lock loss that link L's receiver
-counted (interface, Registers). Ports, pins, outline, clocks, modes and
-every other register are as in release 1.2. Software that writes ones to
-the reserved bits of IRQ_ENABLE now also enables the lock-loss interrupts.
-Its views are built into ``build/eco1/views`` by ``make signoff``, or alone
-by ``make views VIEWS_DB=build/eco1/layout/results/6_final.odb
-VIEWS_DIR=build/eco1/views`` once ``make eco1`` has run. In run release-1.3
-they were built and their checks passed on the ECO's layout.
+Release 1.4 is a new layout of the repaired RTL, with ECO 1's lock-loss
+interrupt (IRQ_STATUS[5:4] and IRQ_ENABLE[5:4]) part of it. Ports, pins,
+outline, clocks, modes and registers are as in release 1.3. Two rules of
+the interface are new to integrators: ``seq_wake`` must be held high for at
+least 1 us, and a CMD write made while the same command is still in
+transfer waits behind it (interface, Registers, CMD). The clock and chain
+figures below are from earlier runs, as each names, until run release-1.4
+gives its own (*Runs of lpm_rtb*, release-1.4).
 
 Views
 -----
@@ -404,12 +403,6 @@ in run closing-4:
    * - 23
      - aon
      - clk_aon
-
-Release 1.3 (ECO 1) adds 36 hclk flops to chain 20, which grows from 326 to
-362 flops. The new flops sit in the chain after
-``u_regs.g_link_snapshot[0].u_bcr_snapshot.snapshot[14]``, and the chain's
-ends and the other 23 chains are as before. The scan-shift check and the
-views of the ECO layout read the chains from its netlist.
 
 In shift mode every one of the six clock pins must carry the 50 ns test
 clock, since no chain crosses a domain and no lockup latch is placed between
