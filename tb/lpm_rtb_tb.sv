@@ -3837,7 +3837,19 @@ module lpm_rtb_tb;
     timer_case(1, 6, 900, '{64});
     timer_case(1, 6, 900, '{64, 64, 2});
     timer_case(0, 2, 520, '{2, 64});
-    busy_link_timer_case(0, 1, 300, '{2, 3});
+    // Every stream in turn, behind two other streams of its link
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int others[2];
+      int count;
+      count = 0;
+      for (int other = (stream / 4) * 4; other < (stream / 4) * 4 + 4 && count < 2; other++) begin
+        if (other != stream) begin
+          others[count] = other;
+          count++;
+        end
+      end
+      busy_link_timer_case(stream / 4, stream, 300, others);
+    end
   endtask
 
   // TEST: RATE_LOCK_LOSS
