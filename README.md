@@ -44,9 +44,10 @@ release 1.3's sources and passes now.
 | 2-word packets ran at 667 words per 1,000 core cycles | the scheduler's two-entry descriptor queue takes a packet every 3 core cycles: 900 | workload (2-word phase) |
 | make signoff ran no stop/restart simulation on RTL | `make stop-restart` runs on the laid-out sources in `make signoff` | own check |
 
-The table below gives release 1.2's figures (run release-1.2; release
-1.3's are under Release 1.3) until a release-1.4 run replaces them; the
-layout of release 1.4 is open (see Open).
+Run release-1.4 gave SIGNOFF FAIL on antenna, electrical and goals (see
+Open and signoff/pending); runs/signoff.csv holds its figures. The table
+below gives release 1.2's figures (run release-1.2; release 1.3's are under
+Release 1.3).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -153,8 +154,15 @@ layout of release 1.4 is open (see Open).
 
 ## Open
 
-- Release 1.4's layout and sign-off: see the runs record, release-1.4, for
-  how far the run got.
+- Release 1.4 is not signed off. Run release-1.4 (`make signoff
+  SIGNOFF_FLAGS=--record` at ec27f03 after `make eco`) gave SIGNOFF FAIL:
+  26 checks passed (setup +0.185 ns, hold +0.056 ns, crossings 15 of 15,
+  DRC, LVS, routing, bench, gatesim, mutants, coverage), and antenna (2
+  nets), electrical (2 SRAM input pins 0.2 and 2 ps over the 0.04 ns slew
+  limit at ss) and goals (die area 6,558,200 um2 against 6,520,000, the
+  outline grown with the larger synthesis) failed. Every own check of the
+  make passed, the RTL stop/restart run among them. The four rows of
+  signoff/pending give each miss; none was mended in this session.
 - Weaknesses of the repairs, found by reasoning or review and not mended:
   a link whose far end trains without full rate after full rate is chosen
   keeps sending training words until the attempt's timeout; while the
