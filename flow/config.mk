@@ -43,9 +43,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-export CORE_UTILIZATION = 45
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 10
+# The outline was fixed at RTL freeze: 417,211 um2 of cells and 2,467,020 um2
+# of macros at 45% in a 3:2 core, with a 10 um margin. Later RTL repairs are
+# laid out in the same outline, at a little over 45%.
+export DIE_AREA = 0 0 3120.585 2087.16
+export CORE_AREA = 10 10 3110.585 2077.16
 
 # The wire-load repair that floorplan runs by default spends minutes on nets
 # that placement buffers anyway, so it only strips the synthesis buffers.

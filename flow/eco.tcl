@@ -707,9 +707,11 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # ANTENNAS OF THE LAST ROUTE
-# The last route is always followed by an antenna check
+# The last route is always followed by an antenna check. Each route of new
+# diodes moves wires of nearby nets, and in run release-1.4 two rounds went
+# from 4 nets to 5 and then 2, so up to four rounds are run.
 set antennas [check_antennas]
-for {set round 1} {$antennas && $round <= 2} {incr round} {
+for {set round 1} {$antennas && $round <= 4} {incr round} {
     eco_snapshot
     repair_antennas -iterations 1 -ratio_margin 10
     if {![eco_place_and_unroute]} break

@@ -28,8 +28,7 @@ set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
 # CHANNELS
-# The core comes from CORE_UTILIZATION over the synthesized area, so the centre
-# gap takes up what the fixed channels leave of its width.
+# The centre gap takes up what the fixed channels leave of the core's width.
 set pair_gap 60.0                          ;# between lo and hi of a bank pair
 set centre_gap 200.0                       ;# between the west and east pairs of a row
 set side_channel_min 30.0                  ;# west and east core edges

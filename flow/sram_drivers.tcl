@@ -62,7 +62,7 @@ set power [$block findNet VPWR]
 set ground [$block findNet VGND]
 
 set count 0
-set farthest 0.0
+set chains {}
 foreach inst [$block getInsts] {
     if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
@@ -87,35 +87,56 @@ foreach inst [$block getInsts] {
             lappend stages $cell
         }
         $iterm connect $input
-
-        # The last stage goes nearest the pin and each earlier one nearest the next
-        set target [list $pin_x $pin_y]
-        foreach cell [lreverse $stages] {
-            set spot [take_spot [[$cell getMaster] getWidth] {*}$target $search]
-            if {$spot eq ""} {
-                utl::error FLW 921 "no room for [$cell getName] near [$inst getName]"
-            }
-            lassign $spot cost x y orient center_x center_y
-            if {$cell eq [lindex $stages end]} {
-                set farthest [expr {max($farthest, double($cost) / $dbu)}]
-            }
-            set target [list $center_x $center_y]
-            $cell setOrient $orient
-            $cell setLocation $x $y
-            $cell setPlacementStatus FIRM
-            # Global connection skips dont_touch cells, so the supplies are joined here
-            foreach {pin_name supply} [list VPWR $power VPB $power VGND $ground VNB $ground] {
-                [$cell findITerm $pin_name] connect $supply
-            }
-        }
-        foreach cell $stages {
-            [[$cell findITerm Y] getNet] setDoNotTouch 1
-        }
-        foreach cell [lrange $stages 1 end] {
-            $cell setDoNotTouch 1
-        }
-
+        lappend chains [list $inst $pin_x $pin_y $stages]
         incr count
+    }
+}
+
+# Place one stage of every chain at a time, the last stages first and each
+# nearest its pin. In run release-1.4, placed a chain at a time, the earlier
+# stages of a pin took the rows beside the next pins, whose last stages then
+# sat up to 22.3 um off and read 40.4 ps at ss_100C_1v60.
+proc place_stage {cell target_x target_y search} {
+    set spot [take_spot [[$cell getMaster] getWidth] $target_x $target_y $search]
+    if {$spot eq ""} {
+        utl::error FLW 921 "no room for [$cell getName]"
+    }
+    lassign $spot cost x y orient center_x center_y
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    return [list $cost $center_x $center_y]
+}
+
+set farthest 0.0
+set targets {}
+foreach chain $chains {
+    lassign $chain inst pin_x pin_y stages
+    lassign [place_stage [lindex $stages end] $pin_x $pin_y $search] cost center_x center_y
+    set farthest [expr {max($farthest, double($cost) / $dbu)}]
+    lappend targets [list $center_x $center_y]
+}
+for {set stage 2} {$stage >= 0} {incr stage -1} {
+    set next_targets {}
+    foreach chain $chains target $targets {
+        set cell [lindex $chain 3 $stage]
+        lassign [place_stage $cell {*}$target $search] cost center_x center_y
+        lappend next_targets [list $center_x $center_y]
+    }
+    set targets $next_targets
+}
+
+# Global connection skips dont_touch cells, so the supplies are joined here
+foreach chain $chains {
+    set stages [lindex $chain 3]
+    foreach cell $stages {
+        foreach {pin_name supply} [list VPWR $power VPB $power VGND $ground VNB $ground] {
+            [$cell findITerm $pin_name] connect $supply
+        }
+        [[$cell findITerm Y] getNet] setDoNotTouch 1
+    }
+    foreach cell [lrange $stages 1 end] {
+        $cell setDoNotTouch 1
     }
 }
 utl::info FLW 922 [format "%d SRAM pin drivers, the farthest last stage %.1f um from its pin" $count $farthest]
