@@ -1182,7 +1182,9 @@ The RTL was frozen at commit f3ad0a1, the RTL of the routed run. An RTL change
 after it needs a reason from a report, a review or a failing test, named in
 its commit message. At freeze the synthesized standard-cell area is
 417,211 um2, which with the 2,467,020 um2 of macros at 45% gives a core of
-6,400,714 um2 and a 3:2 die of 3,120.6 x 2,087.2 um (6,513,160 um2).
+6,400,714 um2 and a 3:2 die of 3,120.6 x 2,087.2 um (6,513,160 um2). The
+outline stays as fixed at freeze. Release 1.4's repaired RTL synthesizes to
+437,306 um2 of cells, which fill the same core to 45.38%.
 
 ECO 1: lock-loss interrupt
 --------------------------
