@@ -172,9 +172,18 @@ proc eco_place_and_unroute {} {
     set tile [expr {20 * $dbu}]
     set fresh 0
     set locked {}
+    set firm {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
+        # A fixed driver that repair resized is legalized too, and fixed
+        # again after it. In run release-1.4-b a read data driver grown from
+        # buf_8 to buf_12 in place overlapped a tap cell (DPL-0033).
+        if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $::eco_masters $name]
+            && [dict get $::eco_masters $name] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+            lappend firm $inst
+        }
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
         if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -186,6 +195,9 @@ proc eco_place_and_unroute {} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
     }
     check_placement -verbose
 
