@@ -36,6 +36,7 @@ module lpm_core
   output logic                   sleep_abort,
   output logic                   activity_request,
   output logic                   activity_report,
+  output logic                   activity_word,
   input  logic                   activity_acknowledge_async,
 
   // SETTINGS AND STATUS
@@ -141,6 +142,7 @@ module lpm_core
     .held                (ingress_held),
     .activity_request    (activity_request),
     .activity_report     (activity_report),
+    .activity_word       (activity_word),
     .activity_acknowledge_async (activity_acknowledge_async),
     .write_valid         (write_valid),
     .write_address       (write_address),

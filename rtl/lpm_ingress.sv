@@ -21,6 +21,7 @@ module lpm_ingress
   // ACTIVITY REPORT TO THE SEQUENCER
   output logic                      activity_request, // toggles with each new report
   output logic                      activity_report,  // a word taken or a packet open since the last report
+  output logic                      activity_word,    // a word taken that no report has carried yet (level)
   input  logic                      activity_acknowledge_async,
 
   // BUFFER AND DESCRIPTOR WRITES (registered by their stores)
@@ -395,7 +396,11 @@ module lpm_ingress
   // A short packet can start and end between two clk_aon edges, so each
   // word taken is kept until a report has carried it to the sequencer. The
   // report register changes only after the previous report is acknowledged,
-  // so the sequencer reads it as qualified data.
+  // so the sequencer reads it as qualified data. A report is loaded only
+  // every two to three aon cycles, so the kept flag also crosses alone as a
+  // level (activity_word): the sequencer sees a word after its own two-flop
+  // delay, and a flag cleared by a load before an aon edge took it is in
+  // the report of that load, which crosses in the same two aon edges.
   logic activity_q;                     // words taken since the last report
   logic activity_request_q;
   logic activity_report_q;
@@ -427,6 +432,7 @@ module lpm_ingress
 
   assign activity_request = activity_request_q;
   assign activity_report = activity_report_q;
+  assign activity_word = activity_q;
 
   // FOLLOW INFORMATION
   always_ff @(posedge clk or negedge rst_n) begin

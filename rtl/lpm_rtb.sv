@@ -77,6 +77,7 @@ module lpm_rtb
   logic       sleep_abort;
   logic       activity_request;
   logic       activity_report;
+  logic       activity_word;
   logic       activity_acknowledge;
 
   // LINK STATUS
@@ -166,6 +167,7 @@ module lpm_rtb
     .sleep_abort       (sleep_abort),
     .activity_request  (activity_request),
     .activity_report   (activity_report),
+    .activity_word     (activity_word),
     .activity_acknowledge_async (activity_acknowledge),
     .settings          (core_settings),
     .status            (core_status)
@@ -209,6 +211,7 @@ module lpm_rtb
     .pkt_valid_async   (pkt_valid),
     .activity_request_async (activity_request),
     .activity_report_async (activity_report),
+    .activity_word_async (activity_word),
     .activity_acknowledge (activity_acknowledge),
     .seq_wake_async    (seq_wake),
     .seq_lock_async    (seq_lock),

@@ -10,6 +10,7 @@ module lpm_sequencer
   input  logic             pkt_valid_async,
   input  logic             activity_request_async,
   input  logic             activity_report_async,  // qualified by the request
+  input  logic             activity_word_async,    // a word not yet reported (level)
   input  logic             seq_wake_async,
   input  logic [LINKS-1:0] seq_lock_async,
   input  logic [LINKS-1:0] rx_locked_async,
@@ -76,6 +77,7 @@ module lpm_sequencer
   // SYNCHRONIZED INPUTS
   logic             pkt_valid_s;
   logic             activity_request_s;
+  logic             activity_word_s;
   logic             seq_wake_s;
   logic [LINKS-1:0] seq_lock_s;
   logic [LINKS-1:0] rx_locked_s;
@@ -86,11 +88,11 @@ module lpm_sequencer
   logic             command_wake_s;
   logic             command_retrain_s;
 
-  lpm_sync #(.WIDTH(3)) u_sync_ingress (
+  lpm_sync #(.WIDTH(4)) u_sync_ingress (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({pkt_valid_async, activity_request_async, seq_wake_async}),
-    .q     ({pkt_valid_s, activity_request_s, seq_wake_s})
+    .d     ({pkt_valid_async, activity_request_async, activity_word_async, seq_wake_async}),
+    .q     ({pkt_valid_s, activity_request_s, activity_word_s, seq_wake_s})
   );
 
   lpm_sync #(.WIDTH(4 * LINKS)) u_sync_link (
@@ -135,7 +137,10 @@ module lpm_sequencer
   logic active;
 
   assign activity_capture = activity_request_s != activity_acknowledge_q;
-  assign active = activity_capture ? activity_report_async : activity_seen_q;
+  // A word restarts the idle count within the two-flop delay of
+  // activity_word_s; the report keeps the count at zero while a packet is
+  // open and carries a word whose flag a load cleared before an aon edge.
+  assign active = activity_word_s || (activity_capture ? activity_report_async : activity_seen_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

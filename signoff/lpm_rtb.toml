@@ -51,6 +51,12 @@ reason = "pkt_valid wakes the sequencer while clk_core may be stopped; ingress t
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_ingress.activity_word"]
+to = ["u_sequencer.u_sync_ingress.meta_q"]
+reason = "a level set by each word that ingress takes and cleared when an activity report takes it; a pulse that no clk_aon edge samples is carried by that report, which crosses in the same two aon edges"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["g_link[*].u_link.u_ack_fifo.read_gray_q", "g_link[*].u_link.u_ack_fifo.read_pointer_q", "g_link[*].u_link.u_ack_fifo.write_gray_q", "g_link[*].u_link.u_ack_fifo.write_pointer_q", "g_link[*].u_link.u_tx_fifo.read_gray_q", "g_link[*].u_link.u_tx_fifo.read_pointer_q", "g_link[*].u_link.u_tx_fifo.write_gray_q", "g_link[*].u_link.u_tx_fifo.write_pointer_q"]
 reason = "Gray-coded pointers of the transmit and ACK FIFOs"
 
