@@ -1,14 +1,16 @@
 # CLOCK TREES BY SCRIPT
 # clk_core, the two clk_ftx gates and hclk get inverter trees built here from
 # the placed sinks. Every level is cut from the one below it by bisection
-# until each driver's estimated load is under that level's limit, so every
-# sink sits behind the same number of stages. The tree builder keeps only the
+# until each driver's estimated load is under that level's limit, and each
+# leaf group's half-perimeter under leaf_span, so every sink sits behind the
+# same number of stages. The tree builder keeps only the
 # small port-driven clocks (flow/clock_prepare.tcl lists them).
 
 namespace eval ::lpm_tree {
     variable wire_cap 0.00022    ;# pF/um at the slow corner's maximum RC
     variable flop_cap 0.0020     ;# pF, clock pin of a register
     variable macro_cap 0.0069    ;# pF, SRAM clock pin
+    variable leaf_span 200.0     ;# um, widest half-perimeter of a leaf group
     variable count 0
 }
 
@@ -104,10 +106,18 @@ proc ::lpm_tree::load {points} {
     return [expr {$total + $wire_cap * [wire_length $points]}]
 }
 
+proc ::lpm_tree::span {points} {
+    lassign [bbox $points] x0 y0 x1 y1
+    return [expr {($x1 - $x0) + ($y1 - $y0)}]
+}
+
 # Points are {x y cap payload alone}, x and y in um. A point marked alone
-# gets a group of its own.
-proc ::lpm_tree::bisect {points limit} {
-    if {[llength $points] <= 1 || [load $points] <= $limit} {
+# gets a group of its own. A group is cut further while its half-perimeter
+# is over span: the load limit counts a long wire's capacitance but not its
+# resistance, and a leaf of three registers 516 um apart met the load limit
+# with a slew of 288 ps at its far pin.
+proc ::lpm_tree::bisect {points limit {span 1e12}} {
+    if {[llength $points] <= 1 || ([load $points] <= $limit && [span $points] <= $span)} {
         return [list $points]
     }
     lassign [bbox $points] x0 y0 x1 y1
@@ -126,12 +136,13 @@ proc ::lpm_tree::bisect {points limit} {
             break
         }
     }
-    return [concat [bisect [lrange $sorted 0 $cut-1] $limit] [bisect [lrange $sorted $cut end] $limit]]
+    return [concat [bisect [lrange $sorted 0 $cut-1] $limit $span] [bisect [lrange $sorted $cut end] $limit $span]]
 }
 
 # Bisection leaves stray points in groups of their own. Each light group
-# joins its nearest neighbour while the pair stays within the limit.
-proc ::lpm_tree::merge {groups limit} {
+# joins its nearest neighbour while the pair stays within the limit and the
+# span.
+proc ::lpm_tree::merge {groups limit {span 1e12}} {
     set changed 1
     while {$changed} {
         set changed 0
@@ -149,7 +160,8 @@ proc ::lpm_tree::merge {groups limit} {
                 if {$other == $index} continue
                 lassign [centroid [lindex $groups $other]] ox oy
                 set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-                if {$distance < $best_distance && [load [concat $group [lindex $groups $other]]] <= $limit} {
+                set joined [concat $group [lindex $groups $other]]
+                if {$distance < $best_distance && [load $joined] <= $limit && [span $joined] <= $span} {
                     set best $other
                     set best_distance $distance
                 }
@@ -231,6 +243,7 @@ proc ::lpm_tree::collect_macros {} {
 proc ::lpm_tree::plan {sinks limits masters macro_master} {
     variable flop_cap
     variable macro_cap
+    variable leaf_span
     set db [ord::get_db]
     set points {}
     set macro_points {}
@@ -250,7 +263,8 @@ proc ::lpm_tree::plan {sinks limits masters macro_master} {
     while {1} {
         set limit [lindex $limits [expr {min($level, [llength $limits] - 1)}]]
         set master [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
-        set groups [merge [bisect $points $limit] $limit]
+        set span [expr {$level == 0 ? $leaf_span : 1e12}]
+        set groups [merge [bisect $points $limit $span] $limit $span]
         set planned {}
         set next {}
         foreach group $groups {
@@ -389,6 +403,7 @@ proc ::lpm_tree::partition {points count} {
 proc ::lpm_tree::plan_grouped {sinks grouping limits sized} {
     variable flop_cap
     variable macro_cap
+    variable leaf_span
     set db [ord::get_db]
     set points {}
     set macro_points {}
@@ -405,7 +420,9 @@ proc ::lpm_tree::plan_grouped {sinks grouping limits sized} {
     set levels {}
     for {set level 0} {$level <= 14} {incr level} {
         set limit [lindex $limits [expr {min($level, [llength $limits] - 1)}]]
-        if {$level == 0 || $grouping eq "bisect"} {
+        if {$level == 0} {
+            set groups [merge [bisect $points $limit $leaf_span] $limit $leaf_span]
+        } elseif {$grouping eq "bisect"} {
             set groups [merge [bisect $points $limit] $limit]
         } else {
             set groups {}
