@@ -602,19 +602,27 @@ as its last snapshot.
 Power states and the sequencer
 ------------------------------
 
-The sequencer runs on clk_aon and counts idle time. The core keeps every
-word that transfers, including the words of a packet dropped for space,
-until a report has carried it to the aon domain. A report says whether a
-word was accepted or a packet was open since the report before it. It
-passes through a request and acknowledge handshake that completes every
-three aon cycles, so a word reaches the idle count within six aon
-cycles of its acceptance. Ingress is idle in an aon cycle when ``pkt_valid``
-(synchronized into aon) is low and the last report holds no word and no
-open packet. When ingress has been idle for ``IDLE_TIME`` aon cycles and
-``CTRL.sleep_enable`` is 1, the sequencer asks the core to enter sleep. With
-sleep enabled and no traffic after a word, the request therefore follows
-that word after ``IDLE_TIME`` + 5 to ``IDLE_TIME`` + 9 aon cycles. The sequencer asks
-only while both links are up or failed.
+The sequencer runs on clk_aon and counts idle time. Each word that
+transfers, including the words of a packet dropped for space, sets a flag in
+the core domain that crosses into clk_aon on a two-flop synchronizer of its
+own, so the word restarts the idle count one to two aon cycles after it
+transfers. The core keeps the flag until an activity report has carried it
+to the aon domain. A report says whether a word was accepted or a packet was
+open since the report before it, and passes through a request and
+acknowledge handshake that completes every two to three aon cycles; a flag
+that a report takes before any aon edge has sampled it reaches the count
+with that report, in the same one to two aon cycles. Ingress is idle in an
+aon cycle when ``pkt_valid`` (synchronized into aon) is low, the
+synchronized flag is low and the last report holds no word and no open
+packet. When ingress has been idle for ``IDLE_TIME`` aon cycles and
+``CTRL.sleep_enable`` is 1, the sequencer asks the core to enter sleep. A
+word that transfers in the last one to two aon cycles before the count
+reaches ``IDLE_TIME`` can still be followed by the request, within the
+synchronizer's delay. Otherwise, with sleep enabled by the time the count
+could expire and no traffic after a word, the request follows that word,
+seen as the fall of ``pkt_ready``, after ``IDLE_TIME`` + 5 to ``IDLE_TIME``
++ 9 aon cycles, since the report that carries the word holds the count at
+zero until the next report. The sequencer asks only while both links are up or failed.
 
 The core then holds ``pkt_ready`` low at the next packet boundary and
 answers, on clk_core, go or abort. It answers go when every stored packet is

@@ -3451,6 +3451,83 @@ module lpm_rtb_tb;
     expect_ingress_counters(10_000.0);
   endtask
 
+  // TEST: IDLE_LAG
+  // Each word that transfers restarts the idle count within its own
+  // two-flop delay into clk_aon. With CTRL.sleep_enable 0 and ingress idle
+  // for longer than IDLE_TIME, one packet of 2 to 8 words transfers and CTRL
+  // is written 0x1 0.14 to 0.77 us after its last word. The packet is
+  // offered at eight phases over two clk_aon cycles, so that it meets every
+  // point of the activity report's period. The sleep request must follow
+  // the last word after IDLE_TIME + 5 to IDLE_TIME + 9 aon cycles, as after
+  // any word. A word that reached the count only with a later report let
+  // the idle count from before the packet, already past IDLE_TIME, raise
+  // the request 1.6 to 2.3 us after the packet.
+  localparam int IDLE_LAG_PHASES = 8;
+  localparam int IDLE_LAG_OFFSETS = 4;
+
+  task automatic test_idle_lag();
+    int      idle_time;
+    int      words;
+    int      trial;
+    real     phase;
+    real     offset;
+    real     delay;
+    real     earliest;
+    real     latest;
+    realtime enabled;
+
+    start_block();
+    set_replay(60_000, 8);
+    reg_write(REG_CTRL, 32'h0);
+    idle_time = 20;
+    reg_write(REG_IDLE_TIME, 32'(idle_time));
+    earliest = real'(idle_time + 5) * aon_period - 50.0;
+    latest = real'(idle_time + 9) * aon_period + 100.0;
+    trial = 0;
+    for (int p = 0; p < IDLE_LAG_PHASES; p++) begin
+      for (int o = 0; o < IDLE_LAG_OFFSETS; o++) begin
+        phase = real'(p) * 2.0 * aon_period / real'(IDLE_LAG_PHASES);
+        offset = 140.0 + real'(o) * 210.0;
+        words = 2 + (trial % 7);
+        // Ingress idle for longer than IDLE_TIME, with sleep off
+        wait_ns(real'(idle_time + 8) * aon_period);
+        @(posedge clk_aon);
+        wait_ns(phase);
+        offers.push_back(make_offer(trial % STREAMS, words));
+        wait_offers_taken(20_000.0);
+        wait_ns(last_word_time + offset - $realtime);
+        far_announce(0);
+        far_announce(1);
+        ready_falls = 0;
+        idle_watch = 1'b1;
+        reg_write(REG_CTRL, 32'h1);
+        enabled = $realtime;
+        while (ready_falls == 0 && $realtime - enabled < 100_000.0) wait_ns(50.0);
+        idle_watch = 1'b0;
+        delay = ready_fall_time - last_word_time;
+        if (ready_falls == 0) begin
+          fail($sformatf("no sleep request within 100 us of setting CTRL.sleep_enable, IDLE_TIME %0d", idle_time));
+        end else begin
+          note($sformatf("%0d words at phase %0.0f ns, CTRL %0.0f ns after the last word: sleep request %0.0f ns after it",
+                         words, phase, offset, delay));
+          if (delay < earliest || delay > latest) begin
+            fail($sformatf("%0d words at phase %0.0f ns of two aon cycles, CTRL.sleep_enable written %0.0f ns after the last word: sleep request %0.0f ns after that word, expected %0.0f to %0.0f ns (IDLE_TIME %0d + 5 to + 9 aon cycles)",
+                           words, phase, offset, delay, earliest, latest, idle_time));
+          end
+        end
+        wait_asleep(100_000.0);
+        reg_write(REG_CTRL, 32'h0);
+        reg_write(REG_CMD, CMD_WAKE);
+        wait_links_up(2'b11, 200_000.0);
+        trial++;
+      end
+    end
+
+    drain(100_000.0);
+    expect_settled(20_000.0);
+    expect_ingress_counters(10_000.0);
+  endtask
+
   // TEST: COMMAND_PAIRS
   // Two writes of one CMD bit with 0 to 31 reads of ID between them, so
   // 1 to 32 hclk cycles apart. Each write starts its command, so the pair
@@ -3958,7 +4035,7 @@ module lpm_rtb_tb;
   function automatic bit known_test(string name);
     return name inside {"workload", "latency", "replay", "sleep", "reset_por", "reset_link", "ahb", "training", "errors",
                         "space", "settings", "lock_irq", "rate_late", "idle_count", "command_pairs", "reset_ack",
-                        "replay_timer", "rate_lock_loss", "rate_late_capability"};
+                        "replay_timer", "rate_lock_loss", "rate_late_capability", "idle_lag"};
   endfunction
 
   // Puts back every knob that a test may change, so that the next test
@@ -4200,6 +4277,15 @@ module lpm_rtb_tb;
     take_turn("idle_count", mine);
     if (mine) begin
       test_idle_count();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    take_turn("idle_lag", mine);
+    if (mine) begin
+      test_idle_lag();
       end_turn();
     end
   end
