@@ -90,7 +90,7 @@
       "+test=workload",
       "+test=latency",
       "+test=replay,replay_timer",
-      "+test=sleep,idle_count", "+test=idle_lag",
+      "+test=sleep,idle_count,idle_lag",
       "+test=reset_por +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_link,reset_ack",
       "+test=ahb,command_pairs",

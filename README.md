@@ -38,7 +38,7 @@ release 1.3's sources and passes now.
 | a link reset turned a waiting ACK into ACK(stream 0, 0) | ACK FIFO entries have no reset | reset_ack (in the reset_link run) |
 | the rate was fixed at full when the first link trained | the rate stays open until each link has trained or used its full-rate attempts; a far end without full rate is never up at full rate | rate_late, rate_lock_loss, rate_late_capability (training run) |
 | trained and the capability crossed on separate bits | trained is taken after two aon cycles high | rate_skew (`make bench-probes`) |
-| short packets did not restart the idle count | each word restarts the idle count within one to two aon cycles, through a synchronizer bit of its own, and an activity report holds the count while a packet is open | idle_count (sleep run), idle_lag |
+| short packets did not restart the idle count | each word restarts the idle count within one to two aon cycles, through a synchronizer bit of its own, and an activity report holds the count while a packet is open | idle_count, idle_lag (sleep run) |
 | two close CMD writes could start nothing | commands pass by request and acknowledge; a third write merges (interface, CMD) | command_pairs (ahb run), command_count (`make bench-probes`) |
 | the retransmit timer counted while its packet was read | it holds while its stream is read and restarts at the packet's end | replay_timer (replay run) |
 | 2-word packets ran at 667 words per 1,000 core cycles | the scheduler's two-entry descriptor queue takes a packet every 3 core cycles: 900 | workload (2-word phase) |
