@@ -10,12 +10,15 @@
 # Clock ports: the tree builder puts a port clock's root buffer at the centre
 # of its sinks. For clk_aon that is 2 mm from the port, and the port net's
 # wire exceeds the capacitance that the port's driving cell may drive
-# (463 fF against 353.4 fF at ss_100C_1v60 on the closing run's layout,
-# where clk_bcr0's loads at 1566 um read under it). A clock port whose loads
-# lie further than ::lpm_ports::far from it gets a clkbuf_16 beside it and
-# one every ::lpm_ports::reach um or less on the straight line to its loads.
+# (463 fF against 353.4 fF at ss_100C_1v60 on the closing run's layout).
+# How far a port net reaches before it is over depends on its route: in run
+# release-1.4-c clk_bcr1's root buffer stood 1421 um from the port and its
+# net read 0.37 pF and 1.61 ns of slew, while clk_bcr0's at 1609 um read
+# under both limits. A clock port whose loads lie further than
+# ::lpm_ports::far from it gets a clkbuf_16 beside it and one every
+# ::lpm_ports::reach um or less on the straight line to its loads.
 namespace eval ::lpm_ports {
-    variable far 1800.0
+    variable far 1000.0
     variable reach 900.0
     variable added 0
 
