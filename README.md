@@ -24,7 +24,8 @@ per tile (lpm_rtb_routing.png) of the same layout.*
 
 ## Status
 
-Release 1.4 repairs seven faults of release 1.3's RTL and lays the repaired
+Release 1.4 repairs seven faults of release 1.3's RTL, and the idle
+count's lag that the first repair of the idle count left, and lays the repaired
 RTL out afresh with the flow and its ECO stage, since the scheduler's new
 pipeline, the new handshakes and ECO 1's logic (now part of `lpm_regs`) can
 not be carried as an ECO. `make signoff` builds it and signs it off with
@@ -44,8 +45,11 @@ release 1.3's sources and passes now.
 | 2-word packets ran at 667 words per 1,000 core cycles | the scheduler's two-entry descriptor queue takes a packet every 3 core cycles: 900 | workload (2-word phase) |
 | make signoff ran no stop/restart simulation on RTL | `make stop-restart` runs on the laid-out sources in `make signoff` | own check |
 
-Run release-1.4 gave SIGNOFF FAIL on antenna, electrical and goals (see
-Open and signoff/pending); runs/signoff.csv holds its figures. The table
+Run release-1.4 gave SIGNOFF FAIL on antenna, electrical and goals, and run
+release-1.4-b, with the outline fixed at RTL freeze, on clocks alone (one
+clock pin at 288 ps; runs record). Run release-1.4-c lays out the RTL with
+the idle count's flag crossing and the span-limited clock leaves; its
+result is under Open. runs/signoff.csv holds release-1.4-b's figures. The table
 below gives release 1.2's figures (run release-1.2; release 1.3's are under
 Release 1.3).
 
@@ -154,15 +158,18 @@ Release 1.3).
 
 ## Open
 
-- Release 1.4 is not signed off. Run release-1.4 (`make signoff
-  SIGNOFF_FLAGS=--record` at ec27f03 after `make eco`) gave SIGNOFF FAIL:
-  26 checks passed (setup +0.185 ns, hold +0.056 ns, crossings 15 of 15,
-  DRC, LVS, routing, bench, gatesim, mutants, coverage), and antenna (2
-  nets), electrical (2 SRAM input pins 0.2 and 2 ps over the 0.04 ns slew
-  limit at ss) and goals (die area 6,558,200 um2 against 6,520,000, the
-  outline grown with the larger synthesis) failed. Every own check of the
-  make passed, the RTL stop/restart run among them. The four rows of
-  signoff/pending give each miss; none was mended in this session.
+- Release 1.4 is not signed off yet. Run release-1.4 gave SIGNOFF FAIL on
+  antenna (2 nets), electrical (2 SRAM input pins just over 0.04 ns at ss)
+  and goals (die area). Run release-1.4-b (outline fixed at RTL freeze,
+  flow at 1005ac1, ECO stage and sign-off at 431e95c) passed those three
+  and failed clocks: one clk_ftx1 clock pin at 288 ps against 150 ps at tt,
+  on a leaf whose three registers spanned 516 um (setup +0.247 ns, hold
+  +0.053 ns, 28 checks passed, every own check of the make passed). Run
+  release-1.4-c (flow from an empty build at 9c5f078, `make signoff` at
+  a35b5ed) is running its ECO stage at this commit: it stopped once on
+  the clk_bcr1 port net (0.37 pF against 0.35 pF), which now gets
+  repeaters (runs record release-1.4-c). The rows of signoff/pending give
+  the misses of the last finished run.
 - Weaknesses of the repairs, found by reasoning or review and not mended:
   a link whose far end trains without full rate after full rate is chosen
   keeps sending training words until the attempt's timeout; while the
