@@ -4,7 +4,7 @@ lpm_rtb integration notes
 ``lpm_rtb`` is a flat sky130hd block of 3,120.585 x 2,087.16 um, with nine
 SRAM macros, six asynchronous clocks and two modes (func and shift). These
 notes are for the engineers who place it in the chip top. The clock insertion
-figures are from run release-1.2, the layout of release 1.2, the IR and
+figures are from run release-1.4-c, the layout of release 1.4, the IR and
 chain figures from run closing-4, the layout of release 1.0, and the port
 budgets are those of the block's SDC. clk_core insertion, which missed its
 3.5 ns cap in releases 1.0 and 1.1, is within it in release 1.2 (*Runs of
@@ -19,9 +19,9 @@ interrupt (IRQ_STATUS[5:4] and IRQ_ENABLE[5:4]) part of it. Ports, pins,
 outline, clocks, modes and registers are as in release 1.3. Two rules of
 the interface are new to integrators: ``seq_wake`` must be held high for at
 least 1 us, and a CMD write made while the same command is still in
-transfer waits behind it (interface, Registers, CMD). The clock and chain
-figures below are from earlier runs, as each names, until run release-1.4
-gives its own (*Runs of lpm_rtb*, release-1.4).
+transfer waits behind it (interface, Registers, CMD). The insertion figures
+below are run release-1.4-c's, and the IR and chain figures are from the
+earlier runs that they name (*Runs of lpm_rtb*, release-1.4-c).
 
 Views
 -----
@@ -140,7 +140,7 @@ the same database at tt_025C_1v80, since sign-off extracts no typical corner.
 Arrivals are counted from the clock edge at the port, which the block's SDC
 drives with a buf_4. The mean is taken over the register clock pins, each at
 the midpoint of its early and late arrival. The latest is the latest late
-arrival, with the 5% derate. The figures below are from run release-1.2.
+arrival, with the 5% derate. The figures below are from run release-1.4-c.
 
 .. list-table::
    :header-rows: 1
@@ -154,67 +154,68 @@ arrival, with the 5% derate. The figures below are from run release-1.2.
      - ff mean (ns)
      - ff latest (ns)
    * - clk_core
-     - 7,219
-     - 2.647
-     - 3.014
-     - 1.515
-     - 1.737
-     - 1.046
-     - 1.195
+     - 7,497
+     - 2.597
+     - 2.952
+     - 1.489
+     - 1.703
+     - 1.028
+     - 1.169
    * - clk_core, SRAM clock pins
      - 18
-     - 2.573
-     - 2.800
-     - 1.465
-     - 1.607
-     - 1.005
-     - 1.100
+     - 2.570
+     - 2.868
+     - 1.471
+     - 1.645
+     - 1.010
+     - 1.126
    * - clk_ftx
      - 470
-     - 2.730
-     - 3.130
-     - 1.524
-     - 1.756
-     - 1.019
-     - 1.167
+     - 2.303
+     - 2.649
+     - 1.280
+     - 1.474
+     - 0.856
+     - 0.990
    * - clk_bcr0
      - 259
-     - 2.582
-     - 2.750
-     - 1.417
-     - 1.514
-     - 0.907
-     - 0.972
+     - 2.091
+     - 2.238
+     - 1.201
+     - 1.287
+     - 0.805
+     - 0.863
    * - clk_bcr1
      - 259
-     - 2.464
-     - 2.628
-     - 1.337
-     - 1.431
-     - 0.857
-     - 0.920
-   * - hclk
-     - 980
-     - 1.710
-     - 1.890
-     - 0.987
-     - 1.092
-     - 0.674
+     - 1.944
+     - 2.070
+     - 1.110
+     - 1.186
      - 0.743
+     - 0.796
+   * - hclk
+     - 1,022
+     - 1.674
+     - 1.865
+     - 0.970
+     - 1.080
+     - 0.666
+     - 0.739
    * - clk_aon
-     - 172
-     - 2.572
-     - 2.713
-     - 1.467
-     - 1.549
-     - 0.963
-     - 1.017
+     - 180
+     - 2.633
+     - 2.772
+     - 1.508
+     - 1.589
+     - 0.990
+     - 1.043
 
-The gated output of the clk_core gate is reached at 0.485 ns at ss, that of
-the ftx0 gate at 0.381 ns and that of the ftx1 gate at 0.505 ns. clk_aon
-includes three clkbuf_16 repeaters from its port, which the ECO stage adds
-because the tree's root sits 2 mm from the port. The specification's cap of
-3.5 ns is met on clk_core (3.014 ns) and on clk_ftx (3.130 ns).
+The gated output of the clk_core gate is reached at 0.487 ns at ss, that of
+the ftx0 gate at 0.384 ns and that of the ftx1 gate at 0.508 ns. clk_aon
+includes three clkbuf_16 repeaters from its port, and clk_bcr0 and clk_bcr1
+two each, which the ECO stage adds because each tree's root sits 1.4 to
+2.1 mm from its port. The specification's cap of 3.5 ns is met on clk_core
+(2.952 ns) and on clk_ftx (2.649 ns).
 
 The top must balance against the mean. The SDC views carry it as
 ``set_clock_latency`` for each clock and corner, and every port budget below

@@ -2,19 +2,19 @@ name,figure,value
 lpm_rtb,bench_idle_latency_ns,149.62
 lpm_rtb,bench_ingress_words_per_kcycle,900
 lpm_rtb,bench_two_word_words_per_kcycle,900
-lpm_rtb,cell_area_um2,631457
-lpm_rtb,core_area_um2,6.44794e+06
-lpm_rtb,die_area_um2,6.55817e+06
-lpm_rtb,excepted_endpoints,13532
+lpm_rtb,cell_area_um2,633279
+lpm_rtb,core_area_um2,6.40071e+06
+lpm_rtb,die_area_um2,6.51316e+06
+lpm_rtb,excepted_endpoints,13540
 lpm_rtb,exceptions,14
-lpm_rtb,hold_slack_ns,0.055515
+lpm_rtb,hold_slack_ns,0.051869
 lpm_rtb,max_delays_ns,955.333
 lpm_rtb,period_ns,12
-lpm_rtb,power_mw,156.112
-lpm_rtb,setup_slack_ns,0.185374
-lpm_rtb,synth_cells,43695
-lpm_rtb,timed_endpoints,59285
-lpm_rtb,wire_length_um,3.80122e+06
+lpm_rtb,power_mw,155.897
+lpm_rtb,setup_slack_ns,0.223522
+lpm_rtb,synth_cells,43782
+lpm_rtb,timed_endpoints,59297
+lpm_rtb,wire_length_um,3.75346e+06
 lpm_rtb_eco1,bench_idle_latency_ns,149.62
 lpm_rtb_eco1,bench_ingress_words_per_kcycle,900
 lpm_rtb_eco1,cell_area_um2,606465

@@ -13,9 +13,9 @@ and an AHB-Lite slave holds the configuration, status and counters. The block
 is flat, in sky130hd at 83.3 MHz, with six asynchronous clocks and two modes
 (func, shift).
 
-<img src="runs/lpm_rtb_layout.png" width="600" alt="Cells, macros and clock drivers of run release-1.2">
+<img src="runs/lpm_rtb_layout.png" width="600" alt="Cells, macros and clock drivers of run release-1.4-c">
 
-*Run release-1.2, the ECO stage's layout (`make picture`): the two rows of
+*Run release-1.4-c, the ECO stage's layout (`make picture` at a35b5ed on its build): the two rows of
 buffer macros with their read faces toward the centre band, the descriptor
 macro in the middle, cell density in blue, and the drivers of each clock
 tree. runs/ also holds each tree by level (lpm_rtb_clock.png,
@@ -45,38 +45,40 @@ release 1.3's sources and passes now.
 | 2-word packets ran at 667 words per 1,000 core cycles | the scheduler's two-entry descriptor queue takes a packet every 3 core cycles: 900 | workload (2-word phase) |
 | make signoff ran no stop/restart simulation on RTL | `make stop-restart` runs on the laid-out sources in `make signoff` | own check |
 
-Run release-1.4 gave SIGNOFF FAIL on antenna, electrical and goals, and run
-release-1.4-b, with the outline fixed at RTL freeze, on clocks alone (one
-clock pin at 288 ps; runs record). Run release-1.4-c lays out the RTL with
-the idle count's flag crossing and the span-limited clock leaves; its
-result is under Open. runs/signoff.csv holds release-1.4-b's figures. The table
-below gives release 1.2's figures (run release-1.2; release 1.3's are under
-Release 1.3).
+Run release-1.4-c lays out the repaired RTL, with the idle count's flag
+crossing and the span-limited clock leaves, and gave SIGNOFF PASS: 29
+checks passed (frozen, rebuilt, levels, faults and record not applicable).
+It was not one `make signoff` from an empty build, and two own checks of
+its make failed on a stale bench patch and passed when run again after the
+patch was mended (Open). runs/signoff.csv holds its figures. Runs
+release-1.4 and release-1.4-b before it failed sign-off (runs record). The
+table below gives run release-1.4-c's figures, from sign-off and the own
+checks of its make; release 1.2's and 1.3's are under Release 1.3.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900; 900 on each of 41 seeds, 899.90 to 900.15 unrounded (13 seeds on the bench at b510727, 28 on the bench before its new checks) | sign-off `bench` (900); runs record workload-seeds |
+| ingress throughput, both links at full rate | >= 900 words per 1,000 core cycles | 900, and 900 with 2-word packets | sign-off `bench`, goals |
 | idle-link latency | <= 226.66 ns | 149.62 ns | sign-off `bench` |
-| setup and hold, both modes, every corner, with OCV | >= 0 | setup +0.370 ns at ss (func, pkt_valid to pkt_ready); hold +0.062 ns at ff in both modes, on a transmit FIFO scan path (release-1.1: +0.052 ns); 45 of 45 items. Paths through the SRAMs are timed on their typical-only Liberty view at every corner, so their ss and ff figures are estimates; the worst setup and hold paths above do not pass through a macro | sign-off `slack` |
-| recovery and removal | >= 0 | recovery +3.93 ns at ss, removal +0.082 ns at ff | sign-off `slack` |
-| insertion, clk_core, ss with OCV | <= 3.5 ns | 3.014 ns (earliest 2.582 ns); release 1.1 4.412 ns | `make clock-tree-check` on sign-off's extraction |
-| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 3.130 ns | same |
-| skew within a domain | <= 0.6 ns | ss: clk_core 0.432, clk_ftx 0.542, hclk 0.227, bcr0 0.084, bcr1 0.083, aon 0.025; ff: at most 0.227; both modes; every net annotated | same |
-| port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items, clock-pin slew at most 142 ps | sign-off `clocks` |
-| slew, capacitance and fanout, port buffers | Liberty's | no pin over at any corner in either mode; every port buffered | sign-off `electrical` |
+| setup and hold, both modes, every corner, with OCV | >= 0 | setup +0.224 ns at ss (func, scheduler 1's entry_stream_q to pick_seq_q); hold +0.052 ns at ff in both modes, on pkt_data[50]; 45 of 45 items. Paths through the SRAMs are timed on their typical-only Liberty view at every corner, so their ss and ff figures are estimates; the worst setup and hold paths above do not pass through a macro | sign-off `slack` |
+| recovery and removal | >= 0 | recovery +1.967 ns at ss, removal +0.074 ns at ff | sign-off `slack` |
+| insertion, clk_core, ss with OCV | <= 3.5 ns | 2.952 ns (earliest 2.479 ns) | `make clock-tree-check` on sign-off's extraction |
+| insertion, clk_ftx, ss with OCV | <= 3.5 ns | 2.649 ns | same |
+| skew within a domain | <= 0.6 ns | ss: clk_core 0.473, clk_ftx 0.473, hclk 0.259, bcr0 0.133, bcr1 0.072, aon 0.016; ff: at most 0.218; both modes; every net annotated | same |
+| port registers near the mean clock arrival, clock-pin slew at typical | sign-off's, 150 ps | met: sign-off `clocks` 40 of 40 items, clock-pin slew at most 137.86 ps | sign-off `clocks` |
+| slew, capacitance and fanout, port buffers | Liberty's | no pin over at any corner in either mode (worst SRAM input slew 0.03889 ns at ss against 0.04); every port buffered | sign-off `electrical` |
 | static IR drop | <= 3% per rail | 0.040% (0.718 mV on VPWR, 0.716 mV on VGND), with every met5 strap held at the supply | sign-off `ir` |
-| power on the bench workload | | 154.17 mW at tt_025C_1v80 (release-1.1: 153.93 mW) | sign-off `power` |
-| idle standard-cell power | <= 15% of full load | 6.76% at ss (4.191 mW against 61.984 mW), 6.16% at tt | `make idle-power` |
+| power on the bench workload | | 155.90 mW at tt_025C_1v80 | sign-off `power` |
+| idle standard-cell power | <= 15% of full load | 6.72% at ss (4.262 mW against 63.460 mW), 6.11% at tt | `make idle-power` |
 | routing, LVS, parasitics | clean | clean | sign-off `routing`, `lvs`, `parasitics` |
 | DRC | clean | clean (the kit's deck; the SRAMs are the kit's, not checked inside; density not checked) | sign-off `drc` |
 | antennas | clean | 0 nets over the ratio | sign-off `antenna` |
-| equivalence, RTL match, structure, crossings, gate-level bench | pass | pass | sign-off |
-| utilization at floorplan | 45% | 45.06% of 6,400,714 um2 | `make check-floorplan` |
+| equivalence, RTL match, structure, crossings, gate-level bench | pass | pass (crossings 16 of 16) | sign-off |
+| utilization at floorplan | 45% | 45.38% of 6,400,714 um2 | `make check-floorplan` |
 | outline | 3:2, die area <= 6,520,000 um2 | die 3,120.6 x 2,087.2 um, 6,513,160 um2 | sign-off `goals` |
-| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 100% of the control draw (20 of 20, one more proved equivalent) | sign-off `mutants` |
-| coverage | 90% lines and branches | 99.59% lines, 98.43% branches | sign-off `coverage` |
-| scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 452; pass on the final netlist | `make check-floorplan`, `make scan-shift` |
-| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and the ECO netlist; with the layout's delays at ss and ff, pass (root gates and ten clock pins, no traffic) | `make stop-restart`, `make stop-restart-netlist`, `make stop-restart-sdf` in the make |
+| mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 95% of the control draw (19 of 20, one more proved equivalent) | sign-off `mutants` |
+| coverage | 90% lines and branches | 99.87% lines, 98.97% branches | sign-off `coverage` |
+| scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 469; pass on the final netlist | `make check-floorplan`, `make scan-shift` |
+| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and the ECO netlist; with the layout's delays at ss and ff, still running at this commit (release-1.2: pass) | `make stop-restart`, `make stop-restart-netlist`, `make stop-restart-sdf` in the make |
 | four-state simulation | no unknown control output | pass on the ECO netlist | `make xstate-netlist` |
 | hand-off views | built and checked | pass | `make views`, `make check-views` |
 
@@ -116,7 +118,12 @@ Release 1.3).
   are checked again after the last electrical round; no net is over the
   ratio.
 - Clocks: sign-off's `clocks` check passes, and skew is under 0.6 ns in
-  every domain at every corner. The trees are designed level by level in
+  every domain at every corner. A leaf group of the scripted trees spans
+  at most 200 um (half-perimeter), since a leaf that met its load limit
+  over 516 um gave 288 ps of clock-pin slew in run release-1.4-b; a clock
+  port whose root buffer stands more than 1,000 um away gets clkbuf_16
+  repeaters in the ECO stage (clk_aon, clk_bcr0 and clk_bcr1 in run
+  release-1.4-c). The trees are designed level by level in
   the specification (Clock trees), built by script as inverter trees with
   every SRAM clock pin as a planned leaf, reviewed once (design review,
   Clock tree review) and balanced on the routed layout, one reading per
@@ -158,18 +165,19 @@ Release 1.3).
 
 ## Open
 
-- Release 1.4 is not signed off yet. Run release-1.4 gave SIGNOFF FAIL on
-  antenna (2 nets), electrical (2 SRAM input pins just over 0.04 ns at ss)
-  and goals (die area). Run release-1.4-b (outline fixed at RTL freeze,
-  flow at 1005ac1, ECO stage and sign-off at 431e95c) passed those three
-  and failed clocks: one clk_ftx1 clock pin at 288 ps against 150 ps at tt,
-  on a leaf whose three registers spanned 516 um (setup +0.247 ns, hold
-  +0.053 ns, 28 checks passed, every own check of the make passed). Run
-  release-1.4-c (flow from an empty build at 9c5f078, `make signoff` at
-  a35b5ed) is running its ECO stage at this commit: it stopped once on
-  the clk_bcr1 port net (0.37 pF against 0.35 pF), which now gets
-  repeaters (runs record release-1.4-c). The rows of signoff/pending give
-  the misses of the last finished run.
+- Release 1.4's layout, run release-1.4-c, is signed off (SIGNOFF PASS),
+  but was not made by one `make signoff` from an empty build: `make final`
+  ran from an empty build at 9c5f078, with the checkout moved to d47a168
+  before the clock tree stage and to 73f5887 during the detailed route;
+  `make signoff` at 73f5887 was stopped in its ECO stage on the clk_bcr1
+  port net and started again at a35b5ed, where only the ECO stage and
+  sign-off ran again (runs record release-1.4-c). In that make,
+  `make bench-probes` and `make bench-probes-bad` failed because their
+  bench patch no longer applied after the idle_lag test was added; the
+  patch was mended at a960c6e and both were run again by hand on the same
+  build: both passed (rate_skew and command_count pass; each probe fails on
+  its bad case). The timed stop/restart run (`make stop-restart-sdf`) was
+  still running at this commit; every other own check of the make passed.
 - Weaknesses of the repairs, found by reasoning or review and not mended:
   a link whose far end trains without full rate after full rate is chosen
   keeps sending training words until the attempt's timeout; while the
@@ -253,10 +261,11 @@ Release 1.3).
 - The IR figure holds every met5 strap at the supply along its length; the
   drop along a strap from its ends is estimated at about 0.45% in the
   integration notes and not measured.
-- CI takes 19.5 to 25.5 minutes against the 20 aimed at: two fresh-clone
-  runs of 117e64d with the CI change of d20138c, with an empty HOME, took 19 min 32 s and 25 min 32 s, the
-  second beside an 8-thread detailed route (23 min 31 s before the change on
-  the same machine). Global placement and its resizing take 14 to 19.5
+- CI took 19.5 to 25.5 minutes against the 20 aimed at in two fresh-clone
+  runs of 117e64d with the CI change of d20138c, with an empty HOME (19 min
+  32 s and 25 min 32 s, the second beside an 8-thread detailed route; 23 min
+  31 s before the change on the same machine); a run of 73f5887 beside a
+  detailed route took 13 min 51 s. Global placement and its resizing take 14 to 19.5
   minutes with the machine's load and set the floor. Two make-file changes
   that would take about 40 s of make parsing off the flow (VERILOG_FILES
   set once, and synthesis run as one step) change flow inputs and are left
@@ -401,9 +410,9 @@ It runs `signoff lock`, the open-net reading's two cases, then `signoff run
 signoff/lpm_rtb.toml --only lock,design,bench,mutants,coverage` beside the
 flow through placement, then `signoff run --early` on the placed database,
 the floorplan and scan check and its bad case side by side. `.ci/run` in a
-fresh clone of 117e64d with the CI change of d20138c passed in 19 minutes
-32 seconds with an empty HOME, and in 25 minutes 32 seconds beside a
-detailed route, against the 20 minutes that CI aims at.
+fresh clone of 73f5887 passed in 13 minutes 51 seconds with an empty HOME,
+beside a detailed route, against the 20 minutes that CI aims at (117e64d:
+19 min 32 s, and 25 min 32 s beside a detailed route).
 
 `make signoff` builds the layout (the flow to GDS and the ECO stage on the
 routed database, `make eco`, in `build/lpm_rtb/eco`), runs the whole
@@ -413,7 +422,10 @@ the verdict is SIGNOFF PASS. Synthesis follows the file list of
 design.json and the files, not the bench's part of design.json. ECO 1's
 scripts, patches and configuration stay in eco/ outside the build and CI;
 they run at 20aae97, where `make signoff` built release 1.3. In run
-release-1.2, on 8 threads, the flow took 2 hours 22 minutes, the ECO stage
+release-1.4-c, on 8 threads, the flow took 1 hour 38 minutes from an empty
+build, the ECO stage 2 hours 9 minutes with seven detailed routes, and the
+sign-off run with the own checks about 50 minutes. In run
+release-1.2, the flow took 2 hours 22 minutes, the ECO stage
 1 hour 48 minutes with five detailed routes, and the sign-off run with the
 own checks 1 hour 2 minutes after it. The block is flat, so there is no
 hierarchy to time flat.
@@ -462,9 +474,10 @@ The documents are in `doc/` and `runs/`:
 - *Runs of lpm_rtb*: the table of runs and a record of each.
 - *lpm_rtb integration notes*: what the chip top takes from the block and
   what it must balance.
-- `runs/signoff.csv`: the main figures of release-1.2's sign-off run, as
+- `runs/signoff.csv`: the main figures of run release-1.4-c's sign-off, as
   `signoff run --record` wrote them. Sign-off's `record` check compares the
   next run with it.
 - `signoff/pending`: every check that fails now, with its figure and cause;
-  empty since run release-1.2.
+  it holds no sign-off row since run release-1.4-c, and one row of the
+  project's own (make-signoff).
 
