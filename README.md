@@ -78,7 +78,7 @@ checks of its make; release 1.2's and 1.3's are under Release 1.3.
 | mutants caught | >= 85% (all), >= 70% (control) | 96.7% (29 of 30), 95% of the control draw (19 of 20, one more proved equivalent) | sign-off `mutants` |
 | coverage | 90% lines and branches | 99.87% lines, 98.97% branches | sign-off `coverage` |
 | scan chains, shift through every chain | <= 500 flops, one domain each | 24 chains, longest 469; pass on the final netlist | `make check-floorplan`, `make scan-shift` |
-| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and the ECO netlist; with the layout's delays at ss and ff, still running at this commit (release-1.2: pass) | `make stop-restart`, `make stop-restart-netlist`, `make stop-restart-sdf` in the make |
+| stop/restart simulation | no short pulse, no gated pulse in sleep, no loss | pass on the RTL and the ECO netlist; with the layout's delays at ss and ff, pass (root gates and ten clock pins, no traffic) | `make stop-restart`, `make stop-restart-netlist`, `make stop-restart-sdf` in the make |
 | four-state simulation | no unknown control output | pass on the ECO netlist | `make xstate-netlist` |
 | hand-off views | built and checked | pass | `make views`, `make check-views` |
 
@@ -176,8 +176,9 @@ checks of its make; release 1.2's and 1.3's are under Release 1.3.
   bench patch no longer applied after the idle_lag test was added; the
   patch was mended at a960c6e and both were run again by hand on the same
   build: both passed (rate_skew and command_count pass; each probe fails on
-  its bad case). The timed stop/restart run (`make stop-restart-sdf`) was
-  still running at this commit; every other own check of the make passed.
+  its bad case). Every other own check of the make passed, the timed
+  stop/restart run at ss and ff among them; `make signoff` itself ended
+  with "make signoff failed: bench-probes bench-probes-bad".
 - Weaknesses of the repairs, found by reasoning or review and not mended:
   a link whose far end trains without full rate after full rate is chosen
   keeps sending training words until the attempt's timeout; while the
