@@ -31,8 +31,9 @@ pipeline, the new handshakes and ECO 1's logic (now part of `lpm_regs`) can
 not be carried as an ECO. `make signoff` builds it and signs it off with
 `signoff/lpm_rtb.toml`, with the RTL stop/restart run and the bench's probe
 and saturation cases among its own checks. The repairs are listed below and
-in the runs record (repairs-1.4); each has a bench run that failed on
-release 1.3's sources and passes now.
+in the runs record (repairs-1.4, idle-lag); each has a bench run that
+failed on release 1.3's sources and passes now, and idle_lag failed on the
+sources of the first idle-count repair (7 of 32 trials).
 
 | fault of release 1.3 | now | bench run |
 |---|---|---|
@@ -158,8 +159,9 @@ checks of its make; release 1.2's and 1.3's are under Release 1.3.
   +0.019 ns. In release-1.1 the stage's last reading was +0.052 ns, the
   same as sign-off's worst removal at ff, and sign-off's worst hold is
   +0.075 ns, on the pkt_data inputs.
-- Port buffers: the 27 scan ports get a buf_4 beside the port and clk_aon
-  gets three clkbuf_16 repeaters from its port (flow/port_buffers.tcl).
+- Port buffers: the 27 scan ports get a buf_4 beside the port, and clk_aon
+  gets three clkbuf_16 repeaters from its port and clk_bcr0 and clk_bcr1
+  two each (flow/port_buffers.tcl).
 - `make signoff` runs the own checks that read no sign-off result beside
   the sign-off command, and those that read its extraction after it.
 
