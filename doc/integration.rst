@@ -4,7 +4,7 @@ lpm_rtb integration notes
 ``lpm_rtb`` is a flat sky130hd block of 3,120.585 x 2,087.16 um, with nine
 SRAM macros, six asynchronous clocks and two modes (func and shift). These
 notes are for the engineers who place it in the chip top. The clock insertion
-figures are from run release-1.4-c, the layout of release 1.4, the IR and
+figures are from run release-1.4-d, the layout of release 1.4, the IR and
 chain figures from run closing-4, the layout of release 1.0, and the port
 budgets are those of the block's SDC. clk_core insertion, which missed its
 3.5 ns cap in releases 1.0 and 1.1, is within it in release 1.2 (*Runs of
@@ -20,8 +20,9 @@ outline, clocks, modes and registers are as in release 1.3. Two rules of
 the interface are new to integrators: ``seq_wake`` must be held high for at
 least 1 us, and a CMD write made while the same command is still in
 transfer waits behind it (interface, Registers, CMD). The insertion figures
-below are run release-1.4-c's, and the IR and chain figures are from the
-earlier runs that they name (*Runs of lpm_rtb*, release-1.4-c).
+below are run release-1.4-d's (``make clock-latency`` on its build; the
+same as run release-1.4-c's), and the IR and chain figures are from the
+earlier runs that they name (*Runs of lpm_rtb*, release-1.4-d).
 
 Views
 -----
@@ -140,7 +141,7 @@ the same database at tt_025C_1v80, since sign-off extracts no typical corner.
 Arrivals are counted from the clock edge at the port, which the block's SDC
 drives with a buf_4. The mean is taken over the register clock pins, each at
 the midpoint of its early and late arrival. The latest is the latest late
-arrival, with the 5% derate. The figures below are from run release-1.4-c.
+arrival, with the 5% derate. The figures below are from run release-1.4-d.
 
 .. list-table::
    :header-rows: 1

@@ -13,9 +13,9 @@ and an AHB-Lite slave holds the configuration, status and counters. The block
 is flat, in sky130hd at 83.3 MHz, with six asynchronous clocks and two modes
 (func, shift).
 
-<img src="runs/lpm_rtb_layout.png" width="600" alt="Cells, macros and clock drivers of run release-1.4-c">
+<img src="runs/lpm_rtb_layout.png" width="600" alt="Cells, macros and clock drivers of run release-1.4-d">
 
-*Run release-1.4-c, the ECO stage's layout (`make picture` at a35b5ed on its build): the two rows of
+*Run release-1.4-d, the ECO stage's layout (`make picture` at b900a0a on its build, byte-equal to run release-1.4-c's pictures): the two rows of
 buffer macros with their read faces toward the centre band, the descriptor
 macro in the middle, cell density in blue, and the drivers of each clock
 tree. runs/ also holds each tree by level (lpm_rtb_clock.png,
@@ -46,15 +46,22 @@ sources of the first idle-count repair (7 of 32 trials).
 | 2-word packets ran at 667 words per 1,000 core cycles | the scheduler's two-entry descriptor queue takes a packet every 3 core cycles: 900 | workload (2-word phase) |
 | make signoff ran no stop/restart simulation on RTL | `make stop-restart` runs on the laid-out sources in `make signoff` | own check |
 
-Run release-1.4-c lays out the repaired RTL, with the idle count's flag
-crossing and the span-limited clock leaves, and gave SIGNOFF PASS: 29
-checks passed (frozen, rebuilt, levels, faults and record not applicable).
-It was not one `make signoff` from an empty build, and two own checks of
-its make failed on a stale bench patch and passed when run again after the
-patch was mended (Open). runs/signoff.csv holds its figures. Runs
-release-1.4 and release-1.4-b before it failed sign-off (runs record). The
-table below gives run release-1.4-c's figures, from sign-off and the own
-checks of its make; release 1.2's and 1.3's are under Release 1.3.
+Run release-1.4-d is release 1.4: one `make signoff SIGNOFF_FLAGS=--record`
+from an empty build in a fresh clone of b900a0a, with no stop. It gave
+SIGNOFF PASS, 29 checks passed (frozen, rebuilt, levels, faults and record
+not applicable), every own check of the make passed, and the make ended
+with "make signoff: every step passed". On that build `signoff run signoff/lpm_rtb.toml --release` gave SIGNOFF
+PASS, 30 checks passed (frozen, rebuilt, levels and faults not
+applicable), with the report marked a release. Its layout
+and figures repeat run release-1.4-c's, the same RTL and flow made in two
+makes with the checkout moved between stages; runs release-1.4 and
+release-1.4-b before them failed sign-off (runs record). runs/signoff.csv
+holds its figures. The commits after b900a0a change only documents, the
+runs record and signoff/pending, none of them an input of the flow, the
+ECO stage, sign-off's configuration or the benches. The table below gives
+run release-1.4-d's figures, from
+sign-off and the own checks of its make; release 1.2's and 1.3's are under
+Release 1.3.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -123,8 +130,8 @@ checks of its make; release 1.2's and 1.3's are under Release 1.3.
   at most 200 um (half-perimeter), since a leaf that met its load limit
   over 516 um gave 288 ps of clock-pin slew in run release-1.4-b; a clock
   port whose root buffer stands more than 1,000 um away gets clkbuf_16
-  repeaters in the ECO stage (clk_aon, clk_bcr0 and clk_bcr1 in run
-  release-1.4-c). The trees are designed level by level in
+  repeaters in the ECO stage (clk_aon, clk_bcr0 and clk_bcr1 in runs
+  release-1.4-c and release-1.4-d). The trees are designed level by level in
   the specification (Clock trees), built by script as inverter trees with
   every SRAM clock pin as a planned leaf, reviewed once (design review,
   Clock tree review) and balanced on the routed layout, one reading per
@@ -167,20 +174,6 @@ checks of its make; release 1.2's and 1.3's are under Release 1.3.
 
 ## Open
 
-- Release 1.4's layout, run release-1.4-c, is signed off (SIGNOFF PASS),
-  but was not made by one `make signoff` from an empty build: `make final`
-  ran from an empty build at 9c5f078, with the checkout moved to d47a168
-  before the clock tree stage and to 73f5887 during the detailed route;
-  `make signoff` at 73f5887 was stopped in its ECO stage on the clk_bcr1
-  port net and started again at a35b5ed, where only the ECO stage and
-  sign-off ran again (runs record release-1.4-c). In that make,
-  `make bench-probes` and `make bench-probes-bad` failed because their
-  bench patch no longer applied after the idle_lag test was added; the
-  patch was mended at a960c6e and both were run again by hand on the same
-  build: both passed (rate_skew and command_count pass; each probe fails on
-  its bad case). Every other own check of the make passed, the timed
-  stop/restart run at ss and ff among them; `make signoff` itself ended
-  with "make signoff failed: bench-probes bench-probes-bad".
 - Weaknesses of the repairs, found by reasoning or review and not mended:
   a link whose far end trains without full rate after full rate is chosen
   keeps sending training words until the attempt's timeout; while the
@@ -268,7 +261,8 @@ checks of its make; release 1.2's and 1.3's are under Release 1.3.
   runs of 117e64d with the CI change of d20138c, with an empty HOME (19 min
   32 s and 25 min 32 s, the second beside an 8-thread detailed route; 23 min
   31 s before the change on the same machine); a run of 73f5887 beside a
-  detailed route took 13 min 51 s. Global placement and its resizing take 14 to 19.5
+  detailed route took 13 min 51 s, and one of b900a0a beside a placement
+  14 min 41 s. Global placement and its resizing take 14 to 19.5
   minutes with the machine's load and set the floor. Two make-file changes
   that would take about 40 s of make parsing off the flow (VERILOG_FILES
   set once, and synthesis run as one step) change flow inputs and are left
@@ -413,9 +407,10 @@ It runs `signoff lock`, the open-net reading's two cases, then `signoff run
 signoff/lpm_rtb.toml --only lock,design,bench,mutants,coverage` beside the
 flow through placement, then `signoff run --early` on the placed database,
 the floorplan and scan check and its bad case side by side. `.ci/run` in a
-fresh clone of 73f5887 passed in 13 minutes 51 seconds with an empty HOME,
-beside a detailed route, against the 20 minutes that CI aims at (117e64d:
-19 min 32 s, and 25 min 32 s beside a detailed route).
+fresh clone of b900a0a passed in 14 minutes 41 seconds with an empty HOME,
+beside the synthesis and placement of run release-1.4-d, against the 20
+minutes that CI aims at (73f5887: 13 min 51 s beside a detailed route;
+117e64d: 19 min 32 s, and 25 min 32 s beside a detailed route).
 
 `make signoff` builds the layout (the flow to GDS and the ECO stage on the
 routed database, `make eco`, in `build/lpm_rtb/eco`), runs the whole
@@ -425,9 +420,12 @@ the verdict is SIGNOFF PASS. Synthesis follows the file list of
 design.json and the files, not the bench's part of design.json. ECO 1's
 scripts, patches and configuration stay in eco/ outside the build and CI;
 they run at 20aae97, where `make signoff` built release 1.3. In run
-release-1.4-c, on 8 threads, the flow took 1 hour 38 minutes from an empty
-build, the ECO stage 2 hours 9 minutes with seven detailed routes, and the
-sign-off run with the own checks about 50 minutes. In run
+release-1.4-d, on 8 threads, the flow took 1 hour 54 minutes from an empty
+build, the ECO stage 2 hours 12 minutes with seven detailed routes, and the
+sign-off run with the own checks 1 hour 17 minutes (the timed stop/restart
+run beside a second sign-off run), 5 hours 22 minutes in all (run
+release-1.4-c: 1 hour 38 minutes for the flow, 2 hours 9 minutes for the
+ECO stage). In run
 release-1.2, the flow took 2 hours 22 minutes, the ECO stage
 1 hour 48 minutes with five detailed routes, and the sign-off run with the
 own checks 1 hour 2 minutes after it. The block is flat, so there is no
@@ -477,10 +475,9 @@ The documents are in `doc/` and `runs/`:
 - *Runs of lpm_rtb*: the table of runs and a record of each.
 - *lpm_rtb integration notes*: what the chip top takes from the block and
   what it must balance.
-- `runs/signoff.csv`: the main figures of run release-1.4-c's sign-off, as
+- `runs/signoff.csv`: the main figures of run release-1.4-d's sign-off, as
   `signoff run --record` wrote them. Sign-off's `record` check compares the
   next run with it.
 - `signoff/pending`: every check that fails now, with its figure and cause;
-  it holds no sign-off row since run release-1.4-c, and one row of the
-  project's own (make-signoff).
+  it is empty since run release-1.4-d.
 
